@@ -13,7 +13,6 @@ package pcu_pkg;
 
   // Operand selects
   localparam logic [3:0] SELECT_IMMEDIATE = 4'd6;
-  localparam logic [3:0] SELECT_ZERO = 4'd7;
   localparam logic [3:0] SELECT_PARTNER0 = 4'd8;
 
   // Function unit opcodes
@@ -37,9 +36,10 @@ package pcu_pkg;
   localparam logic [4:0] OP_OR = 5'd17;
   localparam logic [4:0] OP_XOR = 5'd18;
 
-  // Fields of one stage's OP word
+  // Fields of one stage's OP word, bits [22:0]
+  localparam int OP_WIDTH = 23;
+
   typedef struct packed {
-    logic [8:0] unused;
     logic [2:0] xlane_entry;
     logic [3:0] select_c;
     logic [3:0] select_b;
