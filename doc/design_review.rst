@@ -114,7 +114,7 @@ that the covering test or run does not exist yet.
      - Round to 24 bits with an unbounded exponent, then flush below 2\ :sup:`-126`. The result is 0x00000000, in the
        interface and in the model.
      - The model's self-test, the function unit's unit test on ``tests/cases/fu``, ``+test=arith``
-     - planned
+     - Model self-test passes, the rest planned
    * - DR-13
      - With M8 stripes not symmetric about the spine, the flipped second tile row lands its via stacks at other tile
        coordinates than the first, so the tile's IR run, fed at one row's landing points, could miss the worse row.

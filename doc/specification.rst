@@ -301,7 +301,7 @@ period:
      - -35
      - -35
    * - Clock-to-output
-     - -80 (``SDFHx1``)
+     - -80 (``SDFHx1``, LVT)
      - -240
    * - Setup
      - -25
