@@ -1,0 +1,96 @@
+{
+  "top": "pcu_tile",
+  "files": [
+    "rtl/pcu_pkg.sv",
+    "rtl/pcu_clock_gate.sv",
+    "rtl/pcu_fma_adder.sv",
+    "rtl/pcu_fma_lzc.sv",
+    "rtl/pcu_fma_multiplier.sv",
+    "rtl/pcu_fma_stage1.sv",
+    "rtl/pcu_fma_stage2.sv",
+    "rtl/pcu_fu_integer.sv",
+    "rtl/pcu_fu.sv",
+    "rtl/pcu_tile_config.sv",
+    "rtl/pcu_bank.sv",
+    "rtl/pcu_operand_select.sv",
+    "rtl/pcu_stage.sv",
+    "rtl/pcu_tile.sv"
+  ],
+  "inc": [],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/pcu_model.py",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "bench": {
+    "top": "pcu_tb",
+    "files": [
+      "rtl/pcu_axi_slave.sv",
+      "rtl/pcu_config.sv",
+      "rtl/pcu_counter_chain.sv",
+      "rtl/pcu_credit_return.sv",
+      "rtl/pcu_fifo_ram.sv",
+      "rtl/pcu_issue.sv",
+      "rtl/pcu_issue_register.sv",
+      "rtl/pcu_output.sv",
+      "rtl/pcu_passthrough.sv",
+      "rtl/pcu_scalar_buffer.sv",
+      "rtl/pcu_scalar_fifo.sv",
+      "rtl/pcu_vector_fifo.sv",
+      "rtl/pcu.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/pcu_tb_axi.sv",
+      "tb/pcu_tb_sender.sv",
+      "tb/pcu_tb_receiver.sv",
+      "tb/pcu_tb_passthrough.sv",
+      "tb/pcu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload",
+      "+test=credit",
+      "+test=arith",
+      "+test=reduce",
+      "+test=intops",
+      "+test=counters",
+      "+test=scalars",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=passthrough",
+      "+test=resets",
+      "+test=gaps"
+    ]
+  },
+  "macros": [],
+  "flow": {
+    "config": "flow/pcu_tile/config.mk",
+    "sdc": [
+      "constraints/pcu_tile_func.sdc",
+      "constraints/pcu_tile_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": 28000
+  }
+}

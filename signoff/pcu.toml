@@ -1,0 +1,32 @@
+# Top level pcu
+include = "signoff/pcu.limits.toml"
+design = "designs/pcu.json"
+
+[files]
+synth = "build/pcu/results/asap7/pcu/base/1_synth.v"
+odb = "build/pcu/results/asap7/pcu/base/6_final.odb"
+gds = "build/pcu/results/asap7/pcu/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pcu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pcu_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "pcu_tile"
+lef = "build/pcu_tile/views/pcu_tile.lef"
+gds = "build/pcu_tile/results/asap7/pcu_tile/base/6_final.gds"
+lib = { slow = "build/pcu_tile/views/pcu_tile_ss.lib", typical = "build/pcu_tile/views/pcu_tile_tt.lib", fast = "build/pcu_tile/views/pcu_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
