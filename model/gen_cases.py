@@ -203,6 +203,10 @@ def write_file(path, lines, digits):
     path.write_text("\n".join([HEADER, *lines]) + "\n")
 
 
+def op_destination(op):
+    return (op >> 5) & 7
+
+
 def final_stage(stages, steps, last):
     """Fill stages 0 to S-2 from steps and put last in stage S-1."""
     body = list(steps[:stages - 1])
@@ -387,10 +391,6 @@ def reduce(stages):
     return case
 
 
-def op_destination(op):
-    return (op >> 5) & 7
-
-
 # Integer operations, selects, destinations, LOAD and OUT
 
 def intops(stages):
@@ -507,7 +507,7 @@ def counters(stages):
     out = (0, 1)
     base = dict(read=0, load=load, stages=body, out=out, sout0=(2, 1), sout1=(6, 0))
 
-    # Three levels, then the same loop with other index levels
+    # three levels, then the same loop with other index levels
     case.start(Program(**base, trips=(3, 4, 2), strides=(1, 0x10, 0x100), index=(0, 1)))
     case.start(Program(**base, trips=(3, 4, 2), strides=(1, 0x10, 0x100), index=(2, 1)))
 
@@ -526,7 +526,7 @@ def counters(stages):
     for index in ((0, 1), (2, 3), (4, 5), (6, 7), (5, 0), (7, 3)):
         case.start(Program(**base, trips=trips, strides=strides, index=index))
 
-    # OUTER 0 to 7; levels above OUTER stay at zero whatever their trip counts
+    # OUTER 0 to 7, with levels above OUTER held at zero whatever their trip counts
     for outer in range(8):
         top = min(outer, 5)
         trips = tuple(2 if level <= top else (0 if level == 5 else 3) for level in range(LEVELS))

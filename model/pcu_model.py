@@ -1,4 +1,4 @@
-"""Transaction-level reference model of pcu: configuration, counter chain, lanes and outputs."""
+"""Transaction-level reference model of pcu."""
 
 from dataclasses import dataclass, field
 
@@ -221,7 +221,7 @@ class Unit:
         registers = self.registers
         if address == STATUS:
             return 0x2 if self.programs else 0
-        if address in (CTRL,) or TILE_BASE <= address < TILE_BASE + 4 * 256:
+        if address == CTRL or TILE_BASE <= address < TILE_BASE + 4 * 256:
             return 0
         if address in WRITE_MASKS:
             return {ENABLE: registers.enable, LOOP: registers.loop, SOUT: registers.sout}[address]
