@@ -13,41 +13,37 @@ module pcu_credit_return #(
 
   localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
-  logic [1:0]             startup;
-  logic                   running;
-  logic [COUNT_WIDTH-1:0] pending;
-  logic                   pending_nonzero;
-  logic                   send;
-  logic [COUNT_WIDTH-1:0] pending_next;
+  logic [1:0] startup;
+  logic       running;
+  logic       pending_nonzero;
+  logic       send;
 
   // rst_n here is the top's registered reset, one edge behind the port, so three idle cycles put the first credit
   // in cycle R+4.
   assign running = startup == 2'd0;
   assign send = running && (pending_nonzero || free);
 
-  always_comb begin
-    pending_next = pending;
-    if (free && !send) begin
-      pending_next = pending + 1'b1;
-    end else if (send && !free) begin
-      pending_next = pending - 1'b1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       startup <= 2'd3;
-      pending <= COUNT_WIDTH'(DEPTH);
-      pending_nonzero <= 1'b1;
       credit <= 1'b0;
     end else begin
       if (!running) begin
         startup <= startup - 1'b1;
       end
-      pending <= pending_next;
-      pending_nonzero <= pending_next != '0;
       credit <= send;
     end
   end
+
+  pcu_up_down_counter #(
+    .WIDTH(COUNT_WIDTH),
+    .RESET_VALUE(DEPTH)
+  ) pending_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .up(free),
+    .down(send),
+    .nonzero(pending_nonzero)
+  );
 
 endmodule

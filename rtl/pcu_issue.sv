@@ -36,21 +36,18 @@ module pcu_issue
 
   // Vectors between issue and the output register. The result valid is registered here so that a vector counts
   // until the cycle in which it sits in the output register.
-  localparam int FLIGHT_WIDTH = $clog2(3 * STAGES + 7);
+  logic result_leaving;
+  logic in_flight_nonzero;
 
-  logic                    result_leaving;
-  logic [FLIGHT_WIDTH-1:0] in_flight;
-  logic [FLIGHT_WIDTH-1:0] in_flight_next;
-  logic                    in_flight_nonzero;
-
-  always_comb begin
-    in_flight_next = in_flight;
-    if (issue && !result_leaving) begin
-      in_flight_next = in_flight + 1'b1;
-    end else if (result_leaving && !issue) begin
-      in_flight_next = in_flight - 1'b1;
-    end
-  end
+  pcu_up_down_counter #(
+    .WIDTH($clog2(3 * STAGES + 7))
+  ) flight_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .up(issue),
+    .down(result_leaving),
+    .nonzero(in_flight_nonzero)
+  );
 
   // Program state
   logic busy_previous;
@@ -60,15 +57,11 @@ module pcu_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_leaving <= 1'b0;
-      in_flight <= '0;
-      in_flight_nonzero <= 1'b0;
       issuing <= 1'b0;
       done <= 1'b0;
       busy_previous <= 1'b0;
     end else begin
       result_leaving <= result_valid;
-      in_flight <= in_flight_next;
-      in_flight_nonzero <= in_flight_next != '0;
       busy_previous <= busy;
 
       if (start) begin

@@ -15,33 +15,28 @@ module pcu_output (
 );
 
   // Link credits
-  logic       credit_in;
-  logic [7:0] credit_count;
-  logic [7:0] credit_count_next;
-  logic       credit_nonzero;
+  logic credit_in;
+  logic credit_nonzero;
 
   assign credit_ready = credit_nonzero || credit_in;
-
-  always_comb begin
-    credit_count_next = credit_count;
-    if (credit_in && !reserve) begin
-      credit_count_next = credit_count + 1'b1;
-    end else if (reserve && !credit_in) begin
-      credit_count_next = credit_count - 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
-      credit_count <= '0;
-      credit_nonzero <= 1'b0;
     end else begin
       credit_in <= vout_credit;
-      credit_count <= credit_count_next;
-      credit_nonzero <= credit_count_next != '0;
     end
   end
+
+  pcu_up_down_counter #(
+    .WIDTH(8)
+  ) credit_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .up(credit_in),
+    .down(reserve),
+    .nonzero(credit_nonzero)
+  );
 
   // Output register
   logic send;

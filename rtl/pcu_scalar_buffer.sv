@@ -1,4 +1,4 @@
-// Scalar output: lane word selection, a 24-entry buffer and the output register.
+// Scalar output: lane word selection, a 24-entry buffer in flops and the output register.
 // Issue reserves a buffer slot for every vector while the output is enabled, so a word that leaves the lanes always
 // finds room. A word goes straight to the output register when the buffer is empty and the link holds a credit, and
 // otherwise waits in the buffer, oldest first.
@@ -30,89 +30,67 @@ module pcu_scalar_buffer (
   assign enter_word = word ? result_word1[lane] : result_word0[lane];
 
   // Link credits
-  logic       credit_in;
-  logic [7:0] credit_count;
-  logic [7:0] credit_count_next;
-  logic       credit_nonzero;
-  logic       credit_ready;
-  logic       send;
+  logic credit_in;
+  logic credit_nonzero;
+  logic credit_ready;
+  logic send;
 
   assign credit_ready = credit_nonzero || credit_in;
-
-  always_comb begin
-    credit_count_next = credit_count;
-    if (credit_in && !send) begin
-      credit_count_next = credit_count + 1'b1;
-    end else if (send && !credit_in) begin
-      credit_count_next = credit_count - 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_in <= 1'b0;
-      credit_count <= '0;
-      credit_nonzero <= 1'b0;
     end else begin
       credit_in <= sout_credit;
-      credit_count <= credit_count_next;
-      credit_nonzero <= credit_count_next != '0;
     end
   end
+
+  pcu_up_down_counter #(
+    .WIDTH(8)
+  ) credit_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .up(credit_in),
+    .down(send),
+    .nonzero(credit_nonzero)
+  );
 
   // Slots reserved at issue, released when the word is sent
   logic [4:0] reserved;
-  logic [4:0] reserved_next;
   logic       slots_full;
 
   assign slot_ready = !slots_full;
-
-  always_comb begin
-    reserved_next = reserved;
-    if (reserve && !send) begin
-      reserved_next = reserved + 1'b1;
-    end else if (send && !reserve) begin
-      reserved_next = reserved - 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
       slots_full <= 1'b0;
-    end else begin
-      reserved <= reserved_next;
-      slots_full <= reserved_next >= 5'(ENTRIES);
+    end else if (reserve && !send) begin
+      reserved <= reserved + 1'b1;
+      slots_full <= reserved == 5'(ENTRIES - 1);
+    end else if (send && !reserve) begin
+      reserved <= reserved - 1'b1;
+      slots_full <= 1'b0;
     end
   end
 
   // Buffer
-  logic [ENTRIES-1:0]       entry_valid;
   logic [ENTRIES-1:0][31:0] entry_word;
   logic [4:0]               write_pointer;
   logic [4:0]               read_pointer;
-  logic                     head_valid;
+  logic                     buffered;
   logic                     write;
   logic                     pop;
 
-  assign head_valid = entry_valid[read_pointer];
-  assign send = credit_ready && (head_valid || enter);
-  assign write = enter && (head_valid || !credit_ready);
-  assign pop = send && head_valid;
+  assign send = credit_ready && (buffered || enter);
+  assign write = enter && (buffered || !credit_ready);
+  assign pop = send && buffered;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (write && write_pointer == 5'(e)) begin
-          entry_valid[e] <= 1'b1;
-        end else if (pop && read_pointer == 5'(e)) begin
-          entry_valid[e] <= 1'b0;
-        end
-      end
       if (write) begin
         write_pointer <= write_pointer == 5'(ENTRIES - 1) ? '0 : write_pointer + 1'b1;
       end
@@ -121,6 +99,16 @@ module pcu_scalar_buffer (
       end
     end
   end
+
+  pcu_up_down_counter #(
+    .WIDTH(5)
+  ) fill_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .up(write),
+    .down(pop),
+    .nonzero(buffered)
+  );
 
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_entry
     logic        entry_clk;
@@ -144,7 +132,7 @@ module pcu_scalar_buffer (
   logic [31:0] send_word;
   logic        output_clk;
 
-  assign send_word = head_valid ? entry_word[read_pointer] : enter_word;
+  assign send_word = buffered ? entry_word[read_pointer] : enter_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,6 +155,6 @@ module pcu_scalar_buffer (
   end
 
   // A word counts as held until it has left the output register
-  assign holding = |entry_valid || sout_valid;
+  assign holding = buffered || sout_valid;
 
 endmodule

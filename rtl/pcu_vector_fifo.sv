@@ -40,24 +40,11 @@ module pcu_vector_fifo (
   // Pointers and fill count
   logic [5:0] write_pointer;
   logic [5:0] read_pointer;
-  logic [6:0] count;
-  logic [6:0] count_next;
-
-  always_comb begin
-    count_next = count;
-    if (write_valid && !pop) begin
-      count_next = count + 1'b1;
-    end else if (pop && !write_valid) begin
-      count_next = count - 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
-      nonempty <= 1'b0;
     end else begin
       if (write_valid) begin
         write_pointer <= write_pointer + 1'b1;
@@ -65,10 +52,18 @@ module pcu_vector_fifo (
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count_next;
-      nonempty <= count_next != '0;
     end
   end
+
+  pcu_up_down_counter #(
+    .WIDTH(7)
+  ) fill_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .up(write_valid),
+    .down(pop),
+    .nonzero(nonempty)
+  );
 
   // Macro k holds lanes 2k and 2k+1
   for (genvar k = 0; k < 4; k++) begin : gen_macro
