@@ -1,4 +1,4 @@
-// First cycle of FMA, FADD and FSUB: the exact sum as a magnitude, with its leading-zero count and exponent.
+// First cycle of FMA, FADD and FSUB: the exact sum as a sign and magnitude, with its exponent.
 // The product (or A's full significand for FADD) sits at a fixed place in a 54-bit window and only the addend moves,
 // shifted right into the window from the top. Addend bits that fall below bit 1 are ORed into bit 0 as a sticky bit.
 // An addend more than 27 binades above the product is pinned at the top with the whole product below it, which rounds
@@ -11,7 +11,6 @@ module pcu_fma_stage1
   input  logic [31:0]        operand_b,
   input  logic [31:0]        operand_c,
   output logic [53:0]        magnitude,
-  output logic [5:0]         leading_zeros,
   output logic signed [10:0] exponent_base,
   output logic               sign,
   output logic               zero_sign,
@@ -57,7 +56,9 @@ module pcu_fma_stage1
   logic               pinned;
   logic [5:0]         shift;
   logic [23:0]        addend_significand;
-  logic [107:0]       addend_wide;
+  logic [52:0]        addend_shifted;
+  logic [4:0]         addend_lowest;
+  logic               sticky;
   logic [53:0]        aligned;
   logic [53:0]        aligned_term;
 
@@ -139,8 +140,21 @@ module pcu_fma_stage1
 
   // Addend alignment
   assign addend_significand = {24{~c_zero}} & {1'b1, addend[22:0]};
-  assign addend_wide = {addend_significand, 84'b0} >> shift;
-  assign aligned = {addend_wide[107:55], |addend_wide[54:0]};
+  assign addend_shifted = {addend_significand, 29'b0} >> shift;
+
+  // Addend bit j falls to window bit 0 or below when the shift reaches 30 + j, so the sticky bit needs only the
+  // lowest set bit of the addend and not an OR over the shifted-out bits.
+  always_comb begin
+    addend_lowest = 5'd23;
+    for (int j = 22; j >= 0; j--) begin
+      if (addend_significand[j]) begin
+        addend_lowest = 5'(j);
+      end
+    end
+  end
+
+  assign sticky = ~c_zero & ({1'b0, shift} >= 7'd30 + 7'(addend_lowest));
+  assign aligned = {addend_shifted[52:0], sticky};
   assign aligned_term = effective_subtraction ? ~aligned : aligned;
 
   // 3:2 merge
@@ -171,10 +185,5 @@ module pcu_fma_stage1
   end
 
   assign sign = effective_subtraction & ~product_larger ? addend_sign : product_sign;
-
-  pcu_fma_lzc lzc (
-    .value(magnitude),
-    .count(leading_zeros)
-  );
 
 endmodule

@@ -1,9 +1,8 @@
-// Second cycle of FMA, FADD and FSUB: normalize, round to nearest even, and apply the special cases.
+// Second cycle of FMA, FADD and FSUB: leading-zero count, normalize, round to nearest even, and the special cases.
 // The exponent is unbounded until after rounding, and only then is the result flushed below 2^-126 or saturated to
 // infinity at 2^128.
 module pcu_fma_stage2 (
   input  logic [53:0]        magnitude,
-  input  logic [5:0]         leading_zeros,
   input  logic signed [10:0] exponent_base,
   input  logic               sign,
   input  logic               zero_sign,
@@ -13,54 +12,79 @@ module pcu_fma_stage2 (
   output logic [31:0]        result
 );
 
+  logic [5:0]         leading_zeros;
   logic [53:0]        normalized;
   logic [23:0]        significand;
   logic               round_bit;
+  logic [28:0]        sticky_mask;
   logic               sticky;
   logic               round_up;
   logic [24:0]        incremented;
   logic               round_carry;
   logic [22:0]        fraction;
   logic signed [10:0] exponent;
-  logic signed [10:0] exponent_rounded;
-  logic               zero;
+  logic signed [10:0] exponent_next;
+  logic [7:0]         exponent_field;
   logic               overflow;
   logic               underflow;
+  logic               special;
+  logic [31:0]        special_result;
+  logic [31:0]        normal_result;
+
+  pcu_fma_lzc lzc (
+    .value(magnitude),
+    .count(leading_zeros)
+  );
+
+  // Special results
+  assign special = nan | infinity | (leading_zeros == 6'd54);
+
+  always_comb begin
+    if (nan) begin
+      special_result = 32'h7FC0_0000;
+    end else if (infinity) begin
+      special_result = {infinity_sign, 8'hFF, 23'b0};
+    end else begin
+      special_result = {zero_sign, 31'b0};
+    end
+  end
 
   // Normalize
   assign normalized = magnitude << leading_zeros;
   assign significand = normalized[53:30];
   assign round_bit = normalized[29];
-  assign sticky = |normalized[28:0];
-  assign zero = leading_zeros == 6'd54;
-  assign exponent = exponent_base - 11'(leading_zeros);
+
+  // Sticky bits from the unshifted magnitude, in parallel with the shift
+  for (genvar i = 0; i < 29; i++) begin : gen_sticky_mask
+    assign sticky_mask[i] = leading_zeros < 6'(29 - i);
+  end
+
+  assign sticky = |(magnitude[28:0] & sticky_mask);
 
   // Round
   assign round_up = round_bit & (sticky | significand[0]);
   assign incremented = {1'b0, significand} + 25'd1;
   assign round_carry = round_up & incremented[24];
   assign fraction = round_up ? incremented[22:0] : significand[22:0];
-  assign exponent_rounded = exponent + 11'(round_carry);
 
-  // Range
-  assign overflow = exponent_rounded >= 11'sd255;
-  assign underflow = exponent_rounded <= 11'sd0;
+  // Exponent for both outcomes of the rounding carry
+  assign exponent = exponent_base - 11'(leading_zeros);
+  assign exponent_next = exponent_base + 11'sd1 - 11'(leading_zeros);
+  assign exponent_field = round_carry ? exponent_next[7:0] : exponent[7:0];
+  assign overflow = round_carry ? (exponent_next >= 11'sd255) : (exponent >= 11'sd255);
+  assign underflow = round_carry ? (exponent_next <= 11'sd0) : (exponent <= 11'sd0);
 
   // Result select
   always_comb begin
-    if (nan) begin
-      result = 32'h7FC0_0000;
-    end else if (infinity) begin
-      result = {infinity_sign, 8'hFF, 23'b0};
-    end else if (zero) begin
-      result = {zero_sign, 31'b0};
-    end else if (overflow) begin
-      result = {sign, 8'hFF, 23'b0};
+    if (overflow) begin
+      normal_result = {sign, 8'hFF, 23'b0};
     end else if (underflow) begin
-      result = {sign, 31'b0};
+      normal_result = {sign, 31'b0};
     end else begin
-      result = {sign, exponent_rounded[7:0], fraction};
+      normal_result = {sign, exponent_field, fraction};
     end
   end
+
+  assign result = special ? special_result : normal_result;
 
 endmodule

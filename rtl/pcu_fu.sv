@@ -14,7 +14,6 @@ module pcu_fu
 );
 
   logic [53:0]        magnitude;
-  logic [5:0]         leading_zeros;
   logic signed [10:0] exponent_base;
   logic               sign;
   logic               zero_sign;
@@ -24,7 +23,6 @@ module pcu_fu
   logic [31:0]        single_result;
 
   logic [53:0]        magnitude_q;
-  logic [5:0]         leading_zeros_q;
   logic signed [10:0] exponent_base_q;
   logic               sign_q;
   logic               zero_sign_q;
@@ -43,7 +41,6 @@ module pcu_fu
     .operand_b(operand_b),
     .operand_c(operand_c),
     .magnitude(magnitude),
-    .leading_zeros(leading_zeros),
     .exponent_base(exponent_base),
     .sign(sign),
     .zero_sign(zero_sign),
@@ -62,7 +59,6 @@ module pcu_fu
   // Internal register
   always_ff @(posedge clk) begin
     magnitude_q <= magnitude;
-    leading_zeros_q <= leading_zeros;
     exponent_base_q <= exponent_base;
     sign_q <= sign;
     zero_sign_q <= zero_sign;
@@ -75,7 +71,6 @@ module pcu_fu
   // Second cycle
   pcu_fma_stage2 stage2 (
     .magnitude(magnitude_q),
-    .leading_zeros(leading_zeros_q),
     .exponent_base(exponent_base_q),
     .sign(sign_q),
     .zero_sign(zero_sign_q),

@@ -1,7 +1,7 @@
 // Unit testbench of pcu_fu against the reference model's vectors
 module pcu_fu_tb;
 
-  localparam int DEPTH = 65536;
+  localparam int DEPTH = 1 << 20;
   localparam logic [7:0] END_MARKER = 8'hFF;
   localparam logic [7:0] UNLOADED = 8'hEE;
   localparam int REPORT_LIMIT = 20;
