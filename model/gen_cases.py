@@ -117,6 +117,7 @@ class Case:
         self.commands.append((WRITE_WHEN_IDLE, address, data))
         self.registers[address] = data
 
+    # Writes of a register's reset value are left out, so a case must start right after rst_n.
     def update(self, address, data):
         if self.registers.get(address, 0) != data:
             self.write(address, data)
