@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-from pcu_arith import FMA, PASS, fu
+from pcu_arith import FMA, PASS, XOR, fu
 
 LANES = 8
 ENTRIES = 6
@@ -117,7 +117,10 @@ class CounterChain:
 
 
 def evaluate_lanes(tile, stages, fields):
-    """Result words of all lanes for one vector; fields[lane][k] is issue word field k (None if unread)."""
+    """Result word pairs of all lanes for one vector.
+
+    fields[lane][k] is issue word field k, or None for a FIFO that the program does not read.
+    """
     load = tile[LOAD]
     banks = [[fields[lane][(load >> 3 * entry) & 7] for entry in range(ENTRIES)] for lane in range(LANES)]
     results = [None] * LANES
@@ -139,7 +142,6 @@ def evaluate_lanes(tile, stages, fields):
 
         if stage < stages - 1:
             for lane in range(LANES):
-                banks[lane] = list(banks[lane])
                 if destination < ENTRIES:
                     banks[lane][destination] = results[lane]
 
@@ -166,12 +168,12 @@ def select_operand(select, bank, immediate, xlane, lane):
 
 
 def apply(opcode, operands):
-    """Run the function unit; the result is unknown only if an operand it uses is unknown."""
+    """Run the function unit. The result is unknown only if an operand that the opcode uses is unknown."""
     if opcode == PASS:
         used = operands[:1]
     elif opcode == FMA:
         used = operands
-    elif opcode <= 18:
+    elif opcode <= XOR:
         used = operands[:2]
     else:
         used = []
@@ -231,7 +233,7 @@ class Unit:
         raise ConfigError(f"read of {address:#05x}, which the unit answers with SLVERR")
 
     def pop(self, read_mask):
-        """Issue word fields per lane; a FIFO outside ENABLE.READ gives None."""
+        """Pop the FIFOs in ENABLE.READ. A FIFO that is not read gives None."""
         streams = self.streams
         vectors = []
         for port, name in enumerate(("vin0", "vin1")):
