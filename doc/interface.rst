@@ -310,7 +310,8 @@ these hold:
 - if ``ENABLE.VOUT`` is set, the vector output holds a credit (a ``vout_credit`` pulse in cycle *t*\ -1 counts);
 - for each enabled scalar output, its 24-entry buffer has a free slot, counting the words that are still in the lanes.
 
-Issue pops one entry from every FIFO in ``ENABLE.READ``, reserves the output credit and the buffer slots, and advances the
+The issue word carries the popped entries. A field of a FIFO that the program doesn't read holds an unspecified value,
+so a program must not load it into a bank. Issue pops one entry from every FIFO in ``ENABLE.READ``, reserves the output credit and the buffer slots, and advances the
 counter chain. The popped entry's credit is high in cycle *t*\ +1 unless an earlier credit of the same FIFO is still
 waiting. A vector that arrives at an empty FIFO in cycle *c* while the program is issuing and the outputs hold credits is
 therefore issued in cycle *c*\ +2 and its credit leaves in cycle *c*\ +3, against the limit of 5.
@@ -437,6 +438,8 @@ Each request is answered as follows. The outcome is decided in the core cycle in
      - OKAY; ends issue if a program is issuing, else has no effect
    * - Write of ``CTRL`` with only ``START`` set while not busy
      - OKAY; the program starts
+   * - Write of ``CTRL`` with neither ``START`` nor ``STOP`` set
+     - OKAY; no effect
    * - Write of any other register while busy
      - SLVERR, nothing changes
    * - Write of any other register while not busy
