@@ -1,0 +1,139 @@
+# Scan insertion on the database: flop swap and stitching by location
+
+# Every DFFHQN flop becomes an SDFHx1 of the same Vt, under the same name and on the same nets, with SE on the
+# enable port's net. The kit's scan_replace fails on ASAP7, so the swap is done here.
+proc scan_swap_flops {enable_port} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set enable [scan_port_net $enable_port]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^DFFHQNx[0-9]+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+      lappend flops $inst $vt
+    }
+  }
+
+  foreach {inst vt} $flops {
+    set master [$db findMaster SDFHx1_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+      error "scan: no SDFHx1 of Vt $vt"
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach pin {D CLK QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $master $name]
+    dict for {pin net} $nets {
+      if {$net ne "NULL"} {
+        [$scan_flop findITerm $pin] connect $net
+      }
+    }
+    [$scan_flop findITerm SE] connect $enable
+  }
+  utl::info FLW 901 "scan: [expr {[llength $flops] / 2}] flops swapped to SDFHx1"
+  return [expr {[llength $flops] / 2}]
+}
+
+# The net on a port, made if the port has none
+proc scan_port_net {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $port"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $port]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc scan_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+# Flops in serpentine order: bands from north to south, west to east in even bands and back in odd ones
+proc scan_serpentine {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set row [expr {-([$box yMin] + [$box yMax]) / 2 / $band}]
+    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $entry 2]
+  }
+  return $ordered
+}
+
+# One chain from in_port through the flops to out_port. SDFHx1 has only QN, so every flop inverts what it passes on.
+proc scan_connect_chain {flops in_port out_port} {
+  set block [ord::get_db_block]
+  set net [scan_port_net $in_port]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+      $output connect $net
+    }
+  }
+
+  # The RTL ties the scan output low. Its driver is left without loads and removed with any buffer in front of it.
+  set out_bterm [$block findBTerm $out_port]
+  if {$out_bterm eq "NULL"} {
+    error "scan: no port $out_port"
+  }
+  set old [$out_bterm getNet]
+  $out_bterm disconnect
+  $out_bterm connect $net
+  while {$old ne "NULL" && [$old getBTermCount] == 0 && [$old getITermCount] == 1} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+  }
+}
+
+# Chains cut by location: flops sorted west to east and split into equal slices, each stitched in serpentine order
+proc scan_stitch {chains in_bus out_bus band_um} {
+  set flops [scan_flops]
+  set keyed {}
+  foreach flop $flops {
+    set box [$flop getBBox]
+    lappend keyed [list [expr {[$box xMin] + [$box xMax]}] $flop]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $entry 1]
+  }
+
+  set band [ord::microns_to_dbu $band_um]
+  set count [llength $sorted]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set slice [scan_serpentine [lrange $sorted $first $last] $band]
+    scan_connect_chain $slice "$in_bus\[$chain\]" "$out_bus\[$chain\]"
+    utl::info FLW 902 "scan: chain $chain has [llength $slice] flops"
+  }
+}

@@ -1,0 +1,21 @@
+# Tile power grid
+
+# Supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M5 straps are the tile's supply pins, where the top's via stacks land
+define_pdn_grid -name tile -voltage_domains CORE -pins M5
+
+# Followpins
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# M5 straps
+# VSS sits half a pitch from VDD, so each net has a strap every 5.4 um and no rail runs more than 2.7 um to one.
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
+
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}

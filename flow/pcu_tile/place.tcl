@@ -1,0 +1,5 @@
+# Tile scan chains, stitched once the flops have a place
+
+source $::env(TILE_SCAN_TCL)
+
+scan_stitch 2 scan_in scan_out 5.4

@@ -1,0 +1,98 @@
+# Lane tile pcu_tile: synthesis, floorplan, placement, trial global route, CI checks and abstracts
+
+TILE_WORK := $(BUILD)/pcu_tile
+TILE_VARIANT ?= base
+TILE_RTL ?= rtl
+TILE_CONFIG := flow/pcu_tile/config.mk
+TILE_RESULTS = $(TILE_WORK)/results/asap7/pcu_tile/$(TILE_VARIANT)
+TILE_REPORTS = $(TILE_WORK)/reports/asap7/pcu_tile/$(TILE_VARIANT)
+TILE_STAMPS = $(TILE_WORK)/stamps/$(TILE_VARIANT)
+TILE_ABSTRACT_DIR = $(TILE_WORK)/abstract
+
+# Sources as the design description lists them, from another folder for a trial
+TILE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcu_tile.json"))["files"]))')
+TILE_VERILOG = $(patsubst rtl/%,$(TILE_RTL)/%,$(TILE_FILES))
+
+# DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) \
+	WORK_HOME=$(abspath $(TILE_WORK)) FLOW_VARIANT=$(TILE_VARIANT) NUM_CORES=6 \
+	DONT_USE_CELLS='$(TILE_DONT_USE)' TILE_VERILOG_FILES='$(abspath $(TILE_VERILOG))'
+
+# Stage inputs
+# A stage runs again when the content of its inputs changes. The previous stage's hash is one of them.
+TILE_SDC = constraints/pcu_tile_func.sdc constraints/pcu_tile_shift.sdc constraints/pcu_tile_ports.sdc flow/pcu_tile/flow.sdc
+TILE_SYNTH_INPUTS = $(TILE_VERILOG) $(TILE_SDC) $(TILE_CONFIG)
+TILE_FLOORPLAN_INPUTS = $(TILE_STAMPS)/synth.sha256 flow/common/scan.tcl \
+	$(addprefix flow/pcu_tile/,setup.tcl floorplan.tcl pins.tcl pdn.tcl)
+TILE_PLACE_INPUTS = $(TILE_STAMPS)/floorplan.sha256 flow/pcu_tile/place.tcl
+TILE_CTS_INPUTS = $(TILE_STAMPS)/place.sha256 flow/pcu_tile/clock.tcl
+
+.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-ci tile-abstract tile-check tile-paths FORCE
+FORCE:
+
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb tile-paths tile-check
+tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+
+$(TILE_STAMPS)/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(TILE_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile: $* inputs changed"; fi
+
+# Synthesis
+$(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth.sha256
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	grep -E "cells$$|Chip area" $(TILE_REPORTS)/synth_stat.txt | tail -2
+
+# Floorplan, scan flops, taps and power grid
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha256 $(TILE_RESULTS)/1_synth.odb
+	$(TILE_ORFS) do-floorplan
+
+# Global placement, with the chains stitched
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/place.sha256 $(TILE_RESULTS)/2_floorplan.odb
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree and global route
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sha256 $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) do-cts
+
+$(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-5_1_grt
+
+# Worst placed path of each class at the slow corner
+tile-paths: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/pcu_tile/report_paths.tcl) RUN_LOG_NAME_STEM=3_paths \
+	  PATHS_DATABASE=3_place.odb
+
+# Floorplan and scan targets on the placed tile
+tile-check: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan \
+	  CHECK_DATABASE=3_place.odb
+
+# CI: the flow through global placement, the constraint, macro and supply checks with each SDC, and the
+# floorplan check
+TILE_CI_SDC = flow/pcu_tile/flow.sdc constraints/pcu_tile_func.sdc constraints/pcu_tile_shift.sdc
+
+tile-ci: $(TILE_RESULTS)/3_3_place_gp.odb
+	status=0; \
+	for sdc in $(TILE_CI_SDC); do \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/ci_checks.tcl) RUN_LOG_NAME_STEM=3_ci_$$(basename $$sdc .sdc) \
+	    CI_DATABASE=3_3_place_gp.odb CI_SDC=$$sdc || status=1; \
+	done; \
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan_gp \
+	  CHECK_DATABASE=3_3_place_gp.odb || status=1; \
+	exit $$status
+
+# Abstracts of the placed tile, one corner a session
+tile-abstract: $(addprefix $(TILE_ABSTRACT_DIR)/pcu_tile_,slow.lib typ.lib fast.lib)
+
+$(TILE_ABSTRACT_DIR)/pcu_tile_%.lib: $(TILE_RESULTS)/3_place.odb flow/pcu_tile/abstract.tcl $(TILE_SDC)
+	mkdir -p $(@D)
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/pcu_tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
+	  ABSTRACT_DATABASE=3_place.odb ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(@D))
