@@ -54,9 +54,9 @@ module pcu_fma_stage1
   logic signed [10:0] product_exponent;
   logic signed [10:0] shift_raw;
   logic               pinned;
-  logic [5:0]         shift;
+  logic               beyond;
   logic [23:0]        addend_significand;
-  logic [52:0]        addend_shifted;
+  logic [6:0][52:0]   alignment;
   logic [4:0]         addend_lowest;
   logic               sticky;
   logic [53:0]        aligned;
@@ -126,21 +126,18 @@ module pcu_fma_stage1
   assign product_exponent = fma ? 11'(exponent_a) + 11'(exponent_b) - 11'sd127 : 11'(exponent_a);
   assign shift_raw = product_exponent - 11'(exponent_c) + 11'sd27;
   assign pinned = ((shift_raw <= 11'sd0) | product_zero) & ~c_zero;
+  assign beyond = shift_raw > 11'sd63;
   assign exponent_base = pinned ? 11'(exponent_c) : product_exponent + 11'sd27;
 
-  always_comb begin
-    if (pinned) begin
-      shift = 6'd0;
-    end else if (shift_raw > 11'sd63) begin
-      shift = 6'd63;
-    end else begin
-      shift = shift_raw[5:0];
-    end
-  end
-
   // Addend alignment
+  // The shifter takes the low bits of the raw shift first, as they settle first, and the two clamps are applied
+  // after it.
   assign addend_significand = {24{~c_zero}} & {1'b1, addend[22:0]};
-  assign addend_shifted = {addend_significand, 29'b0} >> shift;
+  assign alignment[0] = {addend_significand, 29'b0};
+
+  for (genvar k = 0; k < 6; k++) begin : gen_alignment
+    assign alignment[k+1] = shift_raw[k] ? alignment[k] >> (1 << k) : alignment[k];
+  end
 
   // Addend bit j falls to window bit 0 or below when the shift reaches 30 + j, so the sticky bit needs only the
   // lowest set bit of the addend and not an OR over the shifted-out bits.
@@ -153,8 +150,18 @@ module pcu_fma_stage1
     end
   end
 
-  assign sticky = ~c_zero & ({1'b0, shift} >= 7'd30 + 7'(addend_lowest));
-  assign aligned = {addend_shifted[52:0], sticky};
+  assign sticky = ~c_zero & ({1'b0, shift_raw[5:0]} >= 7'd30 + 7'(addend_lowest));
+
+  always_comb begin
+    if (pinned) begin
+      aligned = {addend_significand, 30'b0};
+    end else if (beyond) begin
+      aligned = {53'b0, ~c_zero};
+    end else begin
+      aligned = {alignment[6], sticky};
+    end
+  end
+
   assign aligned_term = effective_subtraction ? ~aligned : aligned;
 
   // 3:2 merge

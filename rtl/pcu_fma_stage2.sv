@@ -13,6 +13,7 @@ module pcu_fma_stage2 (
 );
 
   logic [5:0]         leading_zeros;
+  logic [6:0][53:0]   normalization;
   logic [53:0]        normalized;
   logic [23:0]        significand;
   logic               round_bit;
@@ -25,6 +26,10 @@ module pcu_fma_stage2 (
   logic signed [10:0] exponent;
   logic signed [10:0] exponent_next;
   logic [7:0]         exponent_field;
+  logic signed [10:0] count;
+  logic signed [10:0] overflow_limit;
+  logic signed [10:0] overflow_limit_next;
+  logic signed [10:0] underflow_limit_next;
   logic               overflow;
   logic               underflow;
   logic               special;
@@ -50,7 +55,14 @@ module pcu_fma_stage2 (
   end
 
   // Normalize
-  assign normalized = magnitude << leading_zeros;
+  // The shifter takes the high count bits first, as the count tree settles from the top down.
+  assign normalization[0] = magnitude;
+
+  for (genvar k = 0; k < 6; k++) begin : gen_normalization
+    assign normalization[k+1] = leading_zeros[5-k] ? normalization[k] << (32 >> k) : normalization[k];
+  end
+
+  assign normalized = normalization[6];
   assign significand = normalized[53:30];
   assign round_bit = normalized[29];
 
@@ -68,11 +80,18 @@ module pcu_fma_stage2 (
   assign fraction = round_up ? incremented[22:0] : significand[22:0];
 
   // Exponent for both outcomes of the rounding carry
+  // The range checks compare the count with limits taken from the exponent base, so they need no subtraction
+  // after the count tree.
   assign exponent = exponent_base - 11'(leading_zeros);
   assign exponent_next = exponent_base + 11'sd1 - 11'(leading_zeros);
   assign exponent_field = round_carry ? exponent_next[7:0] : exponent[7:0];
-  assign overflow = round_carry ? (exponent_next >= 11'sd255) : (exponent >= 11'sd255);
-  assign underflow = round_carry ? (exponent_next <= 11'sd0) : (exponent <= 11'sd0);
+
+  assign count = 11'(leading_zeros);
+  assign overflow_limit = exponent_base - 11'sd255;
+  assign overflow_limit_next = exponent_base - 11'sd254;
+  assign underflow_limit_next = exponent_base + 11'sd1;
+  assign overflow = round_carry ? (count <= overflow_limit_next) : (count <= overflow_limit);
+  assign underflow = round_carry ? (count >= underflow_limit_next) : (count >= exponent_base);
 
   // Result select
   always_comb begin
