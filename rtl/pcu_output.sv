@@ -52,7 +52,12 @@ module pcu_output (
     end
   end
 
-  // The gate stays open for the cycle after a send and during reset, so the data falls back to zero.
+  // The gate stays open for the cycle after a send and during reset, so the data falls back to zero. The
+  // first reset edge can still see a send, so the data takes zero from rst_n as well.
+  logic load;
+
+  assign load = send && rst_n;
+
   pcu_clock_gate output_gate (
     .clk(clk),
     .enable(send || vout_valid || !rst_n),
@@ -61,7 +66,7 @@ module pcu_output (
   );
 
   always_ff @(posedge output_clk) begin
-    vout_data <= result_word & {256{send}};
+    vout_data <= result_word & {256{load}};
   end
 
 endmodule

@@ -59,7 +59,12 @@ module pcu_passthrough (
     end
   end
 
-  // The gate stays open for the cycle after a transfer and during reset, so the data falls back to zero.
+  // The gate stays open for the cycle after a transfer and during reset, so the data falls back to zero. The
+  // first reset edge can still see a valid transfer, so the data takes zero from rst_n as well.
+  logic load;
+
+  assign load = north_valid && rst_n;
+
   pcu_clock_gate south_gate (
     .clk(clk),
     .enable(north_valid || south_valid || !rst_n),
@@ -68,7 +73,7 @@ module pcu_passthrough (
   );
 
   always_ff @(posedge south_clk) begin
-    south_data <= north_data & {512{north_valid}};
+    south_data <= north_data & {512{load}};
   end
 
   assign pt_out_valid = south_valid;

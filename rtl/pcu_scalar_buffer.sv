@@ -142,7 +142,12 @@ module pcu_scalar_buffer (
     end
   end
 
-  // The gate stays open for the cycle after a send and during reset, so the data falls back to zero.
+  // The gate stays open for the cycle after a send and during reset, so the data falls back to zero. The
+  // first reset edge can still see a send, so the data takes zero from rst_n as well.
+  logic load;
+
+  assign load = send && rst_n;
+
   pcu_clock_gate output_gate (
     .clk(clk),
     .enable(send || sout_valid || !rst_n),
@@ -151,7 +156,7 @@ module pcu_scalar_buffer (
   );
 
   always_ff @(posedge output_clk) begin
-    sout_data <= send_word & {32{send}};
+    sout_data <= send_word & {32{load}};
   end
 
   // A word counts as held until it has left the output register
