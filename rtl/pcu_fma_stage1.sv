@@ -1,4 +1,5 @@
-// First cycle of FMA, FADD and FSUB: the exact sum as a sign and magnitude, with its exponent.
+// First cycle of FMA, FADD and FSUB: the exact sum in end-around form, with its sign, exponent and anticipated
+// leading zeros.
 // The product (or A's full significand for FADD) sits at a fixed place in a 54-bit window and only the addend moves,
 // shifted right into the window from the top. Addend bits that fall below bit 1 are ORed into bit 0 as a sticky bit.
 // An addend more than 27 binades above the product is pinned at the top with the whole product below it, which rounds
@@ -10,7 +11,11 @@ module pcu_fma_stage1
   input  logic [31:0]        operand_a,
   input  logic [31:0]        operand_b,
   input  logic [31:0]        operand_c,
-  output logic [53:0]        magnitude,
+  output logic [53:0]        sum,
+  output logic [53:0]        sum_plus_one,
+  output logic               take_plus_one,
+  output logic               take_complement,
+  output logic [5:0]         leading_zeros,
   output logic signed [10:0] exponent_base,
   output logic               sign,
   output logic               zero_sign,
@@ -59,15 +64,16 @@ module pcu_fma_stage1
   logic [6:0][52:0]   alignment;
   logic [4:0]         addend_lowest;
   logic               sticky;
-  logic [53:0]        aligned;
+  logic [52:0]        fill;
   logic [53:0]        aligned_term;
 
   logic [53:0] merged_sum;
   logic [54:0] merged_carry;
-  logic [53:0] adder_sum;
-  logic [53:0] adder_sum_plus_one;
   logic        adder_carry;
   logic        product_larger;
+  logic        carry_sign;
+  logic [5:0]  count_sum;
+  logic [5:0]  count_sum_plus_one;
 
   // Operand decode
   assign fma = opcode == OP_FMA;
@@ -133,10 +139,13 @@ module pcu_fma_stage1
   // The shifter takes the low bits of the raw shift first, as they settle first, and the two clamps are applied
   // after it.
   assign addend_significand = {24{~c_zero}} & {1'b1, addend[22:0]};
-  assign alignment[0] = {addend_significand, 29'b0};
+  // An effective subtraction complements the addend before the shifter, which then shifts in ones, so no inverter
+  // row sits between the shifter and the 3:2 merge.
+  assign fill = {53{effective_subtraction}};
+  assign alignment[0] = {addend_significand, 29'b0} ^ fill;
 
   for (genvar k = 0; k < 6; k++) begin : gen_alignment
-    assign alignment[k+1] = shift_raw[k] ? alignment[k] >> (1 << k) : alignment[k];
+    assign alignment[k+1] = shift_raw[k] ? {fill[52:53-(1<<k)], alignment[k][52:(1<<k)]} : alignment[k];
   end
 
   // Addend bit j falls to window bit 0 or below when the shift reaches 30 + j, so the sticky bit needs only the
@@ -154,15 +163,13 @@ module pcu_fma_stage1
 
   always_comb begin
     if (pinned) begin
-      aligned = {addend_significand, 30'b0};
+      aligned_term = {addend_significand, 30'b0} ^ {fill, effective_subtraction};
     end else if (beyond) begin
-      aligned = {53'b0, ~c_zero};
+      aligned_term = {fill, ~c_zero ^ effective_subtraction};
     end else begin
-      aligned = {alignment[6], sticky};
+      aligned_term = {alignment[6], sticky ^ effective_subtraction};
     end
   end
-
-  assign aligned_term = effective_subtraction ? ~aligned : aligned;
 
   // 3:2 merge
   assign merged_sum = window_sum ^ window_carry ^ aligned_term;
@@ -171,26 +178,40 @@ module pcu_fma_stage1
   pcu_fma_adder adder (
     .x(merged_sum),
     .y(merged_carry[53:0]),
-    .sum(adder_sum),
-    .sum_plus_one(adder_sum_plus_one),
+    .sum(sum),
+    .sum_plus_one(sum_plus_one),
     .carry_out(adder_carry)
   );
 
-  // Magnitude and sign
+  // Magnitude selection and sign
   // For a subtraction the adder holds P - C - 1 modulo 2^54, so a carry out means P > C and the end-around
-  // carry gives P - C; without one, C - P is the complement of the sum.
+  // carry gives P - C. Without one, C - P is the complement of the sum. The second cycle applies the choice, to
+  // keep the late carry off 54 select lines here.
   assign product_larger = adder_carry | merged_carry[54];
-
-  always_comb begin
-    if (!effective_subtraction) begin
-      magnitude = adder_sum;
-    end else if (product_larger) begin
-      magnitude = adder_sum_plus_one;
-    end else begin
-      magnitude = ~adder_sum;
-    end
-  end
+  assign take_plus_one = effective_subtraction & product_larger;
+  assign take_complement = effective_subtraction & ~product_larger;
 
   assign sign = effective_subtraction & ~product_larger ? addend_sign : product_sign;
+
+  // Leading zeros
+  // A subtraction with the product larger takes the end-around carry, so its anticipation sees the carry vector with
+  // bit 0 set, which is otherwise always clear.
+  assign carry_sign = effective_subtraction & ~merged_carry[54];
+
+  pcu_fma_lza lza (
+    .x(merged_sum),
+    .y(merged_carry[53:0]),
+    .y_sign(carry_sign),
+    .count(count_sum)
+  );
+
+  pcu_fma_lza lza_plus_one (
+    .x(merged_sum),
+    .y({merged_carry[53:1], 1'b1}),
+    .y_sign(carry_sign),
+    .count(count_sum_plus_one)
+  );
+
+  assign leading_zeros = effective_subtraction & product_larger ? count_sum_plus_one : count_sum;
 
 endmodule

@@ -1,8 +1,13 @@
-// Second cycle of FMA, FADD and FSUB: leading-zero count, normalize, round to nearest even, and the special cases.
-// The exponent is unbounded until after rounding, and only then is the result flushed below 2^-126 or saturated to
-// infinity at 2^128.
+// Second cycle of FMA, FADD and FSUB: end-around carry, normalize, round to nearest even, and the special cases.
+// The anticipated count leaves the leading one at bit 53 or bit 52, and one more place of shift corrects the second
+// case. The exponent is unbounded until after rounding, and only then is the result flushed below 2^-126 or
+// saturated to infinity at 2^128.
 module pcu_fma_stage2 (
-  input  logic [53:0]        magnitude,
+  input  logic [53:0]        sum,
+  input  logic [53:0]        sum_plus_one,
+  input  logic               take_plus_one,
+  input  logic               take_complement,
+  input  logic [5:0]         leading_zeros,
   input  logic signed [10:0] exponent_base,
   input  logic               sign,
   input  logic               zero_sign,
@@ -12,37 +17,44 @@ module pcu_fma_stage2 (
   output logic [31:0]        result
 );
 
-  logic [5:0]         leading_zeros;
-  logic [6:0][53:0]   normalization;
+  logic [53:0]        magnitude;
+  logic               zero;
+  logic               special;
+  logic [31:0]        special_result;
+  logic [53:0]        shifted;
+  logic               correction;
   logic [53:0]        normalized;
   logic [23:0]        significand;
   logic               round_bit;
-  logic [28:0]        sticky_mask;
+  logic [28:0]        set_above;
   logic               sticky;
   logic               round_up;
-  logic [24:0]        incremented;
+  logic [5:0][22:0]   ones_prefix;
+  logic [22:0]        incremented;
   logic               round_carry;
   logic [22:0]        fraction;
+  logic signed [10:0] exponent_low;
+  logic signed [10:0] exponent_middle;
+  logic signed [10:0] exponent_high;
   logic signed [10:0] exponent;
-  logic signed [10:0] exponent_next;
-  logic [7:0]         exponent_field;
-  logic signed [10:0] count;
-  logic signed [10:0] overflow_limit;
-  logic signed [10:0] overflow_limit_next;
-  logic signed [10:0] underflow_limit_next;
   logic               overflow;
   logic               underflow;
-  logic               special;
-  logic [31:0]        special_result;
   logic [31:0]        normal_result;
 
-  pcu_fma_lzc lzc (
-    .value(magnitude),
-    .count(leading_zeros)
-  );
+  // End-around carry
+  always_comb begin
+    if (take_plus_one) begin
+      magnitude = sum_plus_one;
+    end else if (take_complement) begin
+      magnitude = ~sum;
+    end else begin
+      magnitude = sum;
+    end
+  end
 
   // Special results
-  assign special = nan | infinity | (leading_zeros == 6'd54);
+  assign zero = ~|magnitude;
+  assign special = nan | infinity | zero;
 
   always_comb begin
     if (nan) begin
@@ -55,43 +67,52 @@ module pcu_fma_stage2 (
   end
 
   // Normalize
-  // The shifter takes the high count bits first, as the count tree settles from the top down.
-  assign normalization[0] = magnitude;
-
-  for (genvar k = 0; k < 6; k++) begin : gen_normalization
-    assign normalization[k+1] = leading_zeros[5-k] ? normalization[k] << (32 >> k) : normalization[k];
-  end
-
-  assign normalized = normalization[6];
+  assign shifted = magnitude << leading_zeros;
+  assign correction = ~shifted[53];
+  assign normalized = correction ? {shifted[52:0], 1'b0} : shifted;
   assign significand = normalized[53:30];
   assign round_bit = normalized[29];
 
-  // Sticky bits from the unshifted magnitude, in parallel with the shift
-  for (genvar i = 0; i < 29; i++) begin : gen_sticky_mask
-    assign sticky_mask[i] = leading_zeros < 6'(29 - i);
+  // Sticky bit without the count
+  // Magnitude bit i lies below the round bit when some bit at i + 25 or above is set, so the sticky bit comes from
+  // the unshifted magnitude in parallel with the shift.
+  for (genvar i = 0; i < 29; i++) begin : gen_sticky
+    assign set_above[i] = |magnitude[53:i+25];
   end
 
-  assign sticky = |(magnitude[28:0] & sticky_mask);
+  assign sticky = |(magnitude[28:0] & set_above);
 
   // Round
   assign round_up = round_bit & (sticky | significand[0]);
-  assign incremented = {1'b0, significand} + 25'd1;
-  assign round_carry = round_up & incremented[24];
-  assign fraction = round_up ? incremented[22:0] : significand[22:0];
 
-  // Exponent for both outcomes of the rounding carry
-  // The range checks compare the count with limits taken from the exponent base, so they need no subtraction
-  // after the count tree.
-  assign exponent = exponent_base - 11'(leading_zeros);
-  assign exponent_next = exponent_base + 11'sd1 - 11'(leading_zeros);
-  assign exponent_field = round_carry ? exponent_next[7:0] : exponent[7:0];
+  // Prefix AND of the fraction for the increment
+  assign ones_prefix[0] = significand[22:0];
 
-  assign count = 11'(leading_zeros);
-  assign overflow_limit = exponent_base - 11'sd255;
-  assign overflow_limit_next = exponent_base - 11'sd254;
-  assign underflow_limit_next = exponent_base + 11'sd1;
-  assign overflow = round_carry ? (count <= overflow_limit_next) : (count <= overflow_limit);
-  assign underflow = round_carry ? (count >= underflow_limit_next) : (count >= exponent_base);
+  for (genvar level = 0; level < 5; level++) begin : gen_ones
+    assign ones_prefix[level+1] = ones_prefix[level] & ((ones_prefix[level] << (1 << level)) | 23'((1 << (1 << level)) - 1));
+  end
+
+  assign incremented = significand[22:0] ^ {ones_prefix[5][21:0], 1'b1};
+  assign round_carry = round_up & ones_prefix[5][22];
+  assign fraction = round_up ? incremented : significand[22:0];
+
+  // Exponent
+  // The correction takes one off and the rounding carry adds one, so three values cover every case, and each is
+  // ready from the register before the shift ends.
+  assign exponent_middle = exponent_base - 11'(leading_zeros);
+  assign exponent_low = exponent_middle - 11'sd1;
+  assign exponent_high = exponent_middle + 11'sd1;
+
+  always_comb begin
+    case ({correction, round_carry})
+      2'b10: exponent = exponent_low;
+      2'b01: exponent = exponent_high;
+      default: exponent = exponent_middle;
+    endcase
+  end
+
+  assign overflow = exponent >= 11'sd255;
+  assign underflow = exponent <= 11'sd0;
 
   // Result select
   always_comb begin
@@ -100,7 +121,7 @@ module pcu_fma_stage2 (
     end else if (underflow) begin
       normal_result = {sign, 31'b0};
     end else begin
-      normal_result = {sign, exponent_field, fraction};
+      normal_result = {sign, exponent[7:0], fraction};
     end
   end
 

@@ -13,7 +13,11 @@ module pcu_fu
   output logic [31:0] result
 );
 
-  logic [53:0]        magnitude;
+  logic [53:0]        sum;
+  logic [53:0]        sum_plus_one;
+  logic               take_plus_one;
+  logic               take_complement;
+  logic [5:0]         leading_zeros;
   logic signed [10:0] exponent_base;
   logic               sign;
   logic               zero_sign;
@@ -22,7 +26,11 @@ module pcu_fu
   logic               infinity_sign;
   logic [31:0]        single_result;
 
-  logic [53:0]        magnitude_q;
+  logic [53:0]        sum_q;
+  logic [53:0]        sum_plus_one_q;
+  logic               take_plus_one_q;
+  logic               take_complement_q;
+  logic [5:0]         leading_zeros_q;
   logic signed [10:0] exponent_base_q;
   logic               sign_q;
   logic               zero_sign_q;
@@ -40,7 +48,11 @@ module pcu_fu
     .operand_a(operand_a),
     .operand_b(operand_b),
     .operand_c(operand_c),
-    .magnitude(magnitude),
+    .sum(sum),
+    .sum_plus_one(sum_plus_one),
+    .take_plus_one(take_plus_one),
+    .take_complement(take_complement),
+    .leading_zeros(leading_zeros),
     .exponent_base(exponent_base),
     .sign(sign),
     .zero_sign(zero_sign),
@@ -58,7 +70,11 @@ module pcu_fu
 
   // Internal register
   always_ff @(posedge clk) begin
-    magnitude_q <= magnitude;
+    sum_q <= sum;
+    sum_plus_one_q <= sum_plus_one;
+    take_plus_one_q <= take_plus_one;
+    take_complement_q <= take_complement;
+    leading_zeros_q <= leading_zeros;
     exponent_base_q <= exponent_base;
     sign_q <= sign;
     zero_sign_q <= zero_sign;
@@ -70,7 +86,11 @@ module pcu_fu
 
   // Second cycle
   pcu_fma_stage2 stage2 (
-    .magnitude(magnitude_q),
+    .sum(sum_q),
+    .sum_plus_one(sum_plus_one_q),
+    .take_plus_one(take_plus_one_q),
+    .take_complement(take_complement_q),
+    .leading_zeros(leading_zeros_q),
     .exponent_base(exponent_base_q),
     .sign(sign_q),
     .zero_sign(zero_sign_q),
