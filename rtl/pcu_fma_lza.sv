@@ -11,26 +11,26 @@ module pcu_fma_lza (
 
   logic [55:0] a;
   logic [55:0] b;
-  logic [55:0] propagate;
-  logic [55:0] generate_bit;
-  logic [55:0] kill;
-  logic [55:0] generate_below;
-  logic [55:0] kill_below;
+  logic [54:0] propagate_above;
+  logic [54:0] generate_bit;
+  logic [54:0] kill;
+  logic [54:0] generate_below;
+  logic [54:0] kill_below;
   logic [54:0] indicator;
 
   // Operands with one extra sign bit, so the indicator also covers a leading one at bit 53
   assign a = {2'b0, x};
   assign b = {y_sign, y_sign, y};
 
-  assign propagate = a ^ b;
-  assign generate_bit = a & b;
-  assign kill = ~a & ~b;
-  assign generate_below = {generate_bit[54:0], 1'b0};
-  assign kill_below = {kill[54:0], 1'b1};
+  assign propagate_above = a[55:1] ^ b[55:1];
+  assign generate_bit = a[54:0] & b[54:0];
+  assign kill = ~a[54:0] & ~b[54:0];
+  assign generate_below = {generate_bit[53:0], 1'b0};
+  assign kill_below = {kill[53:0], 1'b1};
 
   // Indicator string
   for (genvar i = 0; i < 55; i++) begin : gen_indicator
-    assign indicator[i] = propagate[i+1]
+    assign indicator[i] = propagate_above[i]
                         ? ((generate_bit[i] & ~kill_below[i]) | (kill[i] & ~generate_below[i]))
                         : ((kill[i] & ~kill_below[i]) | (generate_bit[i] & ~generate_below[i]));
   end

@@ -14,7 +14,7 @@ module pcu_fma_lzc (
   logic [7:0][2:0]  count_3;
   logic [3:0]       valid_4;
   logic [3:0][3:0]  count_4;
-  logic [1:0]       valid_5;
+  logic             valid_upper;
   logic [1:0][4:0]  count_5;
 
   assign padded = {value, 1'b1, 9'b0};
@@ -42,10 +42,11 @@ module pcu_fma_lzc (
   end
 
   for (genvar i = 0; i < 2; i++) begin : gen_merge_5
-    assign valid_5[i] = valid_4[2*i+1] | valid_4[2*i];
     assign count_5[i] = valid_4[2*i+1] ? {1'b0, count_4[2*i+1]} : {1'b1, count_4[2*i]};
   end
 
-  assign count = valid_5[1] ? {1'b0, count_5[1]} : {1'b1, count_5[0]};
+  // The padding bit keeps the lower half valid
+  assign valid_upper = valid_4[3] | valid_4[2];
+  assign count = valid_upper ? {1'b0, count_5[1]} : {1'b1, count_5[0]};
 
 endmodule

@@ -21,10 +21,10 @@ module pcu_fma_stage2 (
   logic               zero;
   logic               special;
   logic [31:0]        special_result;
-  logic [53:0]        shifted;
+  logic [25:0]        shifted;
   logic               correction;
-  logic [53:0]        normalized;
-  logic [23:0]        significand;
+  logic [23:0]        normalized;
+  logic [22:0]        significand;
   logic               round_bit;
   logic [28:0]        set_above;
   logic               sticky;
@@ -67,11 +67,11 @@ module pcu_fma_stage2 (
   end
 
   // Normalize
-  assign shifted = magnitude << leading_zeros;
-  assign correction = ~shifted[53];
-  assign normalized = correction ? {shifted[52:0], 1'b0} : shifted;
-  assign significand = normalized[53:30];
-  assign round_bit = normalized[29];
+  assign shifted = 26'((magnitude << leading_zeros) >> 28);
+  assign correction = ~shifted[25];
+  assign normalized = correction ? shifted[23:0] : shifted[24:1];
+  assign significand = normalized[23:1];
+  assign round_bit = normalized[0];
 
   // Sticky bit without the count
   // Magnitude bit i lies below the round bit when some bit at i + 25 or above is set, so the sticky bit comes from
@@ -86,15 +86,15 @@ module pcu_fma_stage2 (
   assign round_up = round_bit & (sticky | significand[0]);
 
   // Prefix AND of the fraction for the increment
-  assign ones_prefix[0] = significand[22:0];
+  assign ones_prefix[0] = significand;
 
   for (genvar level = 0; level < 5; level++) begin : gen_ones
     assign ones_prefix[level+1] = ones_prefix[level] & ((ones_prefix[level] << (1 << level)) | 23'((1 << (1 << level)) - 1));
   end
 
-  assign incremented = significand[22:0] ^ {ones_prefix[5][21:0], 1'b1};
+  assign incremented = significand ^ {ones_prefix[5][21:0], 1'b1};
   assign round_carry = round_up & ones_prefix[5][22];
-  assign fraction = round_up ? incremented : significand[22:0];
+  assign fraction = round_up ? incremented : significand;
 
   // Exponent
   // The correction takes one off and the rounding carry adds one, so three values cover every case, and each is
