@@ -4,6 +4,7 @@
     "rtl/pcu_pkg.sv",
     "rtl/pcu_clock_gate.sv",
     "rtl/pcu_fma_adder.sv",
+    "rtl/pcu_fma_lza.sv",
     "rtl/pcu_fma_lzc.sv",
     "rtl/pcu_fma_multiplier.sv",
     "rtl/pcu_fma_stage1.sv",
@@ -26,6 +27,7 @@
     "rtl/pcu_passthrough.sv",
     "rtl/pcu_scalar_buffer.sv",
     "rtl/pcu_scalar_fifo.sv",
+    "rtl/pcu_up_down_counter.sv",
     "rtl/pcu_vector_fifo.sv",
     "rtl/pcu.sv"
   ],
