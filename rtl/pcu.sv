@@ -1,8 +1,7 @@
-// Flensburg-PCU pattern compute unit, top level.
-// Vectors and scalars wait in the input FIFOs until the issue unit sends one issue word to all eight lane tiles,
-// and the results come back to the vector and scalar output registers. Issue reserves the output credits and
-// buffer slots up front, so nothing downstream of issue ever stalls. Configuration arrives over AXI4-Lite and is
-// broadcast to the tiles, and the fabric pass-through crosses the block on its own.
+// Top level of the Flensburg-PCU pattern compute unit.
+// Vectors and scalars wait in the input FIFOs until the issue unit sends one issue word to all eight lane tiles, and
+// the results return to the vector and scalar output registers. Issue reserves the output credits and buffer slots in
+// advance, and a vector never stalls once issued. Configuration arrives over AXI4-Lite and is broadcast to the tiles.
 module pcu
   import pcu_pkg::STAGES;
 (

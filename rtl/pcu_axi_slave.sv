@@ -1,8 +1,8 @@
-// AXI4-Lite slave for the configuration registers, on s_axi_aclk.
-// It holds one write and one read. Once it has both the address and the data of a write it flips write_request,
-// and it answers when the core's echo has caught up, with the outcome the core left beside the echo. Reads work the
-// same way on their own toggle. The core side runs on clk at twice our rate with aligned edges, so every signal
-// between the two is a plain register-to-register path with one core cycle to settle.
+// AXI4-Lite slave of the configuration registers, on s_axi_aclk.
+// It takes one write and one read at a time. When it holds both the address and the data of a write it flips
+// write_request, and it answers once the core's echo has caught up, with the outcome that the core registered beside
+// the echo. Reads use their own toggle in the same way. The core runs on clk at twice our rate with aligned edges, and
+// every signal between the two domains is a plain register-to-register path.
 module pcu_axi_slave (
   input  logic        s_axi_aclk,
   input  logic        s_axi_aresetn,
@@ -48,7 +48,7 @@ module pcu_axi_slave (
 
   assign unused_byte_offset = ^{s_axi_awaddr[1:0], s_axi_araddr[1:0]};
 
-  // The raw core reset is sampled here so that the ready outputs fall at the first s_axi_aclk edge that sees it.
+  // We sample the raw core reset here, which drops the ready outputs at the first s_axi_aclk edge that sees it.
   logic core_active;
 
   // Write channel

@@ -1,7 +1,7 @@
 // Configuration and status registers on the core clock.
-// A request is new when the slave's toggle differs from our echo. It is decided and applied in that cycle, and the
-// echo and the outcome are registered together for the slave to pick up. While either reset is asserted the echoes
-// follow the toggles and the outcome reads as an error, so a cut-off request gets SLVERR and none is ever replayed.
+// A request is new when the slave's toggle differs from our echo. We decide and apply it in that cycle and register
+// the echo together with the outcome for the slave. While either reset is asserted the echoes follow the toggles and
+// the outcome reads as an error. A request cut off by a reset is therefore answered with SLVERR, and none is replayed.
 module pcu_config (
   input  logic            clk,
   input  logic            rst_n,

@@ -1,7 +1,7 @@
 // Six nested loop counters that step once per issue.
-// Each level counts down the iterations left before its wrap and keeps a registered flag for the last one, so the
-// wrap cascade at issue is a short AND chain of flags. A level wraps on its trip count, whatever its value, and the
-// level that LOOP.OUTER names ends the program when it wraps.
+// Each level counts down the iterations left before its wrap and keeps the last one in a registered flag, which keeps
+// the wrap cascade at issue down to a short AND chain. A level wraps on its trip count whatever its value, and the wrap
+// of the level that LOOP.OUTER names ends the program.
 module pcu_counter_chain (
   input  logic            clk,
   input  logic            rst_n,
@@ -51,7 +51,7 @@ module pcu_counter_chain (
     logic [31:0] first_remaining;
     logic        first_last;
 
-    // A trip count of zero stands for 2^32, which the wrap of the subtraction gives for free.
+    // A trip count of zero stands for 2^32, and the subtraction wraps to exactly that count.
     assign first_remaining = trip[k] - 1'b1;
     assign first_last = trip[k] == 32'd1;
 

@@ -1,7 +1,7 @@
 // Credit return of one input FIFO.
-// After reset we owe the sender one credit per entry and pay them out one a cycle, starting four cycles after the
-// first edge that sees rst_n high at the port. Every entry that is freed later adds one to the pending count, so a
-// credit freed during the burst simply follows it.
+// After reset we owe the sender one credit per entry and pay them out one a cycle, from the fourth cycle after the
+// first edge that sees rst_n high at the port. An entry freed later adds one to the pending count, and its credit
+// follows the burst.
 module pcu_credit_return #(
   parameter int DEPTH = 64
 ) (
@@ -18,8 +18,8 @@ module pcu_credit_return #(
   logic       pending_nonzero;
   logic       send;
 
-  // rst_n here is the top's registered reset, one edge behind the port, so three idle cycles put the first credit
-  // in cycle R+4.
+  // Our rst_n is the top's registered reset, one edge behind the port. Three idle cycles put the first credit in
+  // cycle R+4.
   assign running = startup == 2'd0;
   assign send = running && (pending_nonzero || free);
 

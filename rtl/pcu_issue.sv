@@ -1,7 +1,7 @@
 // Issue unit and program state.
 // A vector is issued when the program is issuing, every FIFO that it reads holds an entry and every enabled output
-// has room for the result. Every term is a registered flag, so the decision is a few gates deep. The unit stays busy
-// until the last issued vector has left the output register and the scalar output buffers are empty.
+// has room for the result. Every term is a registered flag, and the decision is only a few gates deep. The unit stays
+// busy until the last issued vector has left the output register and the scalar output buffers are empty.
 module pcu_issue
   import pcu_pkg::STAGES;
 (
@@ -34,8 +34,8 @@ module pcu_issue
   assign issue = issuing && inputs_ready && outputs_ready;
   assign pop = read_enable & {6{issue}};
 
-  // Vectors between issue and the output register. The result valid is registered here so that a vector counts
-  // until the cycle in which it sits in the output register.
+  // Vectors between issue and the output register. The result valid is registered once more here, and a vector
+  // counts until the cycle in which it sits in the output register.
   logic result_leaving;
   logic in_flight_nonzero;
 

@@ -1,7 +1,7 @@
 // Issue register: the issue word that goes to every tile.
-// The macros return a vector in the cycle after its issue, so the scalar heads and index words wait one cycle in a
-// delay register and meet it here. Fields of FIFOs that the program does not read are zero, so an unused field
-// never carries stale or unknown data into the lanes.
+// The macros return a vector in the cycle after its issue, and the scalar heads and index words wait one cycle in a
+// delay register to meet it here. Fields of FIFOs that the program does not read are forced to zero, to keep stale or
+// unknown data out of the lanes.
 module pcu_issue_register (
   input  logic            clk,
   input  logic            rst_n,

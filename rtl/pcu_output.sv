@@ -1,5 +1,5 @@
 // Vector output register and the credits of the vector output link.
-// Credits are taken at issue, so a result that reaches this register always has one and is sent at once.
+// Credits are taken at issue, and a result that reaches this register is sent at once.
 module pcu_output (
   input  logic         clk,
   input  logic         rst_n,
@@ -52,8 +52,8 @@ module pcu_output (
     end
   end
 
-  // The gate stays open for the cycle after a send and during reset, so the data falls back to zero. The
-  // first reset edge can still see a send, so the data takes zero from rst_n as well.
+  // The gate stays open for the cycle after a send and during reset, and the data register then loads zero. The
+  // first reset edge can still see a send, which rst_n masks.
   logic load;
 
   assign load = send && rst_n;

@@ -1,7 +1,7 @@
-// Pass-through of the fabric link, two register stages in each direction.
-// The north group takes the link from the northern neighbour and the south group drives the southern one, so the
-// floorplan can place each group at its own edge. The credit runs the other way and is registered first in the
-// south group.
+// Pass-through of the fabric link in two register stages each way.
+// The north group takes the link from the northern neighbour and the south group drives the southern one, which lets
+// the floorplan place each group at its own edge. The credit runs the other way and is registered first in the south
+// group.
 module pcu_passthrough (
   input  logic         clk,
   input  logic         rst_n,
@@ -59,8 +59,8 @@ module pcu_passthrough (
     end
   end
 
-  // The gate stays open for the cycle after a transfer and during reset, so the data falls back to zero. The
-  // first reset edge can still see a valid transfer, so the data takes zero from rst_n as well.
+  // The gate stays open for the cycle after a transfer and during reset, and the data register then loads zero.
+  // The first reset edge can still see a transfer, which rst_n masks.
   logic load;
 
   assign load = north_valid && rst_n;

@@ -1,7 +1,7 @@
 // Scalar output: lane word selection, a 24-entry buffer in flops and the output register.
-// Issue reserves a buffer slot for every vector while the output is enabled, so a word that leaves the lanes always
-// finds room. A word goes straight to the output register when the buffer is empty and the link holds a credit, and
-// otherwise waits in the buffer, oldest first.
+// Issue reserves a buffer slot for every vector while the output is enabled, and a word that leaves the lanes always
+// finds room. A word goes straight to the output register when the buffer is empty and the link holds a credit.
+// Otherwise it waits in the buffer, oldest first.
 module pcu_scalar_buffer (
   input  logic            clk,
   input  logic            rst_n,
@@ -142,8 +142,8 @@ module pcu_scalar_buffer (
     end
   end
 
-  // The gate stays open for the cycle after a send and during reset, so the data falls back to zero. The
-  // first reset edge can still see a send, so the data takes zero from rst_n as well.
+  // The gate stays open for the cycle after a send and during reset, and the data register then loads zero. The
+  // first reset edge can still see a send, which rst_n masks.
   logic load;
 
   assign load = send && rst_n;

@@ -10,8 +10,8 @@ module pcu_up_down_counter #(
   output logic             nonzero
 );
 
-  // up and down are usually decided late in the cycle, so both sums are formed from the register alone and the
-  // two only pick among them.
+  // up and down are usually decided late in the cycle. Both sums are formed from the register alone, and the late
+  // inputs only select among them.
   logic [WIDTH-1:0] count;
   logic [WIDTH-1:0] count_plus;
   logic [WIDTH-1:0] count_minus;

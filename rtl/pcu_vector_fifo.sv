@@ -1,5 +1,5 @@
 // Vector input FIFO: 64 entries of 256 bits in four register file macros.
-// A vector is registered at the port and written into the macros in the next cycle, so it can be popped two cycles
+// A vector is registered at the port and written into the macros in the next cycle, and it can be popped two cycles
 // after it arrived. A pop reads the macros at once, and the entry shows on read_data in the cycle after the pop.
 module pcu_vector_fifo (
   input  logic         clk,
