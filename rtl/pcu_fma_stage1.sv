@@ -57,6 +57,7 @@ module pcu_fma_stage1
   logic [53:0] window_carry;
 
   logic signed [10:0] product_exponent;
+  logic signed [10:0] shift_offset;
   logic signed [10:0] shift_raw;
   logic               pinned;
   logic               beyond;
@@ -130,7 +131,8 @@ module pcu_fma_stage1
 
   // Exponents
   assign product_exponent = fma ? 11'(exponent_a) + 11'(exponent_b) - 11'sd127 : 11'(exponent_a);
-  assign shift_raw = product_exponent - 11'(exponent_c) + 11'sd27;
+  assign shift_offset = fma ? 11'(exponent_b) - 11'sd100 : 11'sd27;
+  assign shift_raw = 11'(exponent_a) + shift_offset - 11'(exponent_c);
   assign pinned = ((shift_raw <= 11'sd0) | product_zero) & ~c_zero;
   assign beyond = shift_raw > 11'sd63;
   assign exponent_base = pinned ? 11'(exponent_c) : product_exponent + 11'sd27;
