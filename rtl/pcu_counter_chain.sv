@@ -40,8 +40,9 @@ module pcu_counter_chain (
     end
   end
 
-  // The program ends on the issue that wraps every used level
-  assign program_last = advance && &(last | ~level_used);
+  // The next issue is the program's last when every used level is at its last iteration. This flag leaves out
+  // the issue itself, which keeps the round trip between the issue unit and the chain out of the cycle.
+  assign program_last = &(last | ~level_used);
 
   // Levels
   logic [5:0][31:0] value;
