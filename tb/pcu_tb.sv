@@ -583,6 +583,15 @@ module pcu_tb;
     end
   end
 
+  // Every output word must have been timed against its vin0 vector
+  task automatic check_latency_words();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (output_words[o] != vin0_words) begin
+        fail($sformatf("output %0d: %0d words timed against %0d vin0 vectors", o, output_words[o], vin0_words));
+      end
+    end
+  endtask
+
   // Steady-state throughput window
   logic window_armed;
   longint window_start;
@@ -1206,7 +1215,11 @@ module pcu_tb;
     gate_inputs <= 1'b1;
     wait_cycles(1);
     measure_latency <= 1'b1;
+    measure_output_latency <= 1'b1;
     run_case("arith");
+    measure_output_latency <= 1'b0;
+    check_latency_words();
+    run_case("scalars");
     wait_cycles(8);
     measure_latency <= 1'b0;
     $display("credit latency measured on %0d vectors", latency_samples);
@@ -1225,11 +1238,14 @@ module pcu_tb;
     write_register(TRIP0, 32'd24, OKAY);
     write_register(ENABLE, 32'h0000_0701, OKAY);
     write_register(CTRL, 32'h1, OKAY);
+    vin0_words = 0;
+    output_words = '{default: 0};
     measure_output_latency <= 1'b1;
     available[0] <= 24;
     wait_idle(5000);
     wait_cycles(10);
     measure_output_latency <= 1'b0;
+    check_latency_words();
     check_counts("output latency");
     gate_inputs <= 1'b0;
     probe_credits("credit");
@@ -1304,6 +1320,7 @@ module pcu_tb;
     set_modes(PACE_PATTERN, RECEIVE_FAST);
     gate_inputs <= 1'b1;
     pattern_period <= 2;
+    measure_output_latency <= 1'b1;
     fork
       run_case("gaps");
       begin
@@ -1316,6 +1333,8 @@ module pcu_tb;
         pattern_period <= 0;
       end
     join
+    measure_output_latency <= 1'b0;
+    check_latency_words();
     gate_inputs <= 1'b0;
     probe_credits("gaps");
   endtask
@@ -1592,6 +1611,9 @@ module pcu_tb;
     expect_register(STATUS, '0);
     write_register(CTRL, 32'h2, OKAY);
     expect_register(STATUS, '0);
+    write_register(CTRL, 32'h0, OKAY);
+    write_register(CTRL, 32'hFFFF_FFFC, OKAY);
+    expect_register(STATUS, '0);
     check_registers();
 
     // Address before data, data before address, and late response takers
@@ -1648,6 +1670,8 @@ module pcu_tb;
       write_register(register_address[r], ~register_value[r], SLVERR);
     end
     write_register(TILE0 + 12'(4 * 8'h81), 32'h0000_0077, SLVERR);
+    write_register(CTRL, 32'h0, OKAY);
+    write_register(CTRL, 32'hFFFF_FFFC, OKAY);
     check_registers();
     expect_register(STATUS, 32'h5);
     write_register(CTRL, 32'h2, OKAY);
@@ -1798,7 +1822,7 @@ module pcu_tb;
   endtask
 
   // A case with a reset in the middle, then the same case whole
-  task automatic reset_in_traffic(input bit core, input bit slave, input string name);
+  task automatic reset_in_traffic(input bit core, input bit slave, input string name, input int delay);
     abort = 1'b0;
     programs_started = 0;
     fork
@@ -1806,8 +1830,10 @@ module pcu_tb;
       begin
         wait (programs_started >= 1);
         if (core) begin
-          wait_cycles(60);
+          wait_cycles(delay);
           abort = 1'b1;
+          $display("%0s in cycle %0d, after %0d programs and %0d, %0d, %0d words out",
+                   slave ? "both resets" : "rst_n", cycle, programs_started, received[0], received[1], received[2]);
           if (slave) begin
             both_resets();
           end else begin
@@ -1816,8 +1842,10 @@ module pcu_tb;
         end else begin
           // The case goes on, and only its status reads are cut off and repeated
           wait (programs_started == program_count);
-          wait_cycles(20);
+          wait_cycles(delay);
           slave_reset_expected = 1'b1;
+          $display("s_axi_aresetn in cycle %0d, with %0d, %0d, %0d words out", cycle, received[0], received[1],
+                   received[2]);
           axi_reset(2);
         end
       end
@@ -1903,15 +1931,15 @@ module pcu_tb;
     pace_percent <= 70;
     set_modes(PACE_RANDOM, RECEIVE_RANDOM);
     pt_traffic <= 1'b1;
-    reset_in_traffic(1'b1, 1'b0, "scalars");
+    reset_in_traffic(1'b1, 1'b0, "scalars", 60);
     settle();
     clear_register_record();
     check_registers();
     run_case("scalars");
 
-    reset_in_traffic(1'b0, 1'b1, "scalars");
+    reset_in_traffic(1'b0, 1'b1, "scalars", 10);
 
-    reset_in_traffic(1'b1, 1'b1, "programs");
+    reset_in_traffic(1'b1, 1'b1, "programs", 200);
     settle();
     run_case("programs");
     probe_credits("resets");
@@ -1922,8 +1950,9 @@ module pcu_tb;
       for (int link = 0; link < 10; link++) begin
         link_skew[link] = trial == 0 ? link % 4 : trial == 1 ? 0 : $urandom_range(3);
       end
+      // The workload into slow receivers leaves the vector FIFOs full and credits out when rst_n comes
       set_modes(PACE_FULL, RECEIVE_RANDOM);
-      reset_in_traffic(1'b1, 1'b0, "programs");
+      reset_in_traffic(1'b1, 1'b0, "workload", 300);
       settle();
       run_case("programs");
       probe_credits($sformatf("link skews, trial %0d", trial));
@@ -1958,7 +1987,7 @@ module pcu_tb;
     pt_traffic = 1'b0;
     pt_drive_in_reset = 1'b0;
     bench_errors = 0;
-    watchdog_cycles = 200000;
+    watchdog_cycles = 60000;
     check_bursts = 1'b0;
     reset_low_edges = 0;
     since_release = -1;
