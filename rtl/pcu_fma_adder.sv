@@ -1,5 +1,5 @@
 // Compound adder of the FMA: x + y and x + y + 1 from one Kogge-Stone prefix tree.
-// The second sum is the end-around carry of an effective subtraction, so it must be ready as early as the first.
+// The second sum serves the end-around carry of an effective subtraction and costs one more gate per bit.
 module pcu_fma_adder (
   input  logic [53:0] x,
   input  logic [53:0] y,

@@ -138,11 +138,10 @@ module pcu_fma_stage1
   assign exponent_base = pinned ? 11'(exponent_c) : product_exponent + 11'sd27;
 
   // Addend alignment
-  // The shifter takes the low bits of the raw shift first, as they settle first, and the two clamps are applied
-  // after it.
+  // The shifter uses the low bits of the raw shift first, as they settle first, and the two clamps come after it.
+  // An effective subtraction complements the addend before the shifter, which then shifts in ones. That keeps the
+  // inverter row out of the path between the shifter and the 3:2 merge.
   assign addend_significand = {24{~c_zero}} & {1'b1, addend[22:0]};
-  // An effective subtraction complements the addend before the shifter, which then shifts in ones, so no inverter
-  // row sits between the shifter and the 3:2 merge.
   assign fill = {53{effective_subtraction}};
   assign alignment[0] = {addend_significand, 29'b0} ^ fill;
 
@@ -150,8 +149,9 @@ module pcu_fma_stage1
     assign alignment[k+1] = shift_raw[k] ? {fill[52:53-(1<<k)], alignment[k][52:(1<<k)]} : alignment[k];
   end
 
-  // Addend bit j falls to window bit 0 or below when the shift reaches 30 + j, so the sticky bit needs only the
-  // lowest set bit of the addend and not an OR over the shifted-out bits.
+  // Sticky bit of the alignment
+  // Addend bit j falls to window bit 0 or below once the shift reaches 30 + j. The sticky bit therefore needs only
+  // the lowest set bit of the addend, and no OR over the shifted-out bits.
   always_comb begin
     addend_lowest = 5'd23;
     for (int j = 22; j >= 0; j--) begin
@@ -175,7 +175,8 @@ module pcu_fma_stage1
 
   // 3:2 merge
   assign merged_sum = window_sum ^ window_carry ^ aligned_term;
-  assign merged_carry = {(window_sum & window_carry) | (window_sum & aligned_term) | (window_carry & aligned_term), 1'b0};
+  assign merged_carry = {(window_sum & window_carry) | (window_sum & aligned_term) | (window_carry & aligned_term),
+                         1'b0};
 
   pcu_fma_adder adder (
     .x(merged_sum),
@@ -186,14 +187,13 @@ module pcu_fma_stage1
   );
 
   // Magnitude selection and sign
-  // For a subtraction the adder holds P - C - 1 modulo 2^54, so a carry out means P > C and the end-around
-  // carry gives P - C. Without one, C - P is the complement of the sum. The second cycle applies the choice, to
-  // keep the late carry off 54 select lines here.
+  // For a subtraction the adder holds the product minus the addend minus one, modulo 2^54. A carry out means the
+  // product is larger, and the end-around carry gives the difference. Without one, the complement of the sum is the
+  // addend minus the product. The second cycle applies the choice, to keep the late carry off 54 select lines here.
   assign product_larger = adder_carry | merged_carry[54];
   assign take_plus_one = effective_subtraction & product_larger;
   assign take_complement = effective_subtraction & ~product_larger;
-
-  assign sign = effective_subtraction & ~product_larger ? addend_sign : product_sign;
+  assign sign = take_complement ? addend_sign : product_sign;
 
   // Leading zeros
   // A subtraction with the product larger takes the end-around carry, so its anticipation sees the carry vector with
@@ -214,6 +214,6 @@ module pcu_fma_stage1
     .count(count_sum_plus_one)
   );
 
-  assign leading_zeros = effective_subtraction & product_larger ? count_sum_plus_one : count_sum;
+  assign leading_zeros = take_plus_one ? count_sum_plus_one : count_sum;
 
 endmodule

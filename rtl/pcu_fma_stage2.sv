@@ -36,7 +36,11 @@ module pcu_fma_stage2 (
   logic signed [10:0] exponent_low;
   logic signed [10:0] exponent_middle;
   logic signed [10:0] exponent_high;
-  logic signed [10:0] exponent;
+  logic signed [10:0] exponent_at [3];
+  logic [2:0]         overflow_at;
+  logic [2:0]         underflow_at;
+  logic [1:0]         exponent_select;
+  logic [7:0]         exponent;
   logic               overflow;
   logic               underflow;
   logic [31:0]        normal_result;
@@ -89,7 +93,14 @@ module pcu_fma_stage2 (
   assign ones_prefix[0] = significand;
 
   for (genvar level = 0; level < 5; level++) begin : gen_ones
-    assign ones_prefix[level+1] = ones_prefix[level] & ((ones_prefix[level] << (1 << level)) | 23'((1 << (1 << level)) - 1));
+    localparam int DISTANCE = 1 << level;
+    for (genvar i = 0; i < 23; i++) begin : gen_bit
+      if (i >= DISTANCE) begin : gen_merge
+        assign ones_prefix[level+1][i] = ones_prefix[level][i] & ones_prefix[level][i-DISTANCE];
+      end else begin : gen_pass
+        assign ones_prefix[level+1][i] = ones_prefix[level][i];
+      end
+    end
   end
 
   assign incremented = significand ^ {ones_prefix[5][21:0], 1'b1};
@@ -103,16 +114,26 @@ module pcu_fma_stage2 (
   assign exponent_low = exponent_middle - 11'sd1;
   assign exponent_high = exponent_middle + 11'sd1;
 
+  for (genvar v = 0; v < 3; v++) begin : gen_range
+    assign overflow_at[v] = exponent_at[v] >= 11'sd255;
+    assign underflow_at[v] = exponent_at[v] <= 11'sd0;
+  end
+
+  assign exponent_at[0] = exponent_low;
+  assign exponent_at[1] = exponent_middle;
+  assign exponent_at[2] = exponent_high;
+
   always_comb begin
     case ({correction, round_carry})
-      2'b10: exponent = exponent_low;
-      2'b01: exponent = exponent_high;
-      default: exponent = exponent_middle;
+      2'b10: exponent_select = 2'd0;
+      2'b01: exponent_select = 2'd2;
+      default: exponent_select = 2'd1;
     endcase
   end
 
-  assign overflow = exponent >= 11'sd255;
-  assign underflow = exponent <= 11'sd0;
+  assign exponent = exponent_at[exponent_select][7:0];
+  assign overflow = overflow_at[exponent_select];
+  assign underflow = underflow_at[exponent_select];
 
   // Result select
   always_comb begin
@@ -121,7 +142,7 @@ module pcu_fma_stage2 (
     end else if (underflow) begin
       normal_result = {sign, 31'b0};
     end else begin
-      normal_result = {sign, exponent[7:0], fraction};
+      normal_result = {sign, exponent, fraction};
     end
   end
 
