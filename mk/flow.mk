@@ -7,10 +7,11 @@ TILE_CONFIG := flow/pcu_tile/config.mk
 TILE_RESULTS = $(TILE_WORK)/results/asap7/pcu_tile/$(TILE_VARIANT)
 TILE_REPORTS = $(TILE_WORK)/reports/asap7/pcu_tile/$(TILE_VARIANT)
 TILE_STAMPS = $(TILE_WORK)/stamps/$(TILE_VARIANT)
-TILE_ABSTRACT_DIR = $(TILE_WORK)/abstract
+TILE_ABSTRACT_DIR = $(TILE_WORK)/abstract$(if $(filter-out base,$(TILE_VARIANT)),/$(TILE_VARIANT))
 
-# Sources as the design description lists them, from another folder for a trial
-TILE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcu_tile.json"))["files"]))')
+# Sources as the design description lists them, or a trial's copy of both
+TILE_DESIGN ?= designs/pcu_tile.json
+TILE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TILE_DESIGN)"))["files"]))')
 TILE_VERILOG = $(patsubst rtl/%,$(TILE_RTL)/%,$(TILE_FILES))
 
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here.
@@ -28,7 +29,7 @@ TILE_FLOORPLAN_INPUTS = $(TILE_STAMPS)/synth.sha256 flow/common/scan.tcl \
 TILE_PLACE_INPUTS = $(TILE_STAMPS)/floorplan.sha256 flow/pcu_tile/place.tcl
 TILE_CTS_INPUTS = $(TILE_STAMPS)/place.sha256 flow/pcu_tile/clock.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-ci tile-abstract tile-check tile-paths FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-ci tile-abstract tile-check tile-paths tile-image FORCE
 FORCE:
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
@@ -41,17 +42,21 @@ $(TILE_STAMPS)/%.sha256: FORCE
 	@sha256sum $(TILE_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile: $* inputs changed"; fi
 
+$(TILE_STAMPS)/floorplan.sha256: $(TILE_RESULTS)/1_synth.odb
+$(TILE_STAMPS)/place.sha256: $(TILE_RESULTS)/2_floorplan.odb
+$(TILE_STAMPS)/cts.sha256: $(TILE_RESULTS)/3_place.odb
+
 # Synthesis
 $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth.sha256
 	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	grep -E "cells$$|Chip area" $(TILE_REPORTS)/synth_stat.txt | tail -2
 
 # Floorplan, scan flops, taps and power grid
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha256 $(TILE_RESULTS)/1_synth.odb
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha256
 	$(TILE_ORFS) do-floorplan
 
 # Global placement, with the chains stitched
-$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/place.sha256 $(TILE_RESULTS)/2_floorplan.odb
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_STAMPS)/place.sha256
 	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
@@ -59,7 +64,7 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb
 	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree and global route
-$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sha256 $(TILE_RESULTS)/3_place.odb
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sha256
 	$(TILE_ORFS) do-cts
 
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
@@ -74,6 +79,12 @@ tile-paths: $(TILE_RESULTS)/3_place.odb
 tile-check: $(TILE_RESULTS)/3_place.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan \
 	  CHECK_DATABASE=3_place.odb
+
+# Placement picture for the run records
+tile-image: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) RUN_LOG_NAME_STEM=3_image \
+	  IMAGE_DATABASE=$(abspath $(TILE_RESULTS))/3_place.odb IMAGE_BOXES=$(abspath $(TILE_REPORTS))/3_place_boxes.txt
+	klayout -zz -r flow/common/layout_image.py -rd boxes=$(TILE_REPORTS)/3_place_boxes.txt -rd png=$(TILE_REPORTS)/3_place.png
 
 # CI: the flow through global placement, the constraint, macro and supply checks with each SDC, and the
 # floorplan check

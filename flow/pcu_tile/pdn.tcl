@@ -15,7 +15,7 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 
 # M5 straps
 # VSS sits half a pitch from VDD, so each net has a strap every 5.4 um and no rail runs more than 2.7 um to one.
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid tile -layer M5 -width 0.216 -spacing 2.484 -pitch 5.4 -offset 1.2
 
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}

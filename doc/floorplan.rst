@@ -1,0 +1,176 @@
+Flensburg-PCU floorplan
+=======================
+
+The unit is a top level ``pcu`` with logic bands on its four sides around a 4 x 2 array of lane tiles ``pcu_tile``.
+Row 1 is mirrored about the x axis, so both rows present their own top edge to the spine, the 12 um channel between the
+rows that carries the shared issue fields and the configuration bus from the west band. The tile sections below are what
+the top builds on: the tile's outline, pins, power grid, scan chains and port budgets.
+
+Tile outline
+------------
+
+The tile holds logic only and routes on M2 to M5, which leaves M6 and M7 over it to the top. The flow sizes a square
+core from the synthesized cell area at 58% utilization and keeps a margin of 1.08 um (four rows) between core and die on
+every side. Nothing is placed in that margin, so the top's cells in the channels never abut tile cells.
+
+At *S* = 3 the synthesized tile is 3,098 um\ :sup:`2`, which gives a core of 73.1 um and an outline of 75.24 um
+square. Scan flops and port and repair buffers bring the placed utilization to 62.7%. The floorplan check holds
+it at 70% or less, to keep room for the clock tree and hold buffers on four routing layers.
+
+Tile pins
+---------
+
+Pins are placed by the flow's pin script in the order below and spread evenly over their edge on whole routing tracks,
+at least two tracks apart. The spine edge (the tile's north edge) has its pins on M5, and the east and west edges have
+theirs on M4. The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Reason
+   * - North (spine), west to east
+     - ``cfg_valid``, ``cfg_addr``, ``cfg_data``, ``in_index``, ``in_scalar``, ``clk``, ``rst_n``, ``scan_en``,
+       ``scan_in``, ``scan_out``, ``in_valid``, ``in_vec0``, ``in_vec1``, ``xlane_in2``
+     - The issue word and configuration bus come along the spine, and the clock near the middle of the edge is where
+       the top's tree drops into the tile. ``xlane_in2`` (partner 7 - *i*) comes from the tile straight across the spine.
+   * - East, north to south
+     - For each stage *s*: ``xlane_out`` and ``xlane_in1`` bits of stage *s*. Then ``out_word1``, ``out_word0``,
+       ``out_valid``
+     - Stages run from north to south. The result words go east to the output band.
+   * - West, north to south
+     - For each stage *s*: ``xlane_in0`` and ``xlane_in3`` bits of stage *s*
+     - In-row partners one tile away
+   * - South
+     - none
+     -
+
+A lane's in-row partners lie east for some lanes and west for others, so no pin side suits every lane. We put
+``xlane_out`` and ``xlane_in1`` (partner *i* xor 2, two tiles away) on the same edge, which keeps that link at exactly
+two tile pitches (180 um) in either direction. Partners *i* xor 1 and *i* - 1 are one tile away, and with their inputs on
+the west edge the longest of those links is 168 um, when the partner lies east. For example, lane 1 receives lane 0 on
+``xlane_in0`` over 12 um of channel, while lane 2 receives lane 3 over 168 um that cross lane 2 itself on M6.
+
+Tile power grid
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - VDD and VSS followpins on the row edges
+     - 0.018
+     - 0.54 each net
+   * - M5
+     - VDD and VSS straps over the whole core height, which are also the tile's supply pins
+     - 0.216
+     - 5.4 each net, VDD 2.7 east of VSS
+
+In tile coordinates the VSS straps are centred at x = 2.28 + 5.4 *k* um and the VDD straps at x = 4.98 + 5.4 *k* um,
+from y = 1.07 to 73.99 um at *S* = 3.
+
+The top's M8 stripes run east to west over the tiles, so each of them crosses every M5 strap, and the top's via stacks
+land where a stripe meets a strap of its own net. Each net's stripes are at most 20 um apart, with one within 10 um of
+each tile edge, and they are symmetric about the spine's centre line (Flensburg-PCU design review, DR-13). Because row 1
+is mirrored, both rows then see the same landing rows in tile coordinates, and the tile's own IR run is fed at those
+points: every strap x above, at every landing row y.
+
+We estimate the drop along a strap at about 14 mA a tile. Each strap serves a 5.4 um band, so it collects about 13 uA
+per um of length, and the 0.216 um strap has about 2.1 ohm per um. Between two landings 20 um apart the worst drop is
+13 uA/um x 2.1 ohm/um x (20 um)\ :sup:`2` / 8 = 1.4 mV, which is 0.22% of 0.63 V. A strap end fed from 10 um away
+drops the same. No rail runs more than 2.7 um to a strap of its net. That leaves about half of the tile's 0.5% share of
+the IR limit to the vias and followpins.
+
+Tile scan chains
+----------------
+
+Every flop is a scan flop (``SDFHx1``), swapped in after floorplanning. After global placement the flops are sorted
+west to east and cut into two equal halves. Chain 0 is the west half and chain 1 the east half, and each is stitched in
+serpentine order through 5.4 um bands from north to south, from ``scan_in[k]`` to ``scan_out[k]``. ``SDFHx1`` has only a
+QN output, so each flop inverts what it passes on, and a value shifted in reaches flop *n* of a chain inverted *n*
+times. At *S* = 3 the chains are 1,488 and 1,489 flops long.
+
+Tile port budgets
+-----------------
+
+The tile's budgets count from the mean clock arrival at its registers. The top drives the tile's clock pin early by the
+tile's insertion delay, so top registers, tile registers and macros see the same edge. One cycle is 1,176 ps, and
+1,141 ps remain after the 35 ps setup uncertainty. The 5% derates apply inside each part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Far end
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``in_valid``, ``in_vec0``, ``in_vec1``, ``in_scalar``, ``in_index``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``
+     - Issue register and configuration bus register in the west band
+     - 700, 20
+     -
+   * - ``rst_n``, ``scan_en``
+     - Reset register and scan enable in the south band
+     - 700, 20
+     -
+   * - ``xlane_in0`` to ``xlane_in3``
+     - Partner's cross-lane register
+     - 500, 20
+     -
+   * - ``xlane_out``
+     - Partner's FU input register
+     -
+     - 891, -20
+   * - ``out_valid``, ``out_word0``, ``out_word1``
+     - Output registers in the east band
+     -
+     - 700, -20
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - Top scan flops
+     - 700, 20
+     - 700, -20
+   * - ``scan_in``, ``scan_out`` in ``shift`` (10 ns clock)
+     - Top scan flops
+     - 5,000, 20
+     - 5,000, -20
+
+Issue word and configuration bus. The farthest tile pin is about 360 um from the west band (the band, three tile pitches
+of 90 um along the spine, and up to a tile width along the spine edge). Repeated in the spine, that is about 250 ps with
+the register's clock-to-output. Inside the tile each of these inputs goes straight into the tile input register or the
+configuration bus register, both placed at the spine edge. We give the top 700 ps and leave 441 ps to the tile, which
+uses under 150 ps. ``rst_n`` and ``scan_en`` come from the south band over a similar distance and get the same budget.
+
+Result words. The tile output register drives its pins on the east edge, and the output band is up to 360 um away (from
+tile column 0), with the scalar output selection in front of the output register. The top gets 700 ps, and the tile
+keeps 441 ps for clock-to-output and its own wire to the east edge.
+
+Cross-lane. This is the one port path that spans the sending tile, the top and the receiving tile in one cycle: the
+partner's cross-lane register, its ``xlane_out`` pin, up to 180 um of top wire over a neighbouring tile with one repeater
+in the channel, the receiving tile's ``xlane_in`` pin, operand select and the FU input register. We split the 1,141 ps
+as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ps)
+   * - Sender, clock to ``xlane_out`` pin
+     - 250
+   * - Top wire between the pins
+     - 250
+   * - Receiver, ``xlane_in`` pin to FU input register with its setup
+     - 641
+
+The input delay of ``xlane_in`` is the sender's part plus the wire, 500 ps, and the output delay of ``xlane_out`` is
+the wire plus the receiver's part, 891 ps. Both tiles are the same block, so the two budgets meet exactly in one cycle.
+
+Hold. Every input has a minimum delay of 20 ps, about the fastest clock-to-output of an LVT flop at FF with no wire.
+Every output has a minimum delay of -20 ps, so no output of the tile changes earlier than 30 ps after the clock edge
+(20 ps and the 10 ps hold uncertainty). That covers the 20 ps that the receiving tile assumes on ``xlane_in``.
+
+Scan. In ``shift`` both clocks run at 10 ns, and the scan ports get 5,000 ps as at the top. In ``func`` they have the
+budget of the other control inputs.
