@@ -36,7 +36,8 @@ lengths below cover those registers, the tile pipeline and the write handshake b
    * - ``rst_n``
      - 4 cycles of ``clk``
      - Every valid, credit, count, pointer and state bit at the top and in the tiles, every configuration register (to
-       zero), the pass-through valid and credit stages, and the write and read echoes of the configuration unit.
+       zero), and the pass-through valid and credit stages. The write and read echoes of the configuration unit follow
+       their toggles while it is asserted.
    * - ``s_axi_aresetn``
      - 2 cycles of ``s_axi_aclk``
      - The AXI4-Lite slave: its handshake state, response valids and request toggles.
@@ -49,8 +50,8 @@ A reset of one domain alone behaves as follows.
 - ``rst_n`` alone ends any program, drops every vector and scalar word in the FIFOs, lanes and output buffers, zeroes the
   output credit counters and all configuration, and restarts the input credit bursts. Because it is the fabric reset, the
   link partners are reset with it. A write or read that the AXI4-Lite slave has accepted but the core has not yet answered
-  is answered with SLVERR (and ``s_axi_rdata`` zero), and changes no register. While the core is in reset the slave
-  accepts no new request (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low).
+  is answered with SLVERR (and ``s_axi_rdata`` zero), and changes no register. The slave samples ``rst_n`` itself, so a handshake on the edge that first samples it low is still
+  accepted and is answered as cut off. From the next edge on, while the core is in reset, the slave accepts no new request (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low).
 - ``s_axi_aresetn`` alone drops the slave's accepted requests and pending responses. A request that the core has already
   applied stays applied. No request is replayed or applied late: while either reset is asserted, the core's echo of each
   request toggle follows the toggle.
@@ -344,7 +345,8 @@ Once issued, a vector never stalls:
 
 *S* is the number of stages of a tile. A scalar output word that enters an empty buffer while its link holds a credit leaves
 in cycle *t*\ +5+3\ *S*. Otherwise it waits in the buffer, oldest first. A ``sout*_credit`` pulse in cycle *c* can send a
-word in cycle *c*\ +2. The vector output needs at least 3\ *S*\ +9 credits from its receiver to run at one vector a cycle.
+word in cycle *c*\ +2. The vector output needs at least 3\ *S*\ +9 credits from its receiver to run at one vector a cycle. An output link
+counts at most 255 credits, so a receiver must not grant more.
 
 Pass-through
 ------------
@@ -367,7 +369,7 @@ The two index words that travel with each vector are the values, at its issue, o
 ``LOOP.INDEX1`` name.
 
 The unit is busy (``STATUS.BUSY``) while it is issuing, while any issued vector has not left the lanes and the output
-register, and while either scalar output buffer holds a word. ``STATUS.DONE`` sets in the cycle after busy falls and stays
+register, and while either scalar output buffer or scalar output register holds a word. ``STATUS.DONE`` sets in the cycle after busy falls and stays
 set until the next start or a reset. ``CTRL.STOP`` clears ``STATUS.ISSUING`` at once. The vectors in flight still drain, so
 a program that waits on an input that never comes can be ended without a reset.
 
