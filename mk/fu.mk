@@ -12,6 +12,7 @@ fu-vectors:
 	PYTHONPYCACHEPREFIX=$(abspath $(FU_BUILD))/pycache $(PYTHON3) model/gen_fu_vectors.py --output $(FU_VECTORS)
 
 test-fu: fu-vectors
+	mkdir -p $(FU_BUILD)
 	$(VERILATOR) --binary --timing -j 4 -Wno-fatal --top-module pcu_fu_tb \
 	  --Mdir $(FU_BUILD)/obj_dir -o pcu_fu_tb $(FU_RTL) tb/unit/pcu_fu_tb.sv
 	$(FU_BUILD)/obj_dir/pcu_fu_tb +vectors=$(FU_VECTORS) | tee $(FU_BUILD)/test-fu.log
