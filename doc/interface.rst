@@ -575,7 +575,9 @@ Floating-point rules:
   0x00000000, not the 0x00800000 that rounding on the subnormal grid would give.
 - An exact zero sum is +0, unless both addends are zero and negative, which gives -0. A product's sign is the xor of its
   operands' signs, also when it is zero.
-- A NaN input, infinity minus infinity, and zero times infinity give 0x7FC00000. Every NaN result is 0x7FC00000.
+- A NaN input, infinity minus infinity, and zero times infinity give 0x7FC00000. Every NaN result of a floating-point
+  operation is 0x7FC00000. ``PASS`` and the logic operations are not floating-point operations and move the bits
+  unchanged, NaN or not.
 - ``FMIN`` and ``FMAX`` give 0x7FC00000 if either input is NaN, and otherwise the smaller or larger input after flushing,
   with -0 below +0. Compares give 0 if either input is NaN, and treat -0 and +0 as equal.
 - ``FSUB`` is ``FADD`` with the sign of B inverted.
