@@ -1,0 +1,68 @@
+# pcu top level on ASAP7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/pcu
+
+export DESIGN_NAME = pcu
+export DESIGN_NICKNAME = pcu
+export PLATFORM = asap7
+
+# Design
+# The top reads every RTL file but the tile's own. The tile is a black box from its Liberty view, and the
+# front end gets a port-only copy of its header, written by mk/top.mk.
+TILE_ONLY_RTL := $(shell cd $(PROJECT_ROOT) && python3 -c 'import json; \
+	print(" ".join(f for f in json.load(open("designs/pcu_tile.json"))["files"] if f not in ("rtl/pcu_pkg.sv", "rtl/pcu_clock_gate.sv")))')
+TILE_PORTS = $(WORK_HOME)/pcu_tile_ports.sv
+export VERILOG_FILES = $(filter-out $(addprefix $(PROJECT_ROOT)/,$(TILE_ONLY_RTL)),$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))) \
+	$(TILE_PORTS)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pcu_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+
+# Hardened tile and FIFO macro
+# The tile's abstract comes from its own flow. TILE_ABSTRACT can point elsewhere while that flow has none.
+TILE_ABSTRACT ?= $(PROJECT_ROOT)/build/pcu_tile/abstract
+export TILE_LEF = $(TILE_ABSTRACT)/pcu_tile.lef
+export TILE_LIB_SLOW = $(TILE_ABSTRACT)/pcu_tile_slow.lib
+export TILE_LIB_FAST = $(TILE_ABSTRACT)/pcu_tile_fast.lib
+FIFO_MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+FIFO_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(FIFO_MACRO_LEF) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(FIFO_MACRO_LIB) $(TILE_LIB_SLOW)
+export GDS_ALLOW_EMPTY = fakeregfile.*
+
+# Corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FIFO_MACRO_LIB) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FIFO_MACRO_LIB) $(TILE_LIB_FAST)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Synthesis
+# Unit hierarchy is kept so that the floorplan can fence each unit by its instance names.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export PDN_TCL = $(TOP_FLOW)/power_grid.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/power_sources.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_port_buffers.tcl
+export DONT_BUFFER_PORTS = 1
+export PRE_RESIZE_TCL = $(TOP_FLOW)/constraints.tcl
+export PLACE_DENSITY = 0.45
+# Routability-driven inflation made global placement diverge inside the narrow bands (GPL-0307).
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,82 @@
+# Tile array, FIFO macro columns and unit regions of the top
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+
+proc instances_of {master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getMaster] eq $master} { lappend names [$inst getName] }
+    }
+    return [lsort -dictionary $names]
+}
+
+# Lane tiles
+set tiles [instances_of $::tile_master]
+if {[llength $tiles] != 8} { error "expected 8 pcu_tile instances, found [llength $tiles]" }
+foreach name $tiles {
+    if {![regexp {(\d+)\D*$} $name -> lane]} { error "no lane number in $name" }
+    place_macro -macro_name $name -location [tile_origin $lane] -orientation [tile_orientation $lane]
+}
+
+# FIFO macros
+# Mirrored about the y axis, so that their pins face east towards the FIFO logic.
+set macros [instances_of $::fifo_master]
+if {[llength $macros] != 8} { error "expected 8 fakeregfile_64x64 instances, found [llength $macros]" }
+foreach name $macros {
+    if {![regexp {vin(\d).*?(\d+)\D*$} $name -> fifo macro]} { error "no FIFO and macro number in $name" }
+    place_macro -macro_name $name -location [fifo_origin $fifo $macro] -orientation MY
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        puts [format "%-40s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns $y]]
+    }
+}
+
+# Unit regions
+# Each unit is kept in the band that the data flow gives it, and a cell joins the first band that claims it. The
+# pass-through's stage 1 registers go north and the rest of it, stage 2 and its data gating, goes south. Repair
+# buffers and the top's reset register stay free, and the channels between the tiles hold no region.
+set array_top 0
+set array_bottom $::die_height
+foreach name $tiles {
+    set box [[$block findInst $name] getBBox]
+    set array_top [expr {max($array_top, [ord::dbu_to_microns [$box yMax]])}]
+    set array_bottom [expr {min($array_bottom, [ord::dbu_to_microns [$box yMin]])}]
+}
+set array_right [expr {$::array_x + $::array_width}]
+set bands [dict create \
+    west  [list 0 0 $::array_x $::die_height] \
+    east  [list $array_right 0 $::die_width $::die_height] \
+    north [list $::array_x $array_top $array_right $::die_height] \
+    south [list $::array_x 0 $array_right $array_bottom]]
+set units {
+    west  {u_vin0/ u_vin1/ gen_sin u_issue/ u_issue_register/}
+    east  {u_output/ u_sout0/ u_sout1/}
+    north {u_passthrough/north_ u_passthrough/pt_in_credit}
+    south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/}
+}
+dict for {band prefixes} $units {
+    set region [odb::dbRegion_create $block $band]
+    lassign [dict get $bands $band] x0 y0 x1 y1
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] \
+        [ord::microns_to_dbu $y1]
+    set group [odb::dbGroup_create $region $band]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
+        set name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string first $prefix $name] == 0} {
+                $group addInst $inst
+                incr count
+                break
+            }
+        }
+    }
+    if {$count == 0} { error "no cell matches the $band band's units ($prefixes)" }
+    puts [format "%-5s band %7.2f %7.2f %7.2f %7.2f: %6d cells" $band $x0 $y0 $x1 $y1 $count]
+}

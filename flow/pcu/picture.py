@@ -1,0 +1,66 @@
+# Pictures of the top for the run records: the layout of a DEF, or the M6 demand map of a trial route
+# klayout -zz -rd def_path=DEF -rd lefs="LEF ..." -rd out=PNG -r flow/pcu/picture.py
+# klayout -zz -rd demand=CSV -rd out=PNG -r flow/pcu/picture.py
+import csv
+import pya
+
+WIDTH, HEIGHT = 1600, 900
+
+
+def layout_picture(def_path, lef_paths, out_path):
+    options = pya.LoadLayoutOptions()
+    options.lefdef_config.lef_files = lef_paths.split()
+    options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.produce_via_geometry = False
+    view = pya.LayoutView()
+    view.load_layout(def_path, options, True)
+    view.max_hier()
+    view.add_missing_layers()
+    view.zoom_fit()
+    view.save_image(out_path, WIDTH, HEIGHT)
+
+
+# Demand over usable tracks, and the colour of each band
+SHADES = [(0.5, 0x2c7bb6), (0.75, 0xabd9e9), (0.9, 0xfdae61), (1.0, 0xf46d43), (None, 0xd7191c)]
+
+
+def demand_picture(csv_path, out_path):
+    layout = pya.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("pcu_m6_demand")
+    blocks = layout.layer(1, 0)
+    shade_layers = [layout.layer(10 + index, 0) for index in range(len(SHADES))]
+    with open(csv_path) as table:
+        for row in csv.DictReader(table):
+            box = pya.DBox(float(row["x0_um"]), float(row["y0_um"]), float(row["x1_um"]), float(row["y1_um"]))
+            if row["layer"] == "block":
+                top.shapes(blocks).insert(box)
+            elif row["layer"] == "M6":
+                share = int(row["demand"]) / int(row["capacity"])
+                index = next(i for i, (limit, _) in enumerate(SHADES) if limit is None or share <= limit)
+                top.shapes(shade_layers[index]).insert(box)
+    view = pya.LayoutView()
+    view.show_layout(layout, False)
+    view.set_config("background-color", "#ffffff")
+    for index, (_, colour) in enumerate(SHADES):
+        node = pya.LayerPropertiesNode()
+        node.source = "%d/0" % (10 + index)
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+    node = pya.LayerPropertiesNode()
+    node.source = "1/0"
+    node.fill_color = 0x000000
+    node.frame_color = 0x000000
+    node.dither_pattern = 1
+    node.width = 2
+    view.insert_layer(view.end_layers(), node)
+    view.zoom_fit()
+    view.save_image(out_path, WIDTH, HEIGHT)
+
+
+if "demand" in globals():
+    demand_picture(demand, out)
+else:
+    layout_picture(def_path, lefs, out)

@@ -1,0 +1,84 @@
+# Top power grid: M8 and M9 over the die, M5 straps in the bands, via stacks into the tiles and FIFO macros
+source [file join [file dirname [info script]] setup.tcl]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell rails and M5 straps
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+
+# M8 stripes
+# Over each tile row, every net gets a stripe within 10 um of both tile edges and at most 20 um between stripes.
+# The south row takes the mirror image of the north row about the spine, so both rows land their via stacks at the
+# same tile coordinates. The bands get stripes of their own at the same spacing.
+set m8_width 1.0
+set edge_offset 3.0
+set pair_offset 3.0
+set span [expr {$::tile_height - 2 * $edge_offset - $pair_offset}]
+set stripes_per_net [expr {int(ceil($span / 20.0)) + 1}]
+set m8_pitch [expr {$span / ($stripes_per_net - 1)}]
+set ::m8_tile_offsets {}
+for {set k 0} {$k < $stripes_per_net} {incr k} {
+    set low [expr {$edge_offset + $k * $m8_pitch}]
+    lappend ::m8_tile_offsets [list VDD $low] [list VSS [expr {$low + $pair_offset}]]
+}
+# The rows' spine edges come from the placed tiles, since placement snaps each row to its own tracks.
+set north_row_edge $::die_height
+set south_row_edge 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] ne $::tile_master} { continue }
+    set box [$inst getBBox]
+    if {[ord::dbu_to_microns [$box yMin]] > $::spine_centre} {
+        set north_row_edge [expr {min($north_row_edge, [ord::dbu_to_microns [$box yMin]])}]
+    } else {
+        set south_row_edge [expr {max($south_row_edge, [ord::dbu_to_microns [$box yMax]])}]
+    }
+}
+set m8_stripes {}
+foreach stripe $::m8_tile_offsets {
+    lassign $stripe net offset
+    lappend m8_stripes [list $net [expr {$north_row_edge + $offset}]] [list $net [expr {$south_row_edge - $offset}]]
+}
+set north_edge [expr {$north_row_edge + $::tile_height}]
+set south_edge [expr {$south_row_edge - $::tile_height}]
+for {set y [expr {$north_edge + $edge_offset}]} {$y < $::die_height - 2.0} {set y [expr {$y + $m8_pitch}]} {
+    lappend m8_stripes [list VDD $y] [list VSS [expr {$y + $pair_offset}]]
+}
+for {set y [expr {$south_edge - $edge_offset}]} {$y > 2.0} {set y [expr {$y - $m8_pitch}]} {
+    lappend m8_stripes [list VDD $y] [list VSS [expr {$y - $pair_offset}]]
+}
+# pdngen counts a stripe's offset from the core's lower edge to its centre line.
+set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+foreach stripe $m8_stripes {
+    lassign $stripe net y
+    add_pdn_stripe -grid top -layer M8 -width $m8_width -offset [expr {$y - $core_y}] -pitch $::die_height \
+        -number_of_straps 1 -nets $net
+}
+
+# M9 stripes and supply pins
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+
+# Connections above the rails
+# The cut pitches keep the kit's via spacing rules on V6 and V8, which pdngen's default arrays break.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles
+# Their M5 straps join the M8 stripes through stacks. M6 and M7 over the tiles stay free for signals otherwise.
+define_pdn_grid -macro -cells pcu_tile -name tile -voltage_domains CORE -halo {0 0 0 0}
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+
+# FIFO macros
+# Their M4 pins get M5 straps of their own, stacked up to the M8 stripes.
+define_pdn_grid -macro -cells fakeregfile_64x64 -name fifo -voltage_domains CORE \
+    -halo [lrepeat 4 $::macro_halo]
+add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M8} -cut_pitch 0.078
