@@ -174,3 +174,151 @@ Every output has a minimum delay of -20 ps, so no output of the tile changes ear
 
 Scan. In ``shift`` both clocks run at 10 ns, and the scan ports get 5,000 ps as at the top. In ``func`` they have the
 budget of the other control inputs.
+
+Top outline
+-----------
+
+The top's outline is computed by the floorplan script from the tile's real size and four bands, and is fixed at RTL
+freeze. The width is rounded to a multiple of 0.432 um (site and M5 pitch) and the height to 2.16 um (row and M4 pitch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size (um)
+     - Holds
+   * - Tile array
+     - 4 *W* + 3 x 12 by 2 *H* + 12
+     - Eight tiles, 12 um channels, the spine between the rows
+   * - West band
+     - 4 x 2 + 2 x 8.36 + 23 = 47.72
+     - Two FIFO macro columns with their 2 um halos, then the vector FIFO logic, scalar FIFOs, issue unit and issue
+       register
+   * - East band
+     - 15
+     - Output unit and both scalar output buffers
+   * - North band
+     - 15
+     - Pass-through stage 1
+   * - South band
+     - 45
+     - Pass-through stage 2, AXI4-Lite slave, configuration, counter chain, clock and reset entry
+
+With the planned tile of 77.76 um the die is 409.968 x 226.8 um (1.81:1). With the tile at *S* = 3 (75.24 um) it
+becomes 399.6 x 222.48 um.
+
+Row 0 (lanes 0 to 3, west to east) is the south row and is placed as drawn. Row 1 (lanes 7 to 4, west to east) is the
+north row and is mirrored about the x axis. Both rows then show the tile's north edge, with the issue, configuration and
+clock pins, to the spine, and lane *i* sits across the spine from lane 7 - *i*. The tiles are placed with
+``place_macro``, which puts the mirrored row on its own tracks. The channels come out at 12.0 um between columns and
+11.976 um across the spine.
+
+FIFO macros
+-----------
+
+The two FIFOs take one column each at the west edge, ``vin0`` outside and ``vin1`` inside, both mirrored about the y
+axis so that the macros' pins face east. Macro *k* holds lanes 2\ *k* and 2\ *k* + 1, so macros 0 and 1 face row 0 and
+macros 2 and 3 face row 1, and each column runs from macro 0 in the south to macro 3 in the north. A column is
+4 x 28 + 5 x 2 = 122 um tall and is centred on the spine. The outer column's pins reach the FIFO logic over the inner
+column on M5 and M6.
+
+Unit regions
+------------
+
+Each unit of the top is held in its band by a region found from the instance names. A cell joins the first band that
+claims it, in the order of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Instances
+   * - West
+     - ``u_vin0``, ``u_vin1``, ``gen_sin``, ``u_issue``, ``u_issue_register``
+   * - East
+     - ``u_output``, ``u_sout0``, ``u_sout1``
+   * - North
+     - ``u_passthrough/north_*``, ``u_passthrough/pt_in_credit`` (stage 1 registers)
+   * - South
+     - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``
+
+The regions run to the die edges, so the port buffers are added before global placement and each joins the band of its
+pin's edge. Without that, global placement could not bring a buffer to its pin and diverged (GPL-0305). Repair buffers,
+clock gates outside the units and the top's reset register stay free and may use the channels.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - West
+     - M6
+     - ``vin0_data`` and ``vin1_data`` bits interleaved beside the macro row that stores them, ``sin0`` and ``sin1``
+       with ``vin0`` valid and credit north of the macro columns, ``sin2`` and ``sin3`` with ``vin1`` valid and credit
+       south of them
+   * - East
+     - M4
+     - ``vout_data`` lanes 0 to 3 beside row 0 and lanes 4 to 7 beside row 1, ``vout_valid`` and ``vout_credit`` at
+       the spine, ``sout0`` below the array and ``sout1`` above it
+   * - North
+     - M7
+     - ``pt_in_data``, ``pt_in_valid``, ``pt_in_credit`` at a 0.512 um pitch, in two halves around a 32 um gap
+   * - South
+     - M7, M5
+     - ``pt_out_*`` at the same x as their ``pt_in_*`` partners, so that stacked units abut. In the gap, on M5: the
+       AXI4-Lite write channels, ``clk``, ``rst_n``, ``scan_en``, ``s_axi_aclk``, ``s_axi_aresetn``, the scan ports and
+       the AXI4-Lite read channels, west to east
+
+Top power grid
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - Followpins in the top's own rows
+     - 0.018
+     - 0.54 each net
+   * - M5
+     - Straps in the bands and channels, and over the FIFO macros to reach their M4 pins
+     - 0.12
+     - 4.32 (2.16 over the macros)
+   * - M8
+     - VDD and VSS stripes over the whole die
+     - 1.0
+     - see below
+   * - M9
+     - VDD and VSS stripes and the top's supply pins
+     - 1.6
+     - 20 each net
+
+Over each tile row a net's first stripe is 3 um (VDD) or 6 um (VSS) from the row's spine edge and its stripes are
+spaced evenly, (*H* - 9) / (*n* - 1) apart with *n* the smallest count that keeps the spacing at 20 um or less. For
+*H* = 77.76 um that is five stripes of each net, 17.19 um apart, and the last one lies 3 um (VSS) or 6 um (VDD) inside
+the far edge. The south row takes the mirror image of the north row about the spine, so every tile sees the same
+stripes in its own coordinates. The bands get stripe pairs at the same spacing. The tiles' M5 straps meet the M8 stripes
+through via stacks, and no other shape of the top lies on M6 or M7 over the tiles.
+
+After the grid is built, the flow collects the via stacks that land on each tile's M5 straps, turns them into tile
+coordinates and stops if any tile differs from the others. The points go to ``pcu_tile_power_sources.toml`` in the
+top's results folder, in the form of ``power.sources`` for the tile's own IR run.
+
+The plan also had M6 straps in the bands. pdngen could not close its channel repair with them between the tiles
+(PDN-0179), and the M8 stripes already spread the supply sideways every 20 um, so the top has none. M6 stays free for
+the west-edge inputs over the macros.
+
+Routing
+-------
+
+The top routes signals on M2 to M7. Over the tiles only M6 (horizontal) and M7 (vertical) are free, less the via stacks
+under the M8 stripes. Each stack blocks about 1 um of M6 across the tile at every strap, so about 16 tracks per stripe
+or 160 of a row's 1,215 M6 tracks. The plan's estimate of 770 wires across the middle of a row (512 cross-lane, 128 FIFO
+slices, 128 result words) is checked against the remaining tracks at the first trial global route.
