@@ -592,6 +592,53 @@ module pcu_tb;
     end
   endtask
 
+  // Output words sent after a stall, each against the credit that let it go. A vout credit in cycle c lets a
+  // vector issue in c+1, and a sout credit lets a buffered word leave in c+2.
+  logic measure_release[OUTPUTS];
+  longint release_credit[OUTPUTS][64];
+  int release_credits[OUTPUTS];
+  int release_words[OUTPUTS];
+  logic output_credit[OUTPUTS];
+  int release_delay[OUTPUTS];
+
+  assign output_credit = '{vout_credit, sout0_credit, sout1_credit};
+  assign release_delay = '{6 + 3 * STAGES, 2, 2};
+
+  always @(negedge clk) begin
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (measure_release[o] && output_credit[o] && release_credits[o] < 64) begin
+        release_credit[o][release_credits[o]] = cycle - 1;
+        release_credits[o]++;
+      end
+      if (measure_release[o] && output_valid[o] && release_words[o] < 12) begin
+        if (release_words[o] >= release_credits[o]) begin
+          fail($sformatf("output %0d: word after a stall with no credit returned", o));
+        end else if (cycle != release_credit[o][release_words[o]] + release_delay[o]) begin
+          fail($sformatf("output %0d: credit of cycle %0d sent a word in cycle %0d, expected %0d", o,
+                         release_credit[o][release_words[o]], cycle,
+                         release_credit[o][release_words[o]] + release_delay[o]));
+        end
+        release_words[o]++;
+      end
+    end
+  end
+
+  task automatic release_output(input int o);
+    release_credits[o] = 0;
+    release_words[o] = 0;
+    measure_release[o] <= 1'b1;
+    receive_mode[o] <= RECEIVE_FAST;
+  endtask
+
+  task automatic end_release();
+    for (int o = 0; o < OUTPUTS; o++) begin
+      if (measure_release[o] && release_words[o] < 12) begin
+        fail($sformatf("output %0d: only %0d words after the stall", o, release_words[o]));
+      end
+      measure_release[o] <= 1'b0;
+    end
+  endtask
+
   // Steady-state throughput window
   logic window_armed;
   longint window_start;
@@ -1136,9 +1183,10 @@ module pcu_tb;
       fail($sformatf("%s: %0d vectors issued with vout holding %0d credits", what,
                      expected[0] + credits[0] - 64 + count - expected[0], expected[0]));
     end
-    receive_mode[0] <= RECEIVE_FAST;
+    release_output(0);
     wait_idle(5000);
     wait_cycles(20);
+    end_release();
     check_counts({what, ", vout probe"});
 
     // Scalar outputs
@@ -1164,10 +1212,11 @@ module pcu_tb;
       fail($sformatf("%s: %0d vectors issued into the scalar outputs, expected %0d", what,
                      credits[0] - 64 + count, issued));
     end
-    receive_mode[1] <= RECEIVE_FAST;
-    receive_mode[2] <= RECEIVE_FAST;
+    release_output(1);
+    release_output(2);
     wait_idle(5000);
     wait_cycles(20);
+    end_release();
     check_counts({what, ", scalar probe"});
   endtask
 
@@ -1682,10 +1731,16 @@ module pcu_tb;
       fail($sformatf("stopped program: %0d vectors out, %0d vin0 credits", received[0], credits[0]));
     end
 
-    // STOP while vectors are in flight: every issued vector still leaves
+    // STOP while vectors are in flight: every issued vector still leaves. Start clears DONE, and STOP clears
+    // ISSUING at once.
     write_register(CTRL, 32'h1, OKAY);
+    expect_register(STATUS, 32'h5);
     available[0] <= 60;
     write_register(CTRL, 32'h2, OKAY);
+    read_status(value);
+    if (value[2]) begin
+      fail($sformatf("STATUS reads %h after STOP", value));
+    end
     wait_idle(2000);
     wait (sent[0] == 60);
     wait_cycles(20);
@@ -1884,6 +1939,20 @@ module pcu_tb;
       fail($sformatf("TRIP0 reads %h in the first cycle after rst_n", value));
     end
 
+    // A program that starts during the input credit burst, with the tile configuration at its reset value
+    // of zero, which passes vin0 to vout. The credits of popped entries must follow the burst.
+    pass_program_data(100, 0, 0);
+    set_modes(PACE_FULL, RECEIVE_FAST);
+    axi.drive_point();
+    fabric_reset(4);
+    pass_program_streams(100, 100, 3'b001);
+    write_register(TRIP0, 32'd100, OKAY);
+    write_register(ENABLE, 32'h0000_0101, OKAY);
+    write_register(CTRL, 32'h1, OKAY);
+    wait_idle(2000);
+    wait_cycles(20);
+    check_counts("program during the credit burst");
+
     // An access in the first cycle after s_axi_aresetn ends
     axi_reset(2);
     write_register(TRIP0, 32'h0BAD_CAFE, OKAY);
@@ -1933,6 +2002,7 @@ module pcu_tb;
     pt_traffic <= 1'b1;
     reset_in_traffic(1'b1, 1'b0, "scalars", 60);
     settle();
+    expect_register(STATUS, '0);
     clear_register_record();
     check_registers();
     run_case("scalars");
@@ -1993,6 +2063,7 @@ module pcu_tb;
     since_release = -1;
     measure_latency = 1'b0;
     arrival = '{default: -1};
+    measure_release = '{default: 1'b0};
     worst_vector_latency = 0;
     latency_samples = 0;
     measure_output_latency = 1'b0;
