@@ -197,7 +197,6 @@ module pcu_tb;
   int output_limit[OUTPUTS];
   logic free_enable[OUTPUTS];
   logic give_enable[OUTPUTS];
-  int burst_phase[OUTPUTS];
   int received[OUTPUTS];
   int granted[OUTPUTS];
   int held[OUTPUTS];
@@ -312,33 +311,33 @@ module pcu_tb;
   );
 
   // Input ports, from the models or from noise
-  assign vin0_data = scramble ? {8{noise[31:0]}} : model_vin0_data;
-  assign vin0_valid = scramble ? noise[32] : model_vin0_valid;
-  assign vin1_data = scramble ? {8{noise[63:32]}} : model_vin1_data;
-  assign vin1_valid = scramble ? noise[33] : model_vin1_valid;
-  assign sin0_data = scramble ? noise[95:64] : model_sin_data[0];
-  assign sin0_valid = scramble ? noise[34] : model_sin_valid[0];
-  assign sin1_data = scramble ? noise[127:96] : model_sin_data[1];
-  assign sin1_valid = scramble ? noise[35] : model_sin_valid[1];
-  assign sin2_data = scramble ? noise[159:128] : model_sin_data[2];
-  assign sin2_valid = scramble ? noise[36] : model_sin_valid[2];
-  assign sin3_data = scramble ? noise[191:160] : model_sin_data[3];
-  assign sin3_valid = scramble ? noise[37] : model_sin_valid[3];
-  assign vout_credit = scramble ? noise[38] : model_vout_credit;
-  assign sout0_credit = scramble ? noise[39] : model_sout0_credit;
-  assign sout1_credit = scramble ? noise[40] : model_sout1_credit;
-  assign pt_in_data = scramble ? {2{noise[1023:768]}} : model_pt_in_data;
-  assign pt_in_valid = scramble ? noise[41] : model_pt_in_valid;
-  assign pt_out_credit = scramble ? noise[42] : model_pt_out_credit;
-  assign s_axi_awaddr = scramble ? noise[203:192] : master_awaddr;
-  assign s_axi_awvalid = scramble ? noise[43] : master_awvalid;
-  assign s_axi_wdata = scramble ? noise[255:224] : master_wdata;
-  assign s_axi_wstrb = scramble ? noise[211:208] : master_wstrb;
-  assign s_axi_wvalid = scramble ? noise[44] : master_wvalid;
-  assign s_axi_bready = scramble ? noise[45] : master_bready;
-  assign s_axi_araddr = scramble ? noise[299:288] : master_araddr;
-  assign s_axi_arvalid = scramble ? noise[46] : master_arvalid;
-  assign s_axi_rready = scramble ? noise[47] : master_rready;
+  assign vin0_data = scramble ? noise[255:0] : model_vin0_data;
+  assign vin1_data = scramble ? noise[511:256] : model_vin1_data;
+  assign sin0_data = scramble ? noise[543:512] : model_sin_data[0];
+  assign sin1_data = scramble ? noise[575:544] : model_sin_data[1];
+  assign sin2_data = scramble ? noise[607:576] : model_sin_data[2];
+  assign sin3_data = scramble ? noise[639:608] : model_sin_data[3];
+  assign pt_in_data = scramble ? noise[1023:512] : model_pt_in_data;
+  assign s_axi_awaddr = scramble ? noise[651:640] : master_awaddr;
+  assign s_axi_wdata = scramble ? noise[683:652] : master_wdata;
+  assign s_axi_wstrb = scramble ? noise[687:684] : master_wstrb;
+  assign s_axi_araddr = scramble ? noise[699:688] : master_araddr;
+  assign vin0_valid = scramble ? noise[700] : model_vin0_valid;
+  assign vin1_valid = scramble ? noise[701] : model_vin1_valid;
+  assign sin0_valid = scramble ? noise[702] : model_sin_valid[0];
+  assign sin1_valid = scramble ? noise[703] : model_sin_valid[1];
+  assign sin2_valid = scramble ? noise[704] : model_sin_valid[2];
+  assign sin3_valid = scramble ? noise[705] : model_sin_valid[3];
+  assign vout_credit = scramble ? noise[706] : model_vout_credit;
+  assign sout0_credit = scramble ? noise[707] : model_sout0_credit;
+  assign sout1_credit = scramble ? noise[708] : model_sout1_credit;
+  assign pt_in_valid = scramble ? noise[709] : model_pt_in_valid;
+  assign pt_out_credit = scramble ? noise[710] : model_pt_out_credit;
+  assign s_axi_awvalid = scramble ? noise[711] : master_awvalid;
+  assign s_axi_wvalid = scramble ? noise[712] : master_wvalid;
+  assign s_axi_bready = scramble ? noise[713] : master_bready;
+  assign s_axi_arvalid = scramble ? noise[714] : master_arvalid;
+  assign s_axi_rready = scramble ? noise[715] : master_rready;
 
   assign stream_valid = '{vin0_valid, vin1_valid, sin0_valid, sin1_valid, sin2_valid, sin3_valid};
   assign stream_credit = '{vin0_credit, vin1_credit, sin0_credit, sin1_credit, sin2_credit, sin3_credit};
@@ -673,8 +672,8 @@ module pcu_tb;
     return value;
   endfunction
 
-  // Both resets at their minimum lengths are 4 core cycles and 2 AXI cycles
-  // The link models drop their queues with the fabric reset
+  // Resets last at least 4 core cycles (rst_n) and 2 AXI cycles (s_axi_aresetn). The link models drop their
+  // queues with the fabric reset.
   task automatic fabric_reset(input int length);
     @(negedge clk);
     for (int s = 0; s < STREAMS; s++) begin
