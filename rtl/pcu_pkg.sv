@@ -1,7 +1,7 @@
 // Shared constants of the lane tile
 package pcu_pkg;
 
-  localparam int STAGES = 4;
+  localparam int STAGES = 3;
 
   localparam int WORD_WIDTH = 32;
   localparam int BANK_ENTRIES = 6;
