@@ -1,0 +1,7 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+tile_trial_s3_synth,2026-12-24,781c0fd,pcu_tile,synth,,,,,,3097.9,25367,S = 3 trial synthesis at SS
+tile_trial_s4_synth,2026-12-24,781c0fd,pcu_tile,synth,,,,,,3988.9,32608,S = 4 trial synthesis at SS
+tile_trial_s5_synth,2026-12-24,781c0fd,pcu_tile,synth,,,,,,4947.7,40384,S = 5 trial synthesis at SS
+tile_trial_s3_place,2026-12-24,781c0fd,pcu_tile,place,-5.8,-36.5,11.2,,,3339.9,26014,S = 3 detailed placement; ideal clocks; chosen S
+tile_trial_s4_place,2026-12-24,781c0fd,pcu_tile,place,-51.7,-3497.0,12.9,,,4339.4,33963,S = 4 detailed placement; ideal clocks
+tile_ci_checks,2026-12-24,781c0fd,pcu_tile,global place,,,,,,,,S = 3; CI checks pass and fail on each of six damaged inputs
