@@ -491,8 +491,12 @@ module pcu_tb;
     end
   end
 
+  // The slave samples rst_n on its own edges and refuses new requests from the edge after the first low one
+  logic core_reset_sampled;
+
   always @(posedge s_axi_aclk) begin
     axi_reset_sampled <= !s_axi_aresetn;
+    core_reset_sampled <= !rst_n;
   end
 
   always @(negedge clk) begin
@@ -503,7 +507,7 @@ module pcu_tb;
       if (!s_axi_rvalid && (s_axi_rresp != 2'd0 || s_axi_rdata != '0)) begin
         fail("s_axi_rresp or s_axi_rdata is not zero while s_axi_rvalid is low");
       end
-      if (reset_low_edges >= 3 && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+      if (core_reset_sampled && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
         fail("AXI4-Lite ready while the core is in reset");
       end
       if (axi_reset_sampled && (s_axi_bvalid || s_axi_rvalid)) begin
@@ -2058,6 +2062,7 @@ module pcu_tb;
     bench_errors = 0;
     watchdog_cycles = 60000;
     check_bursts = 1'b0;
+    core_reset_sampled = 1'b0;
     reset_low_edges = 0;
     since_release = -1;
     measure_latency = 1'b0;
