@@ -8,15 +8,26 @@ BENCH_PERIOD_NS := 1.176
 BENCH_BINARY := $(BENCH_BUILD)/obj_dir/pcu_tb
 VERILATOR ?= verilator
 
-.PHONY: bench bench-one bench-build
+BENCH_STAMP := $(BENCH_BUILD)/sources.sha256
+
+.PHONY: bench bench-one bench-build bench-sources
+
+bench-sources:
 
 bench-build: $(BENCH_BINARY)
 
-$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES)
+# The build goes by a hash of the sources, because a file that changes while Verilator runs would otherwise
+# look older than the binary. Verilator leaves the binary alone when nothing changed, so it is touched.
+$(BENCH_STAMP): bench-sources
 	mkdir -p $(BENCH_BUILD)
+	sha256sum $(BENCH_RTL) $(BENCH_SOURCES) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BENCH_BINARY): $(BENCH_STAMP)
 	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module pcu_tb \
 	  --Mdir $(BENCH_BUILD)/obj_dir -o pcu_tb $(BENCH_RTL) $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_BUILD)/build.log; exit 1)
+	touch $@
 
 # A run passes when its last line is BENCH PASS, not counting the report that Verilator prints after $finish.
 # Every run is tried before the target fails.
