@@ -1,0 +1,5 @@
+# Continuous integration, as .ci/run calls it
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
