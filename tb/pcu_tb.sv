@@ -3,7 +3,6 @@
 
 module pcu_tb;
 
-  localparam int STAGES = pcu_pkg::STAGES;
   localparam int CASE_WORDS = 4096;
   localparam int PROBE_BASE = 4096;
   localparam int MEMORY_WORDS = 5120;
@@ -556,7 +555,25 @@ module pcu_tb;
     end
   end
 
-  // Output latency of single vectors in a pass-through program
+  // Issue to output is t+5+3S. The bench does not see pcu_pkg, which a netlist lacks, so the first timed
+  // vector sets S and every later one must agree.
+  int stages;
+  int issue_latency;
+
+  task automatic learn_latency(input int observed, input string what);
+    if (issue_latency < 0) begin
+      issue_latency = observed;
+      stages = (observed - 5) / 3;
+      $display("issue to output takes %0d cycles, so S = %0d", observed, stages);
+      if ((observed - 5) % 3 != 0 || stages < 3 || stages > 5) begin
+        fail($sformatf("%s: issue to output takes %0d cycles, not 5+3S for S = 3 to 5", what, observed));
+      end
+    end else if (observed != issue_latency) begin
+      fail($sformatf("%s: issue to output takes %0d cycles, expected %0d", what, observed, issue_latency));
+    end
+  endtask
+
+  // Vectors that arrive at an empty FIFO while the program issues: issue in c+2, output in c+7+3S
   logic measure_output_latency;
   longint sent_cycle[1024];
   longint output_cycle[OUTPUTS][1024];
@@ -574,11 +591,9 @@ module pcu_tb;
       end
       for (int o = 0; o < OUTPUTS; o++) begin
         if (output_valid[o]) begin
-          if (cycle - sent_cycle[output_words[o] % 1024] != 7 + 3 * STAGES) begin
-            fail($sformatf("output %0d: word %0d left in cycle %0d, its vector arrived in %0d, expected in %0d", o,
-                           output_words[o], cycle, sent_cycle[output_words[o] % 1024],
-                           sent_cycle[output_words[o] % 1024] + 7 + 3 * STAGES));
-          end
+          learn_latency(int'(cycle - sent_cycle[output_words[o] % 1024]) - 2,
+                        $sformatf("output %0d word %0d, arrived in cycle %0d", o, output_words[o],
+                                  sent_cycle[output_words[o] % 1024]));
           output_cycle[o][output_words[o] % 1024] = cycle;
           output_words[o]++;
         end
@@ -602,10 +617,8 @@ module pcu_tb;
   int release_credits[OUTPUTS];
   int release_words[OUTPUTS];
   logic output_credit[OUTPUTS];
-  int release_delay[OUTPUTS];
 
   assign output_credit = '{vout_credit, sout0_credit, sout1_credit};
-  assign release_delay = '{6 + 3 * STAGES, 2, 2};
 
   always @(negedge clk) begin
     for (int o = 0; o < OUTPUTS; o++) begin
@@ -616,10 +629,12 @@ module pcu_tb;
       if (measure_release[o] && output_valid[o] && release_words[o] < 12) begin
         if (release_words[o] >= release_credits[o]) begin
           fail($sformatf("output %0d: word after a stall with no credit returned", o));
-        end else if (cycle != release_credit[o][release_words[o]] + release_delay[o]) begin
+        end else if (o == 0) begin
+          learn_latency(int'(cycle - release_credit[o][release_words[o]]) - 1,
+                        $sformatf("vout word after a stall, credit in cycle %0d", release_credit[o][release_words[o]]));
+        end else if (cycle != release_credit[o][release_words[o]] + 2) begin
           fail($sformatf("output %0d: credit of cycle %0d sent a word in cycle %0d, expected %0d", o,
-                         release_credit[o][release_words[o]], cycle,
-                         release_credit[o][release_words[o]] + release_delay[o]));
+                         release_credit[o][release_words[o]], cycle, release_credit[o][release_words[o]] + 2));
         end
         release_words[o]++;
       end
@@ -1495,8 +1510,14 @@ module pcu_tb;
       end
     end
 
-    // The next program's writes of ENABLE and of the last stage's OP go early
-    stage_address = TILE0 + 12'(32 * (STAGES - 1));
+    // The next program's writes of ENABLE and of its last stage's OP go early
+    stage_address = '0;
+    for (int i = program_first[first + 1]; i < program_start[first + 1]; i++) begin
+      address = commands[i][43:32];
+      if (address >= TILE0 && address < TILE0 + 12'h100 && address[4:0] == 5'd0 && address > stage_address) begin
+        stage_address = address;
+      end
+    end
     early_count = 0;
     for (int k = 0; k < 2; k++) begin
       index = -1;
@@ -2068,6 +2089,8 @@ module pcu_tb;
     measure_latency = 1'b0;
     arrival = '{default: -1};
     measure_release = '{default: 1'b0};
+    issue_latency = -1;
+    stages = 0;
     worst_vector_latency = 0;
     latency_samples = 0;
     measure_output_latency = 1'b0;
@@ -2088,7 +2111,7 @@ module pcu_tb;
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
     end
-    $display("run %s, %0d stages, clk period %0.3f ns", test, STAGES, period_ns);
+    $display("run %s, clk period %0.3f ns", test, period_ns);
 
     case (test)
       "workload": run_workload();
