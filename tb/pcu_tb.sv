@@ -1257,6 +1257,9 @@ module pcu_tb;
   task automatic run_workload();
     power_on(1'b0);
     set_modes(PACE_FULL, RECEIVE_FAST);
+
+    // The fabric link keeps passing through while the unit runs, as in use
+    pt_traffic <= 1'b1;
     window_armed <= 1'b1;
     window_length = 1000;
     run_case("workload");
@@ -1270,6 +1273,7 @@ module pcu_tb;
     if (window_count != 1000) begin
       fail($sformatf("%0d vectors in 1000 cycles of steady state", window_count));
     end
+    pt_traffic <= 1'b0;
     probe_credits("workload");
   endtask
 
