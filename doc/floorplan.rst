@@ -13,9 +13,10 @@ The tile holds logic only and routes on M2 to M5, which leaves M6 and M7 over it
 core from the synthesized cell area at 58% utilization and keeps a margin of 1.08 um (four rows) between core and die on
 every side. Nothing is placed in that margin, so the top's cells in the channels never abut tile cells.
 
-At *S* = 3 the synthesized tile is 3,098 um\ :sup:`2`, which gives a core of 73.1 um and an outline of 75.24 um
-square. Scan flops and port and repair buffers bring the placed utilization to 62.7%. The floorplan check holds
-it at 70% or less, to keep room for the clock tree and hold buffers on four routing layers.
+At *S* = 3 the synthesized tile is 3,410 um\ :sup:`2`, which gives a core of 76.68 um and an outline of 78.84 um
+square. Scan flops and port and repair buffers bring the utilization to 61.8% after placement, and the clock tree and
+hold buffers to 68% at global route. The floorplan check holds the placed utilization at 70% or less, to keep room for
+the clock tree and hold buffers on four routing layers.
 
 Tile pins
 ---------
@@ -72,7 +73,7 @@ Tile power grid
      - 5.4 each net, VDD 2.7 east of VSS
 
 In tile coordinates the VSS straps are centred at x = 2.28 + 5.4 *k* um and the VDD straps at x = 4.98 + 5.4 *k* um,
-from y = 1.07 to 73.99 um at *S* = 3.
+from y = 1.07 to 77.77 um at *S* = 3.
 
 The top's M8 stripes run east to west over the tiles, so each of them crosses every M5 strap, and the top's via stacks
 land where a stripe meets a strap of its own net. Each net's stripes are at most 20 um apart, with one within 10 um of
@@ -93,7 +94,7 @@ Every flop is a scan flop (``SDFHx1``), swapped in after floorplanning. After gl
 west to east and cut into two equal halves. Chain 0 is the west half and chain 1 the east half, and each is stitched in
 serpentine order through 5.4 um bands from north to south, from ``scan_in[k]`` to ``scan_out[k]``. ``SDFHx1`` has only a
 QN output, so each flop inverts what it passes on, and a value shifted in reaches flop *n* of a chain inverted *n*
-times. At *S* = 3 the chains are 1,488 and 1,489 flops long.
+times. At *S* = 3 the chains are 1,581 and 1,582 flops long.
 
 Tile port budgets
 -----------------

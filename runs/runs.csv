@@ -5,3 +5,5 @@ tile_trial_s5_synth,2026-12-24,781c0fd,pcu_tile,synth,,,,,,4947.7,40384,S = 5 tr
 tile_trial_s3_place,2026-12-24,781c0fd,pcu_tile,place,-5.8,-36.5,11.2,,,3339.9,26014,S = 3 detailed placement; ideal clocks; chosen S
 tile_trial_s4_place,2026-12-24,781c0fd,pcu_tile,place,-51.7,-3497.0,12.9,,,4339.4,33963,S = 4 detailed placement; ideal clocks
 tile_ci_checks,2026-12-24,781c0fd,pcu_tile,global place,,,,,,,,S = 3; CI checks pass and fail on each of six damaged inputs
+tile_place_s3,2026-12-24,9be0e22,pcu_tile,place,5.9,0.0,11.0,,,3636.6,28346,S = 3 base flow; ideal clocks; all path classes meet
+tile_grt_s3,2026-12-24,9be0e22,pcu_tile,global route,-8.2,-22.2,14.9,0,,3999.5,32101,after CTS setup and hold repair; 3313 hold buffers (6.1% of area); worst is scan_en to a clock gate SE

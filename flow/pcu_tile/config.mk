@@ -39,7 +39,7 @@ export PDN_TCL = $(TILE_FLOW_DIR)pdn.tcl
 export TILE_SCAN_TCL = $(TILE_COMMON_DIR)/scan.tcl
 
 # Placement
-export PLACE_DENSITY = 0.66
+export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)place.tcl
 
 # Clock tree
