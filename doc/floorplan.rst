@@ -90,11 +90,13 @@ the IR limit to the vias and followpins.
 Tile scan chains
 ----------------
 
-Every flop is a scan flop (``SDFHx1``), swapped in after floorplanning. After global placement the flops are sorted
-west to east and cut into two equal halves. Chain 0 is the west half and chain 1 the east half, and each is stitched in
-serpentine order through 5.4 um bands from north to south, from ``scan_in[k]`` to ``scan_out[k]``. ``SDFHx1`` has only a
-QN output, so each flop inverts what it passes on, and a value shifted in reaches flop *n* of a chain inverted *n*
-times. At *S* = 3 the chains are 1,581 and 1,582 flops long.
+Every flop is a scan flop (``SDFHx1``), swapped in after floorplanning. After global placement the flops are grouped by
+the clock net that reaches them, which is one group for each of the 20 clock gates and one for the free-running flops.
+Neighbours in a chain then share a gate and see much less of the tree's skew on their QN to SI path, which has no
+logic. The groups are taken west to east by their centre, each in serpentine order through 5.4 um bands from north to
+south, and the sequence is cut into two equal chains from ``scan_in[k]`` to ``scan_out[k]``. ``SDFHx1`` has only a QN
+output, so each flop inverts what it passes on, and a value shifted in reaches flop *n* of a chain inverted *n* times.
+At *S* = 3 the chains are 1,581 and 1,582 flops long.
 
 Tile port budgets
 -----------------

@@ -7,3 +7,7 @@ tile_trial_s4_place,2026-12-24,781c0fd,pcu_tile,place,-51.7,-3497.0,12.9,,,4339.
 tile_ci_checks,2026-12-24,781c0fd,pcu_tile,global place,,,,,,,,S = 3; CI checks pass and fail on each of six damaged inputs
 tile_place_s3,2026-12-24,9be0e22,pcu_tile,place,5.9,0.0,11.0,,,3636.6,28346,S = 3 base flow; ideal clocks; all path classes meet
 tile_grt_s3,2026-12-24,9be0e22,pcu_tile,global route,-8.2,-22.2,14.9,0,,3999.5,32101,after CTS setup and hold repair; 3313 hold buffers (6.1% of area); worst is scan_en to a clock gate SE
+top_synth_1,2026-12-24,ae812f1,pcu,synth,,,,,,3609,26090,top's own cells with the tile as a black box; 53% over the 17000 estimate
+top_place_1,2026-12-24,7f4fd1e,pcu,place,-503.5,-157832,-16.3,,,3908,,tile view trial_s3; RTL path sout fill flag to issue to counter chain; tile nets unbuffered
+tile_place_s3_gate_order,2026-12-24,9be0e22,pcu_tile,place,3.3,0.0,13.1,,,3636.5,28346,scan chains grouped by clock gate; all path classes meet
+tile_grt_s3_gate_order,2026-12-24,9be0e22,pcu_tile,global route,-20.0,-41.7,14.0,0,,3928.4,31130,2348 hold buffers (4.4% of area) from 3313; worst is scan_en to a clock gate SE

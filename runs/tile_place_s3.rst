@@ -71,7 +71,7 @@ route 158 more::
 
 The 3,313 hold buffers hold 241.5 um\ :sup:`2`, 6.1% of the cell area, under the 8% allowed. SLVT is 15.4% of the cells.
 Most of them sit on SI pins, so a chain order that keeps each clock gate's flops together should remove many of them.
-We have not tried that yet.
+The record Tile scan chains by clock gate follows that up.
 
 The remaining setup miss is one path class that exists only in the flow's constraints. The flow leaves ``scan_en`` free
 with the 700 ps input budget, and the worst endpoint after repair is a clock gate's SE pin::

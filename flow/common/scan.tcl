@@ -114,26 +114,37 @@ proc scan_connect_chain {flops in_port out_port} {
   }
 }
 
-# Chains cut by location: flops sorted west to east and split into equal slices, each stitched in serpentine order
+# Chains cut by location. Flops on one clock net (one clock gate) are kept together, because neighbours on different
+# gated branches see the tree's skew on a path with no logic, and that costs hold buffers. Groups are taken west to
+# east by their centre, each in serpentine order, and the sequence is split into equal chains.
 proc scan_stitch {chains in_bus out_bus band_um} {
-  set flops [scan_flops]
-  set keyed {}
-  foreach flop $flops {
-    set box [$flop getBBox]
-    lappend keyed [list [expr {[$box xMin] + [$box xMax]}] $flop]
-  }
-  set sorted {}
-  foreach entry [lsort -integer -index 0 $keyed] {
-    lappend sorted [lindex $entry 1]
+  set band [ord::microns_to_dbu $band_um]
+  set groups [dict create]
+  foreach flop [scan_flops] {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
 
-  set band [ord::microns_to_dbu $band_um]
-  set count [llength $sorted]
+  set keyed {}
+  dict for {clock flops} $groups {
+    set sum 0
+    foreach flop $flops {
+      set box [$flop getBBox]
+      incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    lappend keyed [list [expr {$sum / [llength $flops]}] $flops]
+  }
+  set ordered {}
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend ordered {*}[scan_serpentine [lindex $entry 1] $band]
+  }
+
+  set count [llength $ordered]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
-    set slice [scan_serpentine [lrange $sorted $first $last] $band]
+    set slice [lrange $ordered $first $last]
     scan_connect_chain $slice "$in_bus\[$chain\]" "$out_bus\[$chain\]"
     utl::info FLW 902 "scan: chain $chain has [llength $slice] flops"
   }
+  utl::info FLW 903 "scan: [dict size $groups] clock nets"
 }
