@@ -309,7 +309,8 @@ these hold:
 - the program is issuing (``STATUS.ISSUING``);
 - every FIFO in ``ENABLE.READ`` is non-empty;
 - if ``ENABLE.VOUT`` is set, the vector output holds a credit (a ``vout_credit`` pulse in cycle *t*\ -1 counts);
-- for each enabled scalar output, its 24-entry buffer has a free slot, counting the words that are still in the lanes.
+- for each enabled scalar output, fewer than 24 of its earlier words are still in the lanes, its buffer or its output
+  register.
 
 The issue word carries the popped entries. A field of a FIFO that the program doesn't read holds an unspecified value,
 so a program must not load it into a bank. Issue pops one entry from every FIFO in ``ENABLE.READ``, reserves the output credit and the buffer slots, and advances the
@@ -368,10 +369,12 @@ zero. A program therefore issues the product of the trip counts of levels 0 to `
 The two index words that travel with each vector are the values, at its issue, of the levels that ``LOOP.INDEX0`` and
 ``LOOP.INDEX1`` name.
 
-The unit is busy (``STATUS.BUSY``) while it is issuing, while any issued vector has not left the lanes and the output
-register, and while either scalar output buffer or scalar output register holds a word. ``STATUS.DONE`` sets in the cycle after busy falls and stays
-set until the next start or a reset. ``CTRL.STOP`` clears ``STATUS.ISSUING`` at once. The vectors in flight still drain, so
-a program that waits on an input that never comes can be ended without a reset.
+The unit is busy (``STATUS.BUSY``) while it is issuing and while any issued vector has not left the lanes and the output
+register. It is also busy in every cycle that follows one in which either scalar output buffer or scalar output
+register holds a word, so busy stays high until at least the cycle after the last ``sout*_valid``. ``STATUS.DONE`` sets
+in the cycle after busy falls and stays set until the next start or a reset. ``CTRL.STOP`` clears ``STATUS.ISSUING`` at
+once. The vectors in flight still drain, so a program that waits on an input that never comes can be ended without a
+reset.
 
 Configuration registers
 -----------------------

@@ -244,8 +244,7 @@ module pcu
   logic       program_last;
   logic [31:0] index0;
   logic [31:0] index1;
-  logic       vout_credit_ready;
-  logic [1:0] sout_slot_ready;
+  logic [1:0] sout_released;
   logic [1:0] sout_holding;
   logic [7:0] lane_valid;
 
@@ -258,8 +257,8 @@ module pcu
     .vout_enable(vout_enable),
     .sout_enable(sout_enable),
     .fifo_nonempty(fifo_nonempty),
-    .vout_credit_ready(vout_credit_ready),
-    .sout_slot_ready(sout_slot_ready),
+    .vout_credit(vout_credit),
+    .sout_released(sout_released),
     .program_last(program_last),
     .result_valid(lane_valid[0]),
     .sout_holding(sout_holding),
@@ -520,13 +519,10 @@ module pcu
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .vout_enable(vout_enable),
-    .reserve(issue && vout_enable),
-    .credit_ready(vout_credit_ready),
     .result_valid(lane_valid[0]),
     .result_word(lane_word0),
     .vout_data(vout_data),
-    .vout_valid(vout_valid),
-    .vout_credit(vout_credit)
+    .vout_valid(vout_valid)
   );
 
   // Scalar outputs
@@ -537,8 +533,7 @@ module pcu
     .sout_enable(sout_enable[0]),
     .lane(sout_lane[0]),
     .word(sout_word[0]),
-    .reserve(issue && sout_enable[0]),
-    .slot_ready(sout_slot_ready[0]),
+    .released(sout_released[0]),
     .holding(sout_holding[0]),
     .result_valid(lane_valid),
     .result_word0(lane_word0),
@@ -555,8 +550,7 @@ module pcu
     .sout_enable(sout_enable[1]),
     .lane(sout_lane[1]),
     .word(sout_word[1]),
-    .reserve(issue && sout_enable[1]),
-    .slot_ready(sout_slot_ready[1]),
+    .released(sout_released[1]),
     .holding(sout_holding[1]),
     .result_valid(lane_valid),
     .result_word0(lane_word0),

@@ -1,7 +1,8 @@
 // Issue unit and program state.
 // A vector is issued when the program is issuing, every FIFO that it reads holds an entry and every enabled output
-// has room for the result. Every term is a registered flag, and the decision is only a few gates deep. The unit stays
-// busy until the last issued vector has left the output register and the scalar output buffers are empty.
+// has room for the result. The vector output's link credits and the scalar buffers' slot reservations are counted
+// here, so the decision and busy depend only on registers beside this unit. From the east band we receive only
+// registered pulses and flags.
 module pcu_issue
   import pcu_pkg::STAGES;
 (
@@ -13,8 +14,8 @@ module pcu_issue
   input  logic       vout_enable,
   input  logic [1:0] sout_enable,
   input  logic [5:0] fifo_nonempty,
-  input  logic       vout_credit_ready,
-  input  logic [1:0] sout_slot_ready,
+  input  logic       vout_credit,
+  input  logic [1:0] sout_released,
   input  logic       program_last,
   input  logic       result_valid,
   input  logic [1:0] sout_holding,
@@ -24,6 +25,62 @@ module pcu_issue
   output logic       done,
   output logic       issuing
 );
+
+  localparam int SLOTS = 24;
+
+  // Vector output credits
+  logic vout_credit_in;
+  logic vout_credit_nonzero;
+  logic vout_credit_ready;
+  logic vout_reserve;
+
+  assign vout_credit_ready = vout_credit_nonzero || vout_credit_in;
+  assign vout_reserve = issue && vout_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vout_credit_in <= 1'b0;
+    end else begin
+      vout_credit_in <= vout_credit;
+    end
+  end
+
+  pcu_up_down_counter #(
+    .WIDTH(8)
+  ) vout_credit_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .up(vout_credit_in),
+    .down(vout_reserve),
+    .nonzero(vout_credit_nonzero)
+  );
+
+  // Scalar buffer slots
+  // A slot is freed by the registered pulse that follows the send, so it is held one cycle longer than the buffer
+  // needs it. The round trip from issue to reuse is then 3S + 6 cycles, which 24 slots still cover at S = 5.
+  logic [1:0] sout_slot_ready;
+
+  for (genvar j = 0; j < 2; j++) begin : gen_sout_slots
+    logic       reserve;
+    logic [4:0] reserved;
+    logic       slots_full;
+
+    assign reserve = issue && sout_enable[j];
+    assign sout_slot_ready[j] = !slots_full;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserved <= '0;
+        slots_full <= 1'b0;
+      end else if (reserve && !sout_released[j]) begin
+        reserved <= reserved + 1'b1;
+        slots_full <= reserved == 5'(SLOTS - 1);
+      end else if (sout_released[j] && !reserve) begin
+        reserved <= reserved - 1'b1;
+        slots_full <= 1'b0;
+      end
+    end
+  end
 
   // Issue decision
   logic inputs_ready;

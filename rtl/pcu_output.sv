@@ -1,42 +1,15 @@
-// Vector output register and the credits of the vector output link.
-// Credits are taken at issue, and a result that reaches this register is sent at once.
+// Vector output register.
+// The issue unit takes the link credit for every vector, so a result that reaches this register is sent at once.
 module pcu_output (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         vout_enable,
-  input  logic         reserve,
-  output logic         credit_ready,
   input  logic         result_valid,
   input  logic [255:0] result_word,
   output logic [255:0] vout_data,
-  output logic         vout_valid,
-  input  logic         vout_credit
+  output logic         vout_valid
 );
-
-  // Link credits
-  logic credit_in;
-  logic credit_nonzero;
-
-  assign credit_ready = credit_nonzero || credit_in;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_in <= 1'b0;
-    end else begin
-      credit_in <= vout_credit;
-    end
-  end
-
-  pcu_up_down_counter #(
-    .WIDTH(8)
-  ) credit_counter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .up(credit_in),
-    .down(reserve),
-    .nonzero(credit_nonzero)
-  );
 
   // Output register
   logic send;

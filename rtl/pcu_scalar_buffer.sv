@@ -1,7 +1,8 @@
 // Scalar output: lane word selection, a 24-entry buffer in flops and the output register.
-// Issue reserves a buffer slot for every vector while the output is enabled, and a word that leaves the lanes always
-// finds room. A word goes straight to the output register when the buffer is empty and the link holds a credit.
-// Otherwise it waits in the buffer, oldest first.
+// The issue unit reserves a buffer slot for every vector while the output is enabled, and a word that leaves the
+// lanes always finds room. A word goes straight to the output register when the buffer is empty and the link holds a
+// credit. Otherwise it waits in the buffer, oldest first. Each send returns its slot to the issue unit as a
+// registered pulse.
 module pcu_scalar_buffer (
   input  logic            clk,
   input  logic            rst_n,
@@ -9,8 +10,7 @@ module pcu_scalar_buffer (
   input  logic            sout_enable,
   input  logic [2:0]      lane,
   input  logic            word,
-  input  logic            reserve,
-  output logic            slot_ready,
+  output logic            released,
   output logic            holding,
   input  logic [7:0]      result_valid,
   input  logic [7:0][31:0] result_word0,
@@ -54,25 +54,6 @@ module pcu_scalar_buffer (
     .down(send),
     .nonzero(credit_nonzero)
   );
-
-  // Slots reserved at issue, released when the word is sent
-  logic [4:0] reserved;
-  logic       slots_full;
-
-  assign slot_ready = !slots_full;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reserved <= '0;
-      slots_full <= 1'b0;
-    end else if (reserve && !send) begin
-      reserved <= reserved + 1'b1;
-      slots_full <= reserved == 5'(ENTRIES - 1);
-    end else if (send && !reserve) begin
-      reserved <= reserved - 1'b1;
-      slots_full <= 1'b0;
-    end
-  end
 
   // Buffer
   logic [ENTRIES-1:0][31:0] entry_word;
@@ -159,7 +140,17 @@ module pcu_scalar_buffer (
     sout_data <= send_word & {32{load}};
   end
 
-  // A word counts as held until it has left the output register
-  assign holding = buffered || sout_valid;
+  // Status for the issue unit
+  // Both flags are registered here because they cross the die to the issue unit. released is kept apart from
+  // sout_valid so that the long wire does not load the port register. holding lags the buffer by one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+      holding <= 1'b0;
+    end else begin
+      released <= send;
+      holding <= buffered || sout_valid;
+    end
+  end
 
 endmodule
