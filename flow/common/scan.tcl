@@ -1,4 +1,4 @@
-# Scan insertion on the database: flop swap and stitching by location
+# Scan insertion on the database: flop swap, and chains stitched by clock gate and location
 
 # Every DFFHQN flop becomes an SDFHx1 of the same Vt, under the same name and on the same nets, with SE on the
 # enable port's net. The kit's scan_replace fails on ASAP7, so the swap is done here.
