@@ -20,3 +20,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
+
+# Port budgets, derived from the top floorplan (Flensburg-PCU floorplan, Tile port budgets)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.02, 5.0]
+output_ns = [-0.02, 5.0]
+
+[[timing.port]]
+name = ["xlane_in*"]
+input_ns = [0.02, 0.5]
+
+[[timing.port]]
+name = ["xlane_out*"]
+output_ns = [-0.02, 0.891]
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.02, 0.7]
+output_ns = [-0.02, 0.7]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
