@@ -100,8 +100,7 @@
   "flow": {
     "config": "flow/pcu/config.mk",
     "sdc": [
-      "constraints/pcu_func.sdc",
-      "constraints/pcu_shift.sdc"
+      "constraints/pcu_func.sdc"
     ]
   },
   "goal": {

@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/pcu_tile/config.mk",
     "sdc": [
-      "constraints/pcu_tile_func.sdc",
-      "constraints/pcu_tile_shift.sdc"
+      "flow/pcu_tile/flow.sdc"
     ]
   },
   "goal": {

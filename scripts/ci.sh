@@ -54,7 +54,7 @@ step pcu_tile-early signoff run signoff/pcu_tile.toml --early build/pcu_tile/res
 
 # Top level from its synthesised netlist
 step top-synth make top-synth
-step pcu-early signoff run signoff/pcu.toml --early build/pcu/results/asap7/pcu/base/1_synth.v --out "$out/pcu-early" -j "$jobs"
+step pcu-early signoff run signoff/pcu.toml --early build/pcu/results/asap7/pcu/base/1_2_yosys.v --out "$out/pcu-early" -j "$jobs"
 
 echo
 [ $failed -gt 0 ] && echo "failed steps: ${failures[*]}"

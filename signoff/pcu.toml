@@ -3,7 +3,7 @@ include = "signoff/pcu.limits.toml"
 design = "designs/pcu.json"
 
 [files]
-synth = "build/pcu/results/asap7/pcu/base/1_synth.v"
+synth = "build/pcu/results/asap7/pcu/base/1_2_yosys.v"
 odb = "build/pcu/results/asap7/pcu/base/6_final.odb"
 gds = "build/pcu/results/asap7/pcu/base/6_final.gds"
 
@@ -21,9 +21,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "pcu_tile"
-lef = "build/pcu_tile/views/pcu_tile.lef"
+lef = "build/pcu_tile/abstract/pcu_tile.lef"
 gds = "build/pcu_tile/results/asap7/pcu_tile/base/6_final.gds"
-lib = { slow = "build/pcu_tile/views/pcu_tile_ss.lib", typical = "build/pcu_tile/views/pcu_tile_tt.lib", fast = "build/pcu_tile/views/pcu_tile_ff.lib" }
+lib = { slow = "build/pcu_tile/abstract/pcu_tile_slow.lib", typical = "build/pcu_tile/abstract/pcu_tile_typ.lib", fast = "build/pcu_tile/abstract/pcu_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,7 +3,7 @@ include = "signoff/pcu_tile.limits.toml"
 design = "designs/pcu_tile.json"
 
 [files]
-synth = "build/pcu_tile/results/asap7/pcu_tile/base/1_synth.v"
+synth = "build/pcu_tile/results/asap7/pcu_tile/base/1_2_yosys.v"
 odb = "build/pcu_tile/results/asap7/pcu_tile/base/6_final.odb"
 gds = "build/pcu_tile/results/asap7/pcu_tile/base/6_final.gds"
 
