@@ -29,13 +29,15 @@ TILE_FLOORPLAN_INPUTS = $(TILE_STAMPS)/synth.sha256 flow/common/scan.tcl \
 TILE_PLACE_INPUTS = $(TILE_STAMPS)/floorplan.sha256 flow/pcu_tile/place.tcl
 TILE_CTS_INPUTS = $(TILE_STAMPS)/place.sha256 flow/pcu_tile/clock.tcl
 
-.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-ci tile-abstract tile-check tile-paths tile-image FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-grt tile-route tile-final tile-ci tile-abstract tile-check tile-paths tile-image FORCE
 FORCE:
 
 tile-synth: $(TILE_RESULTS)/1_synth.odb
 tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
 tile-place: $(TILE_RESULTS)/3_place.odb tile-paths tile-check
 tile-grt: $(TILE_RESULTS)/5_1_grt.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.gds
 
 $(TILE_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -70,6 +72,17 @@ $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sha256
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_RESULTS)/4_cts.odb
 	$(TILE_ORFS) do-5_1_grt
 
+# Detailed route and filler
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_1_grt.odb
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, report and GDS
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(TILE_ORFS) do-gds
+
 # Worst placed path of each class at the slow corner
 tile-paths: $(TILE_RESULTS)/3_place.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/pcu_tile/report_paths.tcl) RUN_LOG_NAME_STEM=3_paths \
@@ -103,7 +116,10 @@ tile-ci: $(TILE_RESULTS)/3_3_place_gp.odb
 # Abstracts of the placed tile, one corner a session
 tile-abstract: $(addprefix $(TILE_ABSTRACT_DIR)/pcu_tile_,slow.lib typ.lib fast.lib)
 
-$(TILE_ABSTRACT_DIR)/pcu_tile_%.lib: $(TILE_RESULTS)/3_place.odb flow/pcu_tile/abstract.tcl $(TILE_SDC)
+# The top's placement may start from the placed tile; sign-off takes the views of the routed one.
+TILE_ABSTRACT_STAGE ?= 3_place
+
+$(TILE_ABSTRACT_DIR)/pcu_tile_%.lib: $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb flow/pcu_tile/abstract.tcl $(TILE_SDC)
 	mkdir -p $(@D)
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/pcu_tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
-	  ABSTRACT_DATABASE=3_place.odb ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(@D))
+	  ABSTRACT_DATABASE=$(TILE_ABSTRACT_STAGE).odb ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(@D))

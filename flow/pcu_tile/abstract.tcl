@@ -10,7 +10,11 @@ source $::env(LAYER_PARASITICS_FILE)
 # The view must carry no input driver, because write_timing_model would add its delay to every arc
 set ::tile_abstract 1
 read_sdc $::env(TILE_FLOW_SDC)
-estimate_parasitics -placement
+if {[string match 6_* $::env(ABSTRACT_DATABASE)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name pcu_tile_$corner $::env(ABSTRACT_DIR)/pcu_tile_$corner.lib
