@@ -12,6 +12,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 	WORK_HOME=$(abspath $(TOP_WORK)) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
+# Views for the pictures
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef) $(TILE_ABSTRACT)/pcu_tile.lef
+
 # Stage inputs
 # Each stage hashes the content of its inputs, the previous stage's hash among them, and runs again only when that
 # hash changes.
@@ -19,7 +23,8 @@ TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/pcu_func.sdc $(TOP_C
 	$(addprefix $(TILE_ABSTRACT)/,pcu_tile.lef pcu_tile_slow.lib pcu_tile_fast.lib)
 TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 \
 	$(addprefix flow/pcu/,setup.tcl outline.tcl pins.tcl floorplan.tcl power_grid.tcl power_sources.tcl)
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 flow/pcu/port_buffers.tcl flow/pcu/release_port_buffers.tcl flow/pcu/constraints.tcl flow/pcu/report_paths.tcl
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 flow/pcu/port_buffers.tcl flow/pcu/release_port_buffers.tcl flow/pcu/constraints.tcl flow/pcu/repair.tcl \
+	flow/pcu/report_paths.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
 
 .PHONY: top-synth top-floorplan top-place top-grt top-clean FORCE
@@ -49,10 +54,15 @@ $(TOP_STAMPS)/place.sha256: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/report_paths.tcl) RUN_LOG_NAME_STEM=3_6_paths
+	$(TOP_ORFS) 3_place.odb.def
+	klayout -zz -rd def_path=$(TOP_RESULTS)/3_place.odb.def -rd lefs="$(abspath $(TOP_LEFS))" \
+	  -rd out=$(abspath $(TOP_WORK))/3_place.png -r flow/pcu/picture.py
 
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/5_1_trial_grt.odb: $(TOP_STAMPS)/grt.sha256
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/trial_route.tcl) RUN_LOG_NAME_STEM=5_1_trial_grt
+	klayout -zz -rd demand=$(TOP_WORK)/reports/asap7/pcu/base/5_1_trial_grt_demand.csv \
+	  -rd out=$(abspath $(TOP_WORK))/5_1_trial_grt_m6.png -r flow/pcu/picture.py
 
 top-clean:
 	rm -rf $(TOP_WORK)

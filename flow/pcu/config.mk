@@ -60,9 +60,14 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_port_buffers.tcl
 export DONT_BUFFER_PORTS = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW)/constraints.tcl
+export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
 export PLACE_DENSITY = 0.45
-# Routability-driven inflation made global placement diverge inside the narrow bands (GPL-0307).
+# Routability-driven inflation made global placement diverge inside the narrow bands (GPL-0307), and the buffers that
+# timing-driven placement adds belong to no region and diverged in the channels. Repair buffers the nets afterwards.
 export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
+# Repair buffers on nets that cross the array land over the tiles and must move out to a row in a channel or band.
+# The limit is in um, and the first placement moved one cell 111 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

@@ -39,9 +39,22 @@ def demand_picture(csv_path, out_path):
                 share = int(row["demand"]) / int(row["capacity"])
                 index = next(i for i, (limit, _) in enumerate(SHADES) if limit is None or share <= limit)
                 top.shapes(shade_layers[index]).insert(box)
+    # Legend above the die
+    labels = layout.layer(2, 0)
+    legend = ["M6 demand over usable tracks, 5 um bins:", "up to 50%", "up to 75%", "up to 90%", "up to 100%",
+              "over 100%"]
+    top_edge = top.dbbox().top + 4.0
+    for index, text in enumerate(legend):
+        x = 70.0 * index
+        top.shapes(labels).insert(pya.DText(text, pya.DTrans(x, top_edge + 1.0)))
+        if index:
+            top.shapes(shade_layers[index - 1]).insert(pya.DBox(x - 6.0, top_edge, x - 1.0, top_edge + 5.0))
     view = pya.LayoutView()
     view.show_layout(layout, False)
     view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-color", "#000000")
+    view.clear_layers()
     for index, (_, colour) in enumerate(SHADES):
         node = pya.LayerPropertiesNode()
         node.source = "%d/0" % (10 + index)
@@ -56,6 +69,10 @@ def demand_picture(csv_path, out_path):
     node.dither_pattern = 1
     node.width = 2
     view.insert_layer(view.end_layers(), node)
+    node = pya.LayerPropertiesNode()
+    node.source = "2/0"
+    view.insert_layer(view.end_layers(), node)
+    view.max_hier()
     view.zoom_fit()
     view.save_image(out_path, WIDTH, HEIGHT)
 

@@ -1,14 +1,19 @@
-# Port buffers, each kept in the band of its pin's edge
+# Port buffers, each in the band of its pin's edge and placed at its pin
 # A buffer outside every region can't reach a pin inside one, so the ports are buffered here and each buffer joins
-# the region of its pin's edge. They stay dont_touch through global placement, whose buffer removal would take them
-# out again, and are released after it.
+# the region of its pin's edge. It is put down at its pin and held firm through global placement, whose buffer
+# removal would take it out again, and is released after it. dont_touch would serve for the removal, but it stops
+# timing-driven placement from buffering the net behind the buffer (RSZ-3006).
 set block [ord::get_db_block]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
 buffer_ports
 
+# Band and place of each new buffer
 set groups [dict create]
 foreach group [$block getGroups] { dict set groups [$group getName] $group }
 set added 0
@@ -34,7 +39,13 @@ foreach inst [$block getInsts] {
         set band south
     }
     [dict get $groups $band] addInst $inst
-    $inst setDoNotTouch 1
+
+    set width [[$inst getMaster] getWidth]
+    set x [expr {min(max([ord::microns_to_dbu $x], [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max([ord::microns_to_dbu $y], [$core yMin]), [$core yMax] - $row_height)}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
     lappend ::port_buffers [$inst getName]
     incr added
 }

@@ -1,4 +1,4 @@
-# Port buffers may be resized again once global placement is done
+# Port buffers are free again for repair and detailed placement
 foreach name $::port_buffers {
-    [[ord::get_db_block] findInst $name] setDoNotTouch 0
+    [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
 }

@@ -6,9 +6,11 @@ estimate_parasitics -placement
 
 proc worst {title args} {
     puts "\n=== $title"
-    set paths [find_timing_paths -path_delay max -corner slow {*}$args]
+    set paths [find_timing_paths -path_delay max -corner slow -sort_by_slack {*}$args]
     if {![llength $paths]} { error "no path for class: $title" }
-    puts [format "slack %.1f ps" [[lindex $paths 0] slack]]
+    set path [lindex $paths 0]
+    puts [format "slack %.1f ps, arrival %.1f ps" [sta::time_sta_ui [$path slack]] \
+        [sta::time_sta_ui [$path data_arrival_time]]]
     report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
         {*}$args
 }
@@ -31,8 +33,9 @@ worst "axi_clk to clk" -from [get_clocks axi_clk] -to [get_clocks clk]
 worst "Overall"
 
 puts "\n=== Summary"
-report_wns -corner slow
-report_tns -corner slow
-report_worst_slack -min -corner fast
-puts "\n=== Failing endpoints at the slow corner, worst 40"
-report_check_types -max_delay -violators -format end -corner slow
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+puts "\n=== Failing setup endpoints"
+report_check_types -max_delay -violators -format end

@@ -4,7 +4,7 @@ load_design 3_place.odb 3_place.sdc
 source $::env(FASTROUTE_TCL)
 
 set report $::env(REPORTS_DIR)/5_1_trial_grt_congestion.rpt
-global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion -verbose
+global_route -congestion_iterations 10 -congestion_report_file $report -allow_congestion -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_1_trial_grt.odb
 
 set block [ord::get_db_block]
@@ -43,10 +43,10 @@ foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach shape [$swire getWires] {
             if {[$shape isVia]} {
-                foreach box [$shape getViaBoxes] {
-                    if {[$box getTechLayer] eq $m6} {
-                        lappend m6_supply [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                    }
+                set via [$shape getBlockVia]
+                if {$via eq "NULL"} { set via [$shape getTechVia] }
+                if {$m6 in [list [$via getBottomLayer] [$via getTopLayer]]} {
+                    lappend m6_supply [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
                 }
             } elseif {[$shape getTechLayer] eq $m6} {
                 lappend m6_supply [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
@@ -69,18 +69,21 @@ dict for {row tiles} $rows {
     foreach left [lrange $tiles 0 end-1] right [lrange $tiles 1 end] {
         lappend cuts [expr {([lindex $left 2] + [lindex $right 0]) / 2}]
     }
+    # A via stack anywhere along the row takes its M6 tracks from wires that cross the whole row.
+    set row_x0 [lindex $tiles 0 0]
+    set row_x1 [lindex $tiles end 2]
+    set tracks [expr {int([ord::dbu_to_microns [expr {$y1 - $y0}]] / $track_pitch)}]
+    set blocked {}
+    foreach box $m6_supply {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx1 < $row_x0 || $bx0 > $row_x1 || $by1 < $y0 || $by0 > $y1} { continue }
+        set first [expr {int(floor([ord::dbu_to_microns [expr {max($by0, $y0) - $y0}]] / $track_pitch))}]
+        set last [expr {int(ceil([ord::dbu_to_microns [expr {min($by1, $y1) - $y0}]] / $track_pitch))}]
+        for {set track $first} {$track <= $last} {incr track} { dict set blocked $track 1 }
+    }
+    set supply [dict size $blocked]
+    set usable [expr {int(($tracks - $supply) * (1 - $adjustment))}]
     foreach cut [lsort -integer $cuts] {
-        set tracks [expr {int([ord::dbu_to_microns [expr {$y1 - $y0}]] / $track_pitch)}]
-        set blocked {}
-        foreach box $m6_supply {
-            lassign $box bx0 by0 bx1 by1
-            if {$bx0 > $cut || $bx1 < $cut || $by1 < $y0 || $by0 > $y1} { continue }
-            set first [expr {int(floor([ord::dbu_to_microns [expr {max($by0, $y0) - $y0}]] / $track_pitch))}]
-            set last [expr {int(ceil([ord::dbu_to_microns [expr {min($by1, $y1) - $y0}]] / $track_pitch))}]
-            for {set track $first} {$track <= $last} {incr track} { dict set blocked $track 1 }
-        }
-        set supply [dict size $blocked]
-        set usable [expr {int(($tracks - $supply) * (1 - $adjustment))}]
         set nets {}
         foreach guide $m6_guides {
             lassign $guide name gx0 gy0 gx1 gy1
