@@ -8,6 +8,8 @@ tile_ci_checks,2026-12-24,781c0fd,pcu_tile,global place,,,,,,,,S = 3; CI checks 
 tile_place_s3,2026-12-24,9be0e22,pcu_tile,place,5.9,0.0,11.0,,,3636.6,28346,S = 3 base flow; ideal clocks; all path classes meet
 tile_grt_s3,2026-12-24,9be0e22,pcu_tile,global route,-8.2,-22.2,14.9,0,,3999.5,32101,after CTS setup and hold repair; 3313 hold buffers (6.1% of area); worst is scan_en to a clock gate SE
 top_synth_1,2026-12-24,ae812f1,pcu,synth,,,,,,3609,26090,top's own cells with the tile as a black box; 53% over the 17000 estimate
-top_place_1,2026-12-24,7f4fd1e,pcu,place,-503.5,-157832,-16.3,,,3908,,tile view trial_s3; RTL path sout fill flag to issue to counter chain; tile nets unbuffered
+top_place_1,2026-12-24,7f4fd1e,pcu,place,-503.5,-157832,-16.3,,,3908,,tile view trial_s3; no setup repair; issue decision path across three bands; tile nets unbuffered
 tile_place_s3_gate_order,2026-12-24,9be0e22,pcu_tile,place,3.3,0.0,13.1,,,3636.5,28346,scan chains grouped by clock gate; all path classes meet
 tile_grt_s3_gate_order,2026-12-24,9be0e22,pcu_tile,global route,-20.0,-41.7,14.0,0,,3928.4,31130,2348 hold buffers (4.4% of area) from 3313; worst is scan_en to a clock gate SE
+top_place_2,2026-12-24,a629c31,pcu,place,-21.5,-48.3,-16.0,,,5908,35665,tile view trial_s3; setup repair after placement; issue decision path and pt_in_credit fail
+top_grt_1,2026-12-24,a629c31,pcu,global route,,,,4418,,5908,35665,M6 over rows at most 171 of 749 usable tracks; overflow in the 12 um spine
