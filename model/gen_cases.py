@@ -6,7 +6,7 @@ import random
 import re
 import struct
 import sys
-from dataclasses import dataclass, replace
+from dataclasses import dataclass
 from pathlib import Path
 
 from pcu_arith import (AND, FADD, FEQ, FLE, FLT, FMA, FMAX, FMIN, FSUB, IADD, IEQ, ILT, ILTU,
@@ -42,6 +42,8 @@ NO_WRITE = 6
 IDLE_STAGE = op_word(PASS)
 ONE = 0x3F800000
 NAN = 0x7FC00000
+SIGN = 0x80000000
+MASK = 0xFFFFFFFF
 
 FLOAT_SPECIALS = [
     0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x00800000, 0x80800000, ONE, 0xBF800000,
@@ -266,55 +268,203 @@ ADD_DIRECTED = [
 ]
 
 
+def float_pattern(sign, exponent, fraction):
+    return sign << 31 | exponent << 23 | fraction
+
+
+def edge_fraction(rng):
+    """Random fraction, sometimes close to the ends of the binade so that neighbours cross into the next one."""
+    pick = rng.random()
+    if pick < 0.15:
+        return rng.getrandbits(rng.randint(1, 8))
+    if pick < 0.3:
+        return 0x7FFFFF - rng.getrandbits(rng.randint(1, 8))
+    return rng.getrandbits(23)
+
+
+def nudge(magnitude, depth, rng):
+    """A magnitude about 2^depth units in the last place away, above or below, kept finite and nonzero."""
+    step = 1 << depth | rng.getrandbits(depth)
+    moved = magnitude - step if rng.getrandbits(1) else magnitude + step
+    if not 0x00800000 <= moved < 0x7F800000:
+        moved = magnitude - step if moved >= 0x7F800000 else magnitude + step
+    return moved
+
+
+def run_of_ones(rng):
+    """Fraction with a long run of ones, which gives long carry chains."""
+    length = rng.randint(8, 23)
+    low = rng.randint(0, 23 - length)
+    return ((1 << length) - 1) << low | rng.getrandbits(low)
+
+
+def sparse_fraction(rng):
+    fraction = 0
+    for _ in range(rng.randint(0, 3)):
+        fraction |= 1 << rng.randint(0, 22)
+    return fraction
+
+
+def exponent_walk():
+    """Exponent fields that set or clear each bit alone, with zero and all ones."""
+    return [0, 0xFF] + [1 << bit for bit in range(8)] + [0xFF ^ 1 << bit for bit in range(8)]
+
+
+def add_items(rng, lane):
+    """FADD operand pairs for one lane: directed, cancellation at every depth, alignment at every distance, random."""
+    items = ADD_DIRECTED[lane:] + ADD_DIRECTED[:lane]
+
+    # cancellation: b is -a moved by 2^depth ulps, so the leading one lands at every place of the window
+    for depth in range(26):
+        a = float_pattern(rng.getrandbits(1), rng.randint(40, 214), edge_fraction(rng))
+        b = nudge(a & 0x7FFFFFFF, depth, rng) | (~a & SIGN)
+        items.append((a, b) if rng.getrandbits(1) else (b, a))
+
+    # alignment distance 0 to 63, with long runs of ones and either effective sign
+    for distance in range(0, 64, 2):
+        exponent = rng.randint(90, 180)
+        a = float_pattern(rng.getrandbits(1), exponent, run_of_ones(rng) if rng.getrandbits(1) else edge_fraction(rng))
+        b = float_pattern(rng.getrandbits(1), max(exponent - distance - rng.getrandbits(1), 1), edge_fraction(rng))
+        items.append((a, b) if rng.getrandbits(1) else (b, a))
+
+    # b holds a shifted copy of a sparse a, which leaves long carry chains far below the leading one
+    for distance in range(1, 31):
+        a = 1 << 23 | sparse_fraction(rng)
+        high = sparse_fraction(rng) & ~((1 << 24 - distance) - 1) if distance < 24 else 0
+        b = 1 << 23 | high | a >> distance
+        sign = rng.getrandbits(1)
+        exponent = rng.randint(90, 150)
+        a = float_pattern(sign, exponent, a & 0x7FFFFF)
+        b = float_pattern(sign ^ (rng.random() < 0.7), exponent + distance, b & 0x7FFFFF)
+        items.append((a, b) if rng.getrandbits(1) else (b, a))
+
+    # exponent range ends and random words
+    for _ in range(6):
+        exponent = rng.choice((1, 2, 3, 252, 253, 254))
+        items.append((float_pattern(rng.getrandbits(1), exponent, rng.getrandbits(23)),
+                      float_pattern(rng.getrandbits(1), exponent + rng.choice((-1, 0, 0, 1)) & 0xFF,
+                                    rng.getrandbits(23))))
+    items += [(mixed_float(rng), mixed_float(rng)) for _ in range(10)]
+    return items
+
+
+def product_pattern(a, b):
+    """FP32 word of the exact product of two BF16 upper halves, or None outside the normal range."""
+    exponent = (a >> 7 & 0xFF) + (b >> 7 & 0xFF) - 127
+    significand = (0x80 | a & 0x7F) * (0x80 | b & 0x7F)
+    if significand >> 15:
+        exponent += 1
+        fraction = (significand & 0x7FFF) << 8
+    else:
+        fraction = (significand & 0x3FFF) << 9
+    if not 1 <= exponent <= 254:
+        return None
+    return ((a ^ b) & 0x8000) << 16 | exponent << 23 | fraction
+
+
+def random_bf16(rng, low, high):
+    return rng.getrandbits(1) << 15 | rng.randint(low, high) << 7 | rng.getrandbits(7)
+
+
+def fma_items(rng, pair):
+    """FMA operands (a, b, c0, c1) for the two lanes of one pair, both of which multiply a by b."""
+    items = [(a, b, c, c) for a, b, c in FMA_DIRECTED[pair:] + FMA_DIRECTED[:pair]]
+
+    # cancellation against the product at every depth, each lane of the pair at its own depth
+    for depth in range(26):
+        a = random_bf16(rng, 90, 160)
+        b = random_bf16(rng, 90, 160)
+        product = product_pattern(a, b)
+        if product is None:
+            continue
+        magnitude = product & 0x7FFFFFFF
+        c0 = nudge(magnitude, depth, rng) | (~product & SIGN)
+        c1 = nudge(magnitude, 25 - depth, rng) | (~product & SIGN)
+        items.append((a, b, c0, c1))
+
+    # addend from 40 binades above to 40 below the product
+    for distance in range(-40, 41, 3):
+        a = random_bf16(rng, 100, 150)
+        b = random_bf16(rng, 100, 150)
+        exponent = (a >> 7 & 0xFF) + (b >> 7 & 0xFF) - 127 + distance
+        exponent = min(max(exponent, 1), 254)
+        fraction = run_of_ones(rng) if rng.getrandbits(1) else edge_fraction(rng)
+        items.append((a, b, float_pattern(rng.getrandbits(1), exponent, fraction),
+                      float_pattern(rng.getrandbits(1), exponent, edge_fraction(rng))))
+
+    # random words
+    for _ in range(10):
+        items.append((rng.getrandbits(16), rng.getrandbits(16), mixed_float(rng), mixed_float(rng)))
+    return items
+
+
+def compare_items(rng, lane):
+    """FMIN, FMAX and compare operands for one lane: every exponent bit set and cleared alone, specials, random."""
+    items = []
+    for exponent in exponent_walk():
+        word = float_pattern(rng.getrandbits(1), exponent, rng.choice((0, rng.getrandbits(23))))
+        other = float_pattern(rng.getrandbits(1), rng.randint(0, 255), rng.getrandbits(23))
+        items += [(word, other), (other, word), (word, word ^ rng.choice((0, SIGN)))]
+    for _ in range(12):
+        items.append((rng.choice(FLOAT_SPECIALS), rng.choice(FLOAT_SPECIALS)))
+    for _ in range(6):
+        word = mixed_float(rng)
+        items.append((word, word + rng.choice((-1, 1)) & MASK))
+    items += [(mixed_float(rng), mixed_float(rng)) for _ in range(6)]
+    rng.shuffle(items)
+    return items
+
+
+def lane_vectors(lists):
+    """Transpose per-lane lists of operand tuples into vectors, padding short lists with their first entries."""
+    count = max(len(items) for items in lists)
+    padded = [items + items[:count - len(items)] for items in lists]
+    return [[items[index] for items in padded] for index in range(count)]
+
+
 def arith(stages):
     case = Case("arith", stages, 202)
     rng = case.rng
-    others = [
-        op_word(FADD, 3, 0, 1, ZERO, 0),
-        op_word(FSUB, 4, 1, 0, ZERO, 2),
-        op_word(FMA, 5, 2, 0, PARTNER[1], 3),
-        op_word(FADD, 5, 5, PARTNER[2], ZERO, 3),
-    ]
 
-    # FMA in stage 0: lane i takes C from lane i-1, so odd lanes carry the directed cases
-    fma = op_word(FMA, 2, 0, 1, PARTNER[3], 0)
-    program = Program(sout0=(1, 0), sout1=(6, 1), stages=(fma, *others[:stages - 1]), out=(2, RESULT))
-    directed = FMA_DIRECTED + [(random_float(rng) >> 16, random_float(rng) >> 16, random_float(rng))
-                               for _ in range(12)]
-    issues = case.start(replace(program, trips=(len(directed) // 4,)))
-    for vector in range(issues):
-        vin0 = [0] * LANES
-        vin1 = [rng.getrandbits(32) for _ in range(LANES)]
-        for pair in range(4):
-            a, b, c = directed[4 * vector + pair]
-            odd = 2 * pair + 1
-            vin0[odd] = bf16(a, rng.getrandbits(16))
-            vin1[odd] = bf16(b, rng.getrandbits(16))
-            vin0[odd - 1] = c
-        case.vin0.append(vin0)
-        case.vin1.append(vin1)
+    for place in range(stages):
+        last = place == stages - 1
+        out = (RESULT, 0) if last else (2, RESULT)
 
-    # FMA with random operands
-    issues = case.start(replace(program, trips=(24,)))
-    for _ in range(issues):
-        vin0 = [random_float(rng, 110, 144) for _ in range(LANES)]
-        vin1 = [mixed_float(rng) for _ in range(LANES)]
-        case.vin0.append(vin0)
-        case.vin1.append(vin1)
-
-    # FADD and FSUB of directed pairs, in stage 0 and in the last stage
-    for opcode in (FADD, FSUB):
-        for place in (0, stages - 1):
-            op = op_word(opcode, 2, 0, 1, ZERO, 0)
+        def program(op, count):
             body = [IDLE_STAGE] * stages
             body[place] = op
-            out = (RESULT, 5) if place == stages - 1 else (2, RESULT)
-            pairs = ADD_DIRECTED + [(mixed_float(rng), mixed_float(rng)) for _ in range(60)]
-            rng.shuffle(pairs)
-            issues = case.start(Program(sout0=(0, 0), sout1=(7, 0), stages=tuple(body), out=out,
-                                        trips=(len(pairs) // LANES,)))
-            for vector in range(issues):
-                chunk = pairs[LANES * vector:LANES * (vector + 1)]
+            return Program(sout0=((place + 3) % LANES, 0), sout1=((place + 6) % LANES, 1), stages=tuple(body),
+                           out=out, trips=(count,))
+
+        # FMA: lane i multiplies its own vin0 by the vin0 of partner 0, and adds its own vin1
+        vectors = lane_vectors([fma_items(rng, pair) for pair in range(LANES // 2)])
+        case.start(program(op_word(FMA, 2, 0, PARTNER[0], 1, 0), len(vectors)))
+        for pairs in vectors:
+            vin0 = []
+            vin1 = []
+            for a, b, c0, c1 in pairs:
+                vin0 += [bf16(a, rng.getrandbits(16)), bf16(b, rng.getrandbits(16))]
+                vin1 += [c0, c1]
+            case.vin0.append(vin0)
+            case.vin1.append(vin1)
+
+        # FADD in full, FSUB on a part of the same operands
+        for opcode in (FADD, FSUB):
+            vectors = lane_vectors([add_items(rng, lane) for lane in range(LANES)])
+            if opcode == FSUB:
+                vectors = vectors[::3]
+            case.start(program(op_word(opcode, 2, 0, 1, ZERO, 0), len(vectors)))
+            for chunk in vectors:
+                case.vin0.append([a for a, _ in chunk])
+                case.vin1.append([b for _, b in chunk])
+
+        # minimum, maximum and compares
+        for opcode in (FMIN, FMAX, FEQ, FLT, FLE):
+            vectors = lane_vectors([compare_items(rng, lane) for lane in range(LANES)])
+            if opcode not in (FMIN, FMAX):
+                vectors = vectors[::3]
+            case.start(program(op_word(opcode, 2, 0, 1, ZERO, 0), len(vectors)))
+            for chunk in vectors:
                 case.vin0.append([a for a, _ in chunk])
                 case.vin1.append([b for _, b in chunk])
     return case
@@ -389,7 +539,74 @@ def reduce(stages):
     issues = case.start(Program(read=VIN0, sout0=(1, 0), sout1=(6, 0), stages=padded(steps),
                                 out=(out_of(steps), 3), trips=(2,), load=(FIELD_VIN0,) * ENTRIES))
     case.vectors(issues, lambda: list(range(LANES)))
+
+    select_sweep(case)
     return case
+
+
+ZERO_SELECTS = (ZERO, 12, 13, 14, 15)
+
+
+def select_sweep(case):
+    """Every select through every operand port of every stage, with random words in all six entries.
+
+    Each stage XORs one fresh operand into a running word, so a wrong bit in any read reaches vout. Port C only
+    feeds FMA, which passes C on when A and B select zero.
+    """
+    stages = case.stages
+    rng = case.rng
+    load = (FIELD_VIN0, FIELD_VIN1, *FIELD_SIN)
+
+    def fresh(round_index, stage):
+        return (round_index + 5 * stage) % 16
+
+    def immediate(stage, selects):
+        if IMMEDIATE in selects:
+            return rng.getrandbits(32)
+        return case.registers.get(tile_address(8 * stage + 1), 0)
+
+    def destination(round_index, stage):
+        # the running word must not land in the entry that the next stage reads fresh
+        taken = fresh(round_index, stage + 1)
+        return rng.choice([entry for entry in range(ENTRIES) if entry != taken])
+
+    def run(steps):
+        issues = case.start(Program(read=ALL_FIFOS, load=load, stages=tuple(steps),
+                                    out=(RESULT, rng.randrange(ENTRIES)), sout0=(rng.randrange(LANES), 0),
+                                    sout1=(rng.randrange(LANES), 1), trips=(3,)))
+        for _ in range(issues):
+            case.vin0.append(case.random_vector())
+            case.vin1.append(case.random_vector())
+            for port in range(4):
+                case.sin[port].append(rng.getrandbits(32))
+
+    def chain(round_index, first, running, role):
+        steps = []
+        for stage in range(first, stages):
+            select = fresh(round_index, stage)
+            if running is None:
+                other = rng.choice([value for value in range(16) if value != select])
+            else:
+                other = running
+            a, b = (select, other) if role == 0 else (other, select)
+            running = destination(round_index, stage)
+            op = op_word(XOR, running, a, b, rng.choice(ZERO_SELECTS), rng.randrange(8))
+            steps.append((op, immediate(stage, (a, b))))
+        return steps
+
+    # ports A and B, all stages XOR
+    for role in range(2):
+        for round_index in range(16):
+            run(chain(round_index, 0, None, role))
+
+    # port C of one stage, the later stages XOR
+    for place in range(stages):
+        for round_index in range(16):
+            select = fresh(round_index, place)
+            running = destination(round_index, place)
+            op = op_word(FMA, running, rng.choice(ZERO_SELECTS), rng.choice(ZERO_SELECTS), select, rng.randrange(8))
+            steps = [IDLE_STAGE] * place + [(op, immediate(place, (select,)))]
+            run(steps + chain(round_index, place + 1, running, round_index % 2))
 
 
 # Integer operations, selects, destinations, LOAD and OUT
@@ -592,6 +809,12 @@ def scalars(stages):
     issues = case.start(Program(read=VIN0 | SIN[0] | SIN[2], vout=True, load=load, stages=steps, out=(3, 4),
                                 sout1=(0, 0), trips=(7,)))
     feed(issues, (0, 2), vin0=True)
+
+    # LOAD and OUT back at their reset values, because a case can follow this one without rst_n
+    steps = body((op_word(XOR, 0, 0, IMMEDIATE, ZERO, 6), 0x3C3C3C3C))
+    issues = case.start(Program(read=VIN0, load=(FIELD_VIN0,) * ENTRIES, stages=steps, out=(0, 0), sout0=(2, 0),
+                                sout1=(5, 0), trips=(2,)))
+    feed(issues, (), vin0=True)
     return case
 
 
@@ -607,16 +830,24 @@ def programs(stages):
         stage_list[last] = final
         return tuple(stage_list)
 
-    # trip count one, then a change of stage S-1 and the sout1 enable
+    # LOAD and OUT left at their reset values, so every entry holds vin0 and both result words come from entry 0
+    steps = body(op_word(ISUB, 1, 0, 4, ZERO, 6), (op_word(IADD, 3, 1, IMMEDIATE, ZERO, 6), rng.getrandbits(32)),
+                 op_word(XOR, 0, 3, 5, ZERO, 6))
+    issues = case.start(Program(read=VIN0, load=(FIELD_VIN0,) * ENTRIES, stages=steps, out=(0, 0), sout0=(4, 0),
+                                sout1=(1, 1), trips=(3,)))
+    case.vectors(issues, case.random_vector)
+
+    # trip count one, then a change of stage S-1, LOAD and the sout1 enable, then LOAD alone
     first = body(op_word(IADD, 0, 2, 3, ZERO, 6), op_word(XOR, 2, 0, 1, ZERO, 6))
     issues = case.start(Program(stages=first, out=(RESULT, 2), sout0=(0, 0), sout1=(3, 1), trips=(1,)))
     case.vectors(issues, case.random_vector, case.random_vector)
 
     second = body(op_word(ISUB, 0, 2, 0, ZERO, 6), op_word(XOR, 2, 0, 1, ZERO, 6))
-    issues = case.start(Program(stages=second, out=(RESULT, 2), sout0=(0, 0), trips=(1,)))
+    swapped = (FIELD_VIN1, FIELD_INDEX0, FIELD_INDEX1, FIELD_VIN1, FIELD_INDEX0, FIELD_INDEX1)
+    issues = case.start(Program(stages=second, load=swapped, out=(RESULT, 2), sout0=(0, 0), trips=(1,)))
     case.vectors(issues, case.random_vector, case.random_vector)
 
-    issues = case.start(Program(stages=first, out=(RESULT, 2), sout0=(0, 0), sout1=(3, 1), trips=(1,)))
+    issues = case.start(Program(stages=second, out=(RESULT, 2), sout0=(0, 0), sout1=(3, 1), trips=(1,)))
     case.vectors(issues, case.random_vector, case.random_vector)
 
     # wait for idle, a STOP while idle, then longer programs
