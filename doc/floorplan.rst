@@ -245,6 +245,9 @@ claims it, in the order of the table.
    * - South
      - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``
 
+Cells of the pass-through that only stage 1 registers drive, such as their output inverters, join the north band too,
+so that ``pt_in_credit`` does not make a round trip to the south band.
+
 The regions run to the die edges, so the port buffers are added before global placement and each joins the band of its
 pin's edge. Without that, global placement could not bring a buffer to its pin and diverged (GPL-0305). Repair buffers,
 clock gates outside the units and the top's reset register stay free and may use the channels.
@@ -305,8 +308,8 @@ Top power grid
 
 Over each tile row a net's first stripe is 3 um (VDD) or 6 um (VSS) from the row's spine edge and its stripes are
 spaced evenly, (*H* - 9) / (*n* - 1) apart with *n* the smallest count that keeps the spacing at 20 um or less. For
-*H* = 77.76 um that is five stripes of each net, 17.19 um apart, and the last one lies 3 um (VSS) or 6 um (VDD) inside
-the far edge. The south row takes the mirror image of the north row about the spine, so every tile sees the same
+*H* = 75.243 um (*S* = 3) that is five stripes of each net, 16.56 um apart, and the last one lies 3 um (VSS) or 6 um
+(VDD) inside the far edge. Every tile gets 135 via stack landings. The south row takes the mirror image of the north row about the spine, so every tile sees the same
 stripes in its own coordinates. The bands get stripe pairs at the same spacing. The tiles' M5 straps meet the M8 stripes
 through via stacks, and no other shape of the top lies on M6 or M7 over the tiles.
 
@@ -322,6 +325,9 @@ Routing
 -------
 
 The top routes signals on M2 to M7. Over the tiles only M6 (horizontal) and M7 (vertical) are free, less the via stacks
-under the M8 stripes. Each stack blocks about 1 um of M6 across the tile at every strap, so about 16 tracks per stripe
-or 160 of a row's 1,215 M6 tracks. The plan's estimate of 770 wires across the middle of a row (512 cross-lane, 128 FIFO
-slices, 128 result words) is checked against the remaining tracks at the first trial global route.
+under the M8 stripes. Each stack blocks about 1 um of M6 at every strap it lands on, which takes 176 of a row's 1,175
+M6 tracks at *S* = 3 and leaves 749 after the router's 0.25 adjustment. The plan expected about 770 wires across the
+middle of a row (512 cross-lane, 128 FIFO slices, 128 result words). The first trial global route found at
+most 171, because the cross-lane links to neighbours meet in the channels and the issue word and result words do not
+cross the rows. The spine is the crowded part instead: it carries the issue word, the configuration bus and
+``xlane_in2`` of every tile, and its M6 is over capacity along its whole length.

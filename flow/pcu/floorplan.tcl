@@ -59,6 +59,23 @@ set units {
     north {u_passthrough/north_ u_passthrough/pt_in_credit}
     south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/}
 }
+# Cells of the pass-through that only stage 1 registers drive (their output inverters) stay north with them.
+proc follows_north {inst north} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || [$driver getGroup] ne $north} { return 0 }
+        incr inputs
+    }
+    return [expr {$inputs > 0}]
+}
+
 dict for {band prefixes} $units {
     set region [odb::dbRegion_create $block $band]
     lassign [dict get $bands $band] x0 y0 x1 y1
@@ -74,6 +91,15 @@ dict for {band prefixes} $units {
                 $group addInst $inst
                 incr count
                 break
+            }
+        }
+    }
+    if {$band eq "north"} {
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] eq "NULL" && [string first u_passthrough/ [$inst getName]] == 0
+                    && [follows_north $inst $group]} {
+                $group addInst $inst
+                incr count
             }
         }
     }

@@ -11,6 +11,8 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set before [dict create]
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+# The flow sets its dont-use list only after this hook, and without it the buffers came out as slow HB3xp67.
+set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
 # Band and place of each new buffer
