@@ -52,7 +52,8 @@ step tile-ci make tile-ci
 step pcu_tile-early signoff run signoff/pcu_tile.toml --early build/pcu_tile/results/asap7/pcu_tile/base/3_3_place_gp.odb \
   --out "$out/pcu_tile-early" -j "$jobs"
 
-# Top level from its synthesised netlist
+# Top level from its synthesised netlist, with the placed tile's views
+step tile-abstract make tile-abstract
 step top-synth make top-synth
 step pcu-early signoff run signoff/pcu.toml --early build/pcu/results/asap7/pcu/base/1_2_yosys.v --out "$out/pcu-early" -j "$jobs"
 
