@@ -195,8 +195,7 @@ freeze. The width is rounded to a multiple of 0.432 um (site and M5 pitch) and t
      - Eight tiles, 12 um channels, the spine between the rows
    * - West band
      - 4 x 2 + 2 x 8.36 + 23 = 47.72
-     - Two FIFO macro columns with their 2 um halos, then the vector FIFO logic, scalar FIFOs, issue unit and issue
-       register
+     - Two FIFO macro columns with their 2 um halos, then the vector FIFO logic, scalar FIFOs and issue register
    * - East band
      - 15
      - Output unit and both scalar output buffers
@@ -205,7 +204,7 @@ freeze. The width is rounded to a multiple of 0.432 um (site and M5 pitch) and t
      - Pass-through stage 1
    * - South band
      - 45
-     - Pass-through stage 2, AXI4-Lite slave, configuration, counter chain, clock and reset entry
+     - Pass-through stage 2, AXI4-Lite slave, configuration, counter chain, issue unit, clock and reset entry
 
 With the planned tile of 77.76 um the die is 409.968 x 226.8 um (1.81:1). With the tile at *S* = 3 (75.24 um) it
 becomes 399.6 x 222.48 um.
@@ -237,15 +236,17 @@ claims it, in the order of the table.
    * - Band
      - Instances
    * - West
-     - ``u_vin0``, ``u_vin1``, ``gen_sin``, ``u_issue``, ``u_issue_register``
+     - ``u_vin0``, ``u_vin1``, ``gen_sin``, ``u_issue_register``
    * - East
      - ``u_output``, ``u_sout0``, ``u_sout1``
    * - North
      - ``u_passthrough/north_*``, ``u_passthrough/pt_in_credit`` (stage 1 registers)
    * - South
-     - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``
+     - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``, ``u_issue``
 
-Cells of the pass-through that only stage 1 registers drive, such as their output inverters, join the north band too,
+The issue unit sits in the south band, beside the configuration and the counter chain, because its issue signal
+starts the counter chain's six-level carry in the same cycle. Its links to the FIFOs in the west band are a few
+flags. Cells of the pass-through that only stage 1 registers drive, such as their output inverters, join the north band too,
 so that ``pt_in_credit`` does not make a round trip to the south band.
 
 The regions run to the die edges, so the port buffers are added before global placement and each joins the band of its

@@ -54,10 +54,10 @@ set bands [dict create \
     north [list $::array_x $array_top $array_right $::die_height] \
     south [list $::array_x 0 $array_right $array_bottom]]
 set units {
-    west  {u_vin0/ u_vin1/ gen_sin u_issue/ u_issue_register/}
+    west  {u_vin0/ u_vin1/ gen_sin u_issue_register/}
     east  {u_output/ u_sout0/ u_sout1/}
     north {u_passthrough/north_ u_passthrough/pt_in_credit}
-    south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/}
+    south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/}
 }
 # Cells of the pass-through that only stage 1 registers drive (their output inverters) stay north with them.
 proc follows_north {inst north} {
