@@ -1,8 +1,8 @@
 top_place_4: issue unit in the south band
 =========================================
 
-The flow of 36bdc27, which differs from top_place_3 in one line: ``u_issue`` joins the south band's region beside ``u_config`` and
-``u_counter_chain`` instead of the west band. Same RTL (0a2dc9f) and tile view (``trial_s3``).
+The flow of 36bdc27, which differs from top_place_3 in one line: ``u_issue`` joins the south band's region beside
+``u_config`` and ``u_counter_chain`` instead of the west band. Same RTL (0a2dc9f) and tile view (``trial_s3``).
 
 .. code-block:: text
 
