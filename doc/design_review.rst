@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
 Each finding below was shown with a concrete failing case, and its fix is now part of Flensburg-PCU specification. DR-11
-to DR-13 come from a second review of the revised plan. Testbench runs are named by their plusarg, and "planned" means
-that the covering test or run does not exist yet.
+to DR-13 come from a second review of the revised plan. Testbench runs are named by their plusarg. The status is that of the runs recorded under ``runs/`` and of the
+testbench at the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,7 @@ that the covering test or run does not exist yet.
        credits. The vector output keeps issue-time credits and needs 3\ *S*\ +9 of them from its receiver.
      - ``+test=backpressure`` (both scalar outputs into 8-credit receivers that free one entry a cycle),
        ``+test=workload``
-     - planned
+     - Passes: ``vectors_per_kcycle`` 1000 in ``+test=workload``, and ``+test=backpressure``
    * - DR-2
      - A program ended at its last issue while that vector was still in the lanes. A configuration write accepted right
        after could change stage 3 under it, and disabling ``sout1`` stranded reserved credits until no ``sout1`` program
@@ -33,7 +33,7 @@ that the covering test or run does not exist yet.
      - The unit stays busy until an in-flight count, raised at issue and lowered at output, is zero. Done, the next
        start and configuration writes wait for it.
      - ``+test=axi`` (trip count one, a write landing in each of the 20 cycles after the last issue)
-     - planned
+     - Passes
    * - DR-3
      - After a start write, ``s_axi_aresetn`` alone cleared the request toggle while the core echo stayed set, so the
        start was applied twice. ``rst_n`` alone held the echo low and replayed an old write with unknown contents.
@@ -42,7 +42,7 @@ that the covering test or run does not exist yet.
        changes nothing.
      - ``+test=resets`` (each reset after an odd and an even number of writes, and in each core cycle of a write),
        four-state reset simulation
-     - planned
+     - ``+test=resets`` passes. The four-state simulation is not a committed script yet
    * - DR-4
      - ``rst_n`` alone, with 40 vectors queued in ``vin0``, left the sender holding 88 credits for 64 entries. The
        output credit counters restarted at zero while the downstream unit sent no new burst, so nothing issued again.
@@ -50,14 +50,14 @@ that the covering test or run does not exist yet.
      - ``rst_n`` is the fabric reset, shared with every link partner and pass-through neighbour and released within 3
        cycles at all ends. Each receiver starts its credit burst 4 cycles after its reset ends.
      - ``+test=resets`` (link models released at skews of 0 to 3 cycles), ``+test=credit``
-     - planned
+     - Passes
    * - DR-5
      - A program waiting on a sender that stopped early could never end, and every configuration write then returned
        SLVERR. A counter with stride 0, or one that overflows (bound 0xFFFF_FFF0, stride 0x20), never wrapped.
      - Medium
      - A stop bit, accepted while busy, ends issue and lets the lanes drain. Each counter level wraps on its trip count.
      - ``+test=axi`` (stop, then a write returns OKAY), ``+test=counters``
-     - planned
+     - Passes
    * - DR-6
      - With FU *s* reading bank *s*-1, FU 0 saw only its own issue word. An eight-lane sum needed four stages and could
        not be done at *S* = 3.
@@ -65,14 +65,14 @@ that the covering test or run does not exist yet.
      - FU *s* reads bank *s* and the partners' bank *s* and writes bank *s*\ +1. Bank 0 is loaded from the tile input
        register.
      - ``+test=reduce``
-     - planned
+     - Passes (at *S* = 3 the eight-lane sum uses all three stages)
    * - DR-7
      - Issues at *t* and *t*\ +2 with a gap between them. A single stage gate closed after the first vector entered, so
        its data stayed in rank 1 while its valid moved on to stale data in the bank.
      - Medium
      - One ICG per register rank, each enabled by the valid delayed to that rank.
      - ``+test=gaps`` (patterns 1-0-1, 1-0-0-1, random gaps at 50% load)
-     - planned
+     - Passes
    * - DR-8
      - One column of eight 8.36 x 28 um macros is 242 um tall with its 2 um halos, against an outline 228 um tall.
      - High
@@ -80,7 +80,7 @@ that the covering test or run does not exist yet.
        signals pass over the inner one on M5 and M6.
      - Top floorplan run with the real halos, ``check_placement``, the power grid and an early sign-off run, with its
        record under ``runs/``
-     - planned
+     - Floorplan, placement and grid built (``runs/top_place_4.rst``). The early sign-off run passed on the synthesized top netlist, not yet on a placed one
    * - DR-9
      - The FU's second cycle held add (350 ps), normalize (330 ps), round (265 ps), special cases, select and write,
        about 1,150 ps against about 988 ps of logic at SS.
@@ -89,7 +89,7 @@ that the covering test or run does not exist yet.
        to the first cycle (about 850 ps). The second cycle keeps the rest (about 800 ps). If it still misses, every
        operation gets a third cycle.
      - Tile trial synthesis and placement at SS with the worst path of each FU cycle, ``runs/tile_trial_synthesis.rst``
-     - planned
+     - Met: at placement the first cycle has 34 ps and the second 6 ps of slack (``runs/tile_place_s3.rst``), and the routed trial tile meets setup at SS
    * - DR-10
      - The tile's IR run fed current over its whole M5 straps, and the top's run drew it at the via stacks, so neither
        saw the drop along a strap. At about 14 mA a tile on 0.12 um straps that drop is 0.18% at 19.5 um stripe spacing,
@@ -99,14 +99,14 @@ that the covering test or run does not exist yet.
        points through ``power.sources``.
      - The tile's sign-off IR run with those sources, compared with a flat analysis of one tile under the top grid, with
        its record under ``runs/``
-     - planned
+     - Open: the first tile IR run read 0.62% against 0.5%, with feed points from an older tile outline (``runs/tile_route_trial.rst``). The flat comparison has not been run
    * - DR-11
      - Configuration registers clocked only by their write strobe can't be cleared by a synchronous reset. A random
        power-up enable (``sout1``, say) then makes issue wait forever.
      - High
      - Every configuration register is cleared on ``rst_n``, with the configuration clock gates held open during reset.
      - ``+test=resets`` from a random start state, four-state reset simulation
-     - planned
+     - ``+test=resets`` passes from a random start. The four-state simulation is not a committed script yet
    * - DR-12
      - The flush at the smallest normal number was ambiguous. FMA of BF16 0x1A00 times 0x9A00 plus 0x00800000 gives
        0x00800000 when rounded on the subnormal grid and 0x00000000 when rounded first and then flushed.
@@ -114,7 +114,7 @@ that the covering test or run does not exist yet.
      - Round to 24 bits with an unbounded exponent, then flush below 2\ :sup:`-126`. The result is 0x00000000, in the
        interface and in the model.
      - The model's self-test, the function unit's unit test on ``tests/cases/fu``, ``+test=arith``
-     - Model self-test passes, the rest planned
+     - Passes in all three
    * - DR-13
      - With M8 stripes not symmetric about the spine, the flipped second tile row lands its via stacks at other tile
        coordinates than the first, so the tile's IR run, fed at one row's landing points, could miss the worse row.
@@ -122,4 +122,4 @@ that the covering test or run does not exist yet.
      - Each net's M8 stripes are placed symmetrically about the spine's centre line, with a stripe within 10 um of each
        tile edge.
      - The top's power-grid script, which writes and compares the landing points of both rows
-     - planned
+     - Done: the grid script finds the same 135 landings in all eight tiles
