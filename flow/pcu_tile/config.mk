@@ -38,11 +38,6 @@ export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)floorplan.tcl
 export PDN_TCL = $(TILE_FLOW_DIR)pdn.tcl
 export TILE_SCAN_TCL = $(TILE_COMMON_DIR)/scan.tcl
 
-# Repair margins
-# Repair aims 20% under Liberty's 320 ps transition limit, because the routed and extracted nets of the long
-# scan_en and reset buffers came out up to 30 ps over it when repair aimed at the limit itself.
-export SLEW_MARGIN = 20
-
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.05
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)place.tcl
