@@ -16,3 +16,4 @@ top_grt_1,2026-12-24,a629c31,pcu,global route,,,,4418,,5908,35665,M6 over rows a
 top_place_3,2026-12-24,f75f210,pcu,place,-109.5,-10889,-17.6,,,,,RTL 0a2dc9f; tile view trial_s3; legalization moved cells 94 um after repair; config to issue to counter chain
 tile_route_trial,2026-12-24,6241f7e,pcu_tile,signoff,0.5,0.0,10.3,0,0,3970.4,,route1 variant; whole sign-off: ir 0.62% and 13 slew pins fail
 top_place_4,2026-12-24,36bdc27,pcu,place,-54.0,-2146,-17.3,,,,,issue unit moved to the south band; tile view trial_s3; config to issue to counter chain carry
+tile_slew_margin,2026-12-24,9be0e22,pcu_tile,global route,,,,GRT-0116,,,,SLEW_MARGIN 20; incremental global route after repair failed on congestion; setting taken out
