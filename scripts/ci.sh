@@ -42,6 +42,7 @@ fi
 # Reference model and function unit
 step model-test make model-test
 step test-fu make test-fu
+step check-reset make check-reset
 
 # Sign-off function checks at both levels
 step pcu-function signoff run signoff/pcu.toml --only lock,design,bench,mutants --out "$out/pcu-function" -j "$jobs"

@@ -1,0 +1,6 @@
+# Project checks outside sign-off
+
+.PHONY: check-reset
+
+check-reset:
+	scripts/check_reset_x.sh
