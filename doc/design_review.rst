@@ -42,7 +42,7 @@ testbench at the commit that the README names.
        changes nothing.
      - ``+test=resets`` (each reset after an odd and an even number of writes, and in each core cycle of a write),
        four-state reset simulation
-     - ``+test=resets`` passes. The four-state simulation is not a committed script yet
+     - Passes, with the four-state reset check (``runs/check_reset_x.rst``)
    * - DR-4
      - ``rst_n`` alone, with 40 vectors queued in ``vin0``, left the sender holding 88 credits for 64 entries. The
        output credit counters restarted at zero while the downstream unit sent no new burst, so nothing issued again.
@@ -106,7 +106,7 @@ testbench at the commit that the README names.
      - High
      - Every configuration register is cleared on ``rst_n``, with the configuration clock gates held open during reset.
      - ``+test=resets`` from a random start state, four-state reset simulation
-     - ``+test=resets`` passes from a random start. The four-state simulation is not a committed script yet
+     - Passes from a random start, with the four-state reset check (``runs/check_reset_x.rst``)
    * - DR-12
      - The flush at the smallest normal number was ambiguous. FMA of BF16 0x1A00 times 0x9A00 plus 0x00800000 gives
        0x00800000 when rounded on the subnormal grid and 0x00000000 when rounded first and then flushed.

@@ -29,7 +29,7 @@ step() {
 
 # Tools
 missing=()
-for tool in python3 verilator yosys openroad sta klayout signoff make; do
+for tool in python3 verilator iverilog yosys openroad sta klayout signoff make; do
   command -v "$tool" > /dev/null || missing+=("$tool")
 done
 if [ ${#missing[@]} -gt 0 ]; then
