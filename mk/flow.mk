@@ -93,6 +93,14 @@ tile-check: $(TILE_RESULTS)/3_place.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check_floorplan \
 	  CHECK_DATABASE=3_place.odb
 
+# Cell classes, hold-buffer share and SLVT share of the routed tile
+# The target has no prerequisite, to avoid starting a flow run. A missing database fails the check.
+TILE_CELLS_DATABASE ?= $(TILE_RESULTS)/6_final.odb
+
+.PHONY: tile-cells
+tile-cells:
+	CELLS_DATABASE=$(TILE_CELLS_DATABASE) openroad -exit -no_splash $(abspath scripts/report_cells.tcl)
+
 # Placement picture for the run records
 tile-image: $(TILE_RESULTS)/3_place.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) RUN_LOG_NAME_STEM=3_image \
