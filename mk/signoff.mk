@@ -1,0 +1,22 @@
+# Whole sign-off of both levels from a clean checkout, with the project's own checks
+
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-tile signoff-top
+
+signoff: signoff-tile signoff-top
+
+# Tile: routed, its views from the routed database, then the whole run
+signoff-tile:
+	$(MAKE) tile-final
+	$(MAKE) tile-abstract TILE_ABSTRACT_STAGE=6_final
+	$(MAKE) top-floorplan
+	cmp build/pcu/results/asap7/pcu/base/pcu_tile_power_sources.toml signoff/pcu_tile_power_sources.toml
+	$(MAKE) tile-cells
+	signoff run signoff/pcu_tile.toml -j $(SIGNOFF_JOBS)
+
+# Top: its flow ends at a trial global route, so the whole run reports the checks that need a layout as open
+signoff-top: signoff-tile
+	$(MAKE) top-grt
+	$(MAKE) check-reset
+	signoff run signoff/pcu.toml -j $(SIGNOFF_JOBS)
