@@ -76,7 +76,7 @@ To keep the unit at one vector per cycle, the receivers downstream must grant en
    * - Output
      - Credits needed from the receiver
    * - ``vout``
-     - At least 3\ *S*\ +9, where *S* is the number of stages per lane (21 at *S* = 4)
+     - At least 3\ *S*\ +9, where *S* is the number of stages per lane (18 at *S* = 3)
    * - ``sout0``, ``sout1``
      - 8 are enough, because each output has its own 24-entry buffer
    * - ``pt_out``

@@ -80,7 +80,7 @@ Lane tile
 ---------
 
 Each tile carries one lane through *S* stages. *S* is the package constant ``pcu_pkg::STAGES``, planned at 4 and set
-within 3 to 5 at trial synthesis. The tile has no parameter that the top overrides, so all eight tiles are one GDS and
+to 3 at trial synthesis. The tile has no parameter that the top overrides, so all eight tiles are one GDS and
 are configured alike. The tile input register captures the issue word and the configuration bus right at the tile
 boundary.
 
@@ -417,9 +417,12 @@ Size
 
 All counts are estimates. The scalar output buffers and the in-flight count add about 1,700 flops to the top, which will
 come out above its estimate. The tile's count sets *S*. At trial synthesis we pick the *S* within 3 to 5 that comes
-nearest to 28,000 placed cells per tile. The choice and the counts will be recorded in
-``runs/tile_trial_synthesis.rst``. If even *S* = 5 is far from 28,000, the estimate is corrected rather than the design
-padded.
+nearest to 28,000 placed cells per tile. Trial synthesis gave 25,367 cells at *S* = 3, 32,608 at *S* = 4 and 40,384
+at *S* = 5, and *S* = 3 placed 26,014 cells, so *S* is 3 (``runs/tile_trial_synthesis.rst``). With the final function
+unit the tile places 28,346 cells (``runs/tile_place_s3.rst``). At *S* = 3 an eight-lane sum fits, but a dot product,
+whose multiply needs a fourth stage, takes a second pass. The top's own logic came out at 26,090 cells after synthesis
+(``runs/top_synth_1.rst``), well above its 17,000 estimate, because of the output buffers, the in-flight count and the
+counter chain's registered flags. The top's planned size of 34,000 cells in its sign-off limits still holds it.
 
 Verification
 ------------
