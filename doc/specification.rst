@@ -421,8 +421,8 @@ nearest to 28,000 placed cells per tile. Trial synthesis gave 25,367 cells at *S
 at *S* = 5, and *S* = 3 placed 26,014 cells, so *S* is 3 (``runs/tile_trial_synthesis.rst``). With the final function
 unit the tile places 28,346 cells (``runs/tile_place_s3.rst``). At *S* = 3 an eight-lane sum fits, but a dot product,
 whose multiply needs a fourth stage, takes a second pass. The top's own logic came out at 26,090 cells after synthesis
-(``runs/top_synth_1.rst``), well above its 17,000 estimate, because of the output buffers, the in-flight count and the
-counter chain's registered flags. The top's planned size of 34,000 cells in its sign-off limits still holds it.
+(``runs/top_synth_1.rst``), well above its 17,000 estimate. The counter chain (4,745 cells) and the two scalar output buffers
+(about 3,760 each) are the largest parts, and every flop maps to a QN-only cell with an inverter beside it. The top's planned size of 34,000 cells in its sign-off limits still holds it.
 
 Verification
 ------------
