@@ -1,5 +1,5 @@
 # Lane tile pcu_tile
-include = "signoff/pcu_tile.limits.toml"
+include = ["signoff/pcu_tile.limits.toml", "signoff/pcu_tile_power_sources.toml"]
 design = "designs/pcu_tile.json"
 
 [files]
@@ -42,3 +42,8 @@ input_ns = [0.02, 0.7]
 output_ns = [-0.02, 0.7]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# The tile's IR run is fed at the top's via stack landings, written by the top's floorplan
+[[rebuilt]]
+committed = "signoff/pcu_tile_power_sources.toml"
+built = "build/pcu/results/asap7/pcu/base/pcu_tile_power_sources.toml"
