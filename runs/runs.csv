@@ -17,3 +17,4 @@ top_place_3,2026-12-24,f75f210,pcu,place,-109.5,-10889,-17.6,,,,,RTL 0a2dc9f; ti
 tile_route_trial,2026-12-24,6241f7e,pcu_tile,signoff,0.5,0.0,10.3,0,0,3970.4,,route1 variant; whole sign-off: ir 0.62% and 13 slew pins fail
 top_place_4,2026-12-24,36bdc27,pcu,place,-54.0,-2146,-17.3,,,,,issue unit moved to the south band; tile view trial_s3; config to issue to counter chain carry
 tile_slew_margin,2026-12-24,9be0e22,pcu_tile,global route,,,,GRT-0116,,,,SLEW_MARGIN 20; incremental global route after repair failed on congestion; setting taken out
+tile_route_s3,2026-12-24,9be0e22,pcu_tile,signoff,3.4,0.0,11.8,0,0,3899.3,31130,make tile-final at HEAD flow; SIGNOFF OPEN: ir VSS 0.68%, 58 slow pins, scan_out[0] port buffer, record
