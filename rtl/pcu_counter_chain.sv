@@ -1,7 +1,7 @@
 // Six nested loop counters that step once per issue.
-// Each level counts down the iterations left before its wrap and keeps the last one in a registered flag, which keeps
-// the wrap cascade at issue down to a short AND chain. A level wraps on its trip count whatever its value, and the wrap
-// of the level that LOOP.OUTER names ends the program.
+// Each level counts down the iterations left before its wrap and keeps the last one in a registered flag, so the
+// decision to step or wrap is ready before the issue arrives. A level wraps on its trip count whatever its value, and
+// the wrap of the level that LOOP.OUTER names ends the program.
 module pcu_counter_chain (
   input  logic            clk,
   input  logic            rst_n,
@@ -26,18 +26,16 @@ module pcu_counter_chain (
     assign level_used[k] = outer >= 3'(k);
   end
 
-  // Wrap cascade
-  logic [5:0]        last;
-  logic [5:0]        level_advance;
-  logic [5:0]        level_wrap;
+  // Carry into each level
+  // A level steps at an issue when every used level inside it is at its last iteration. That condition comes from
+  // registers alone, so the late issue signal meets it in one AND gate instead of rippling through the levels.
+  logic [5:0] last;
+  logic [5:0] carry;
 
-  assign level_advance[0] = advance;
+  assign carry[0] = 1'b1;
 
-  for (genvar k = 0; k < 6; k++) begin : gen_wrap
-    assign level_wrap[k] = level_advance[k] && last[k];
-    if (k < 5) begin : gen_carry
-      assign level_advance[k+1] = level_wrap[k] && level_used[k+1];
-    end
+  for (genvar k = 1; k < 6; k++) begin : gen_carry
+    assign carry[k] = carry[k-1] && last[k-1] && level_used[k];
   end
 
   // The next issue is the program's last when every used level is at its last iteration. This flag leaves out
@@ -49,26 +47,37 @@ module pcu_counter_chain (
   logic [5:0][31:0] remaining;
 
   for (genvar k = 0; k < 6; k++) begin : gen_level
+    logic        level_advance;
     logic [31:0] first_remaining;
     logic        first_last;
+    logic [31:0] next_value;
+    logic [31:0] next_remaining;
+    logic        next_last;
+
+    assign level_advance = advance && carry[k];
 
     // A trip count of zero stands for 2^32, and the subtraction wraps to exactly that count.
     assign first_remaining = trip[k] - 1'b1;
     assign first_last = trip[k] == 32'd1;
+
+    // A level at its last iteration wraps
+    assign next_value = last[k] ? '0 : value[k] + stride[k];
+    assign next_remaining = last[k] ? first_remaining : remaining[k] - 1'b1;
+    assign next_last = last[k] ? first_last : remaining[k] == 32'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         value[k] <= '0;
         remaining[k] <= '0;
         last[k] <= 1'b0;
-      end else if (start || level_wrap[k]) begin
+      end else if (start) begin
         value[k] <= '0;
         remaining[k] <= first_remaining;
         last[k] <= first_last;
-      end else if (level_advance[k]) begin
-        value[k] <= value[k] + stride[k];
-        remaining[k] <= remaining[k] - 1'b1;
-        last[k] <= remaining[k] == 32'd1;
+      end else if (level_advance) begin
+        value[k] <= next_value;
+        remaining[k] <= next_remaining;
+        last[k] <= next_last;
       end
     end
   end
