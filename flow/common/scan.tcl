@@ -78,10 +78,12 @@ proc scan_serpentine {flops band} {
   return $ordered
 }
 
-# One chain from in_port through the flops to out_port. SDFHx1 has only QN, so every flop inverts what it passes on.
-proc scan_connect_chain {flops in_port out_port} {
+set ::scan_port_buffer BUFx2_ASAP7_75t_L
+
+# Flops threaded from net, each SI on the previous flop's QN. Returns the last flop's QN net. SDFHx1 has only QN, so
+# every flop inverts what it passes on.
+proc scan_thread {flops net} {
   set block [ord::get_db_block]
-  set net [scan_port_net $in_port]
   foreach flop $flops {
     [$flop findITerm SI] connect $net
     set output [$flop findITerm QN]
@@ -91,15 +93,31 @@ proc scan_connect_chain {flops in_port out_port} {
       $output connect $net
     }
   }
+  return $net
+}
 
-  # The RTL ties the scan output low. Its driver is left without loads and removed with any buffer in front of it.
+# The chain's end on out_port, through a buffer placed at x y (dbu)
+# The last flop's output may also feed logic, and the flow's port buffering passes over a net that already has loads,
+# so every chain ends on a buffer of its own. The RTL ties the scan output low: that driver is left without loads and
+# removed with any buffer in front of it.
+proc scan_end {net out_port x y} {
+  set block [ord::get_db_block]
   set out_bterm [$block findBTerm $out_port]
   if {$out_bterm eq "NULL"} {
     error "scan: no port $out_port"
   }
   set old [$out_bterm getNet]
   $out_bterm disconnect
-  $out_bterm connect $net
+
+  set master [[ord::get_db] findMaster $::scan_port_buffer]
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_[string map {[ _ ] {}} $out_port]"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "[$buffer getName]_y"]
+  [$buffer findITerm Y] connect $port_net
+  $out_bterm connect $port_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+
   while {$old ne "NULL" && [$old getBTermCount] == 0 && [$old getITermCount] == 1} {
     set driver [[lindex [$old getITerms] 0] getInst]
     set inputs {}
@@ -112,32 +130,45 @@ proc scan_connect_chain {flops in_port out_port} {
     odb::dbNet_destroy $old
     set old [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
   }
+  return $buffer
 }
 
-# Chains cut by location. Flops on one clock net (one clock gate) are kept together, because neighbours on different
-# gated branches see the tree's skew on a path with no logic, and that costs hold buffers. Groups are taken west to
-# east by their centre, each in serpentine order, and the sequence is split into equal chains.
-proc scan_stitch {chains in_bus out_bus band_um} {
+# One chain from in_port through the flops to out_port, ending beside its last flop
+proc scan_connect_chain {flops in_port out_port} {
+  set net [scan_thread $flops [scan_port_net $in_port]]
+  lassign [[lindex $flops end] getLocation] x y
+  scan_end $net $out_port $x $y
+}
+
+# Flops grouped by the clock net that reaches them, groups west to east by their centre, each group in serpentine
+# order. Neighbours in a chain then share a gate and see little of the tree's skew on a path with no logic.
+proc scan_order {flops band_um} {
   set band [ord::microns_to_dbu $band_um]
   set groups [dict create]
-  foreach flop [scan_flops] {
+  foreach flop $flops {
     dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
   }
 
   set keyed {}
-  dict for {clock flops} $groups {
+  dict for {clock members} $groups {
     set sum 0
-    foreach flop $flops {
+    foreach flop $members {
       set box [$flop getBBox]
       incr sum [expr {([$box xMin] + [$box xMax]) / 2}]
     }
-    lappend keyed [list [expr {$sum / [llength $flops]}] $flops]
+    lappend keyed [list [expr {$sum / [llength $members]}] $members]
   }
   set ordered {}
   foreach entry [lsort -integer -index 0 $keyed] {
     lappend ordered {*}[scan_serpentine [lindex $entry 1] $band]
   }
+  utl::info FLW 903 "scan: [dict size $groups] clock nets"
+  return $ordered
+}
 
+# Chains cut by location: the ordered flops are split into equal chains
+proc scan_stitch {chains in_bus out_bus band_um} {
+  set ordered [scan_order [scan_flops] $band_um]
   set count [llength $ordered]
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $count / $chains}]
@@ -146,5 +177,4 @@ proc scan_stitch {chains in_bus out_bus band_um} {
     scan_connect_chain $slice "$in_bus\[$chain\]" "$out_bus\[$chain\]"
     utl::info FLW 902 "scan: chain $chain has [llength $slice] flops"
   }
-  utl::info FLW 903 "scan: [dict size $groups] clock nets"
 }
