@@ -65,6 +65,12 @@ set_input_delay {*}$core -min 0 $control_inputs
 set_input_delay {*}$core -max 530 $control_inputs
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 set_output_delay {*}$core -max 530 [get_ports scan_out*]
+# scan_en changes only in shift, where it has 5,000 ps of a 10 ns cycle. The flow times it in this mode for hold
+# repair, and gives it the same 5,000 ps to a register here (1,176 - 5,000 = -3,824 ps of input delay). At the
+# functional budget of 530 ps its buffer tree to 6,656 flops alone failed setup by 390 ps.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core -max -3824 [get_ports scan_en]
+}
 
 # AXI4-Lite
 set axi_inputs [get_ports {s_axi_aresetn s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid

@@ -15,8 +15,8 @@ signoff-tile:
 	$(MAKE) tile-cells
 	signoff run signoff/pcu_tile.toml -j $(SIGNOFF_JOBS)
 
-# Top: its flow ends at a trial global route, so the whole run reports the checks that need a layout as open
+# Top: routed on the routed tile's views, then the whole run
 signoff-top: signoff-tile
-	$(MAKE) top-grt
+	$(MAKE) top-final
 	$(MAKE) check-reset
 	signoff run signoff/pcu.toml -j $(SIGNOFF_JOBS)

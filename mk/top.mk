@@ -1,4 +1,4 @@
-# Top level pcu: synthesis, floorplan, placement and a trial global route
+# Top level pcu: synthesis to GDS, and a trial global route of the placed top
 
 TOP_WORK := $(BUILD)/pcu
 TOP_CONFIG := flow/pcu/config.mk
@@ -8,8 +8,9 @@ TILE_ABSTRACT ?= $(BUILD)/pcu_tile/abstract
 
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_CORES = 4
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
-	WORK_HOME=$(abspath $(TOP_WORK)) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) NUM_CORES=4 \
+	WORK_HOME=$(abspath $(TOP_WORK)) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 # Views for the pictures
@@ -21,19 +22,29 @@ TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
 # hash changes.
 TOP_SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) constraints/pcu_func.sdc $(TOP_CONFIG) \
 	$(addprefix $(TILE_ABSTRACT)/,pcu_tile.lef pcu_tile_slow.lib pcu_tile_fast.lib)
-TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 \
-	$(addprefix flow/pcu/,setup.tcl outline.tcl pins.tcl floorplan.tcl power_grid.tcl power_sources.tcl)
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 flow/pcu/port_buffers.tcl flow/pcu/release_port_buffers.tcl flow/pcu/constraints.tcl flow/pcu/repair.tcl \
-	flow/pcu/report_paths.tcl
-TOP_GRT_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
+TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 flow/common/scan.tcl \
+	$(addprefix flow/pcu/,layer_rc.tcl setup.tcl outline.tcl pins.tcl scan_flops.tcl floorplan.tcl power_grid.tcl power_sources.tcl)
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 \
+	$(addprefix flow/pcu/,port_buffers.tcl global_place.tcl release_port_buffers.tcl scan_chains.tcl constraints.tcl repair.tcl \
+	report_paths.tcl)
+TOP_TRIAL_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/clock.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/pcu/final.tcl $(TILE_GDS)
+TILE_GDS ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.gds
 
-.PHONY: top-synth top-floorplan top-place top-grt top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-trial-grt top-cts top-grt top-route top-final top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
-top-grt: $(TOP_RESULTS)/5_1_trial_grt.odb
+top-trial-grt: $(TOP_RESULTS)/5_1_trial_grt.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -58,11 +69,33 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sha256
 	klayout -zz -rd def_path=$(TOP_RESULTS)/3_place.odb.def -rd lefs="$(abspath $(TOP_LEFS))" \
 	  -rd out=$(abspath $(TOP_WORK))/3_place.png -r flow/pcu/picture.py
 
-$(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/3_place.odb
-$(TOP_RESULTS)/5_1_trial_grt.odb: $(TOP_STAMPS)/grt.sha256
+$(TOP_STAMPS)/trial.sha256: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/5_1_trial_grt.odb: $(TOP_STAMPS)/trial.sha256
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/trial_route.tcl) RUN_LOG_NAME_STEM=5_1_trial_grt
 	klayout -zz -rd demand=$(TOP_WORK)/reports/asap7/pcu/base/5_1_trial_grt_demand.csv \
 	  -rd out=$(abspath $(TOP_WORK))/5_1_trial_grt_m6.png -r flow/pcu/picture.py
+
+# Clock tree, with timing repair once the constraints see the tree
+$(TOP_STAMPS)/cts.sha256: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
+	$(TOP_ORFS) do-cts
+
+# Global route with repair
+$(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
+	$(TOP_ORFS) do-5_1_grt
+
+# Detailed route and filler
+$(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: TOP_CORES = 8
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, parasitics and GDS with the tile's layout merged
+$(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 
 top-clean:
 	rm -rf $(TOP_WORK)

@@ -28,6 +28,8 @@ export TILE_LIB_FAST = $(TILE_ABSTRACT)/pcu_tile_fast.lib
 FIFO_MACRO_LEF = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 FIFO_MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(FIFO_MACRO_LEF) $(TILE_LEF)
+TILE_GDS ?= $(PROJECT_ROOT)/build/pcu_tile/results/asap7/pcu_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export ADDITIONAL_LIBS = $(FIFO_MACRO_LIB) $(TILE_LIB_SLOW)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
@@ -37,6 +39,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(FIFO_MACRO_LIB) $(TILE_LIB_SLOW)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(FIFO_MACRO_LIB) $(TILE_LIB_FAST)
 export ASAP7_USE_VT = LVT RVT SLVT
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # Synthesis
 # Unit hierarchy is kept so that the floorplan can fence each unit by its instance names.
@@ -48,6 +51,8 @@ export SYNTH_ARGS = -noabc
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_flops.tcl
+export SCAN_TCL = $(PROJECT_ROOT)/flow/common/scan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export PDN_TCL = $(TOP_FLOW)/power_grid.tcl
@@ -57,7 +62,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/release_port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export DONT_BUFFER_PORTS = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW)/constraints.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
@@ -71,3 +76,15 @@ export GPL_TIMING_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# Port budgets follow the tree, so timing is repaired in the hook once the constraints see the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Global and detailed route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+
+# Final
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl

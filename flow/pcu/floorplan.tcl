@@ -37,9 +37,13 @@ foreach inst [$block getInsts] {
 }
 
 # Unit regions
-# Each unit is kept in the band that the data flow gives it, and a cell joins the first band that claims it. The
-# pass-through's stage 1 registers go north and the rest of it, stage 2 and its data gating, goes south. Repair
-# buffers and the top's reset register stay free, and the channels between the tiles hold no region.
+# Each unit is kept in the band that the data flow gives it, and a cell joins the band of the longest unit prefix
+# that matches its name. The pass-through's stage 1 registers go north and the rest of it, stage 2 and its data
+# gating, goes south. Repair buffers and the top's reset register stay free, and the channels between the tiles hold
+# no region. Two kinds of register sit away from their unit. The scalar outputs' lane and word selects are
+# configuration registers, but they steer every result word into the scalar buffers, so they sit in the east band.
+# The scalar buffers' holding flags feed busy, and through it the start of a program, so they sit in the south band
+# with the issue unit.
 set array_top 0
 set array_bottom $::die_height
 foreach name $tiles {
@@ -55,9 +59,9 @@ set bands [dict create \
     south [list $::array_x 0 $array_right $array_bottom]]
 set units {
     west  {u_vin0/ u_vin1/ gen_sin u_issue_register/}
-    east  {u_output/ u_sout0/ u_sout1/}
+    east  {u_output/ u_sout0/ u_sout1/ u_config/sout_lane u_config/sout_word}
     north {u_passthrough/north_ u_passthrough/pt_in_credit}
-    south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/}
+    south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/ u_sout0/holding u_sout1/holding}
 }
 # Cells of the pass-through that only stage 1 registers drive (their output inverters) stay north with them.
 proc follows_north {inst north} {
@@ -76,33 +80,48 @@ proc follows_north {inst north} {
     return [expr {$inputs > 0}]
 }
 
-dict for {band prefixes} $units {
+set groups [dict create]
+dict for {band box} $bands {
     set region [odb::dbRegion_create $block $band]
-    lassign [dict get $bands $band] x0 y0 x1 y1
+    lassign $box x0 y0 x1 y1
     odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] \
         [ord::microns_to_dbu $y1]
-    set group [odb::dbGroup_create $region $band]
-    set count 0
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
-        set name [$inst getName]
+    dict set groups $band [odb::dbGroup_create $region $band]
+}
+
+set counts [dict create west 0 east 0 north 0 south 0]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
+    set name [$inst getName]
+    set best ""
+    set length 0
+    dict for {band prefixes} $units {
         foreach prefix $prefixes {
-            if {[string first $prefix $name] == 0} {
-                $group addInst $inst
-                incr count
-                break
+            if {[string first $prefix $name] == 0 && [string length $prefix] > $length} {
+                set best $band
+                set length [string length $prefix]
             }
         }
     }
-    if {$band eq "north"} {
-        foreach inst [$block getInsts] {
-            if {[$inst getGroup] eq "NULL" && [string first u_passthrough/ [$inst getName]] == 0
-                    && [follows_north $inst $group]} {
-                $group addInst $inst
-                incr count
-            }
-        }
+    if {$best ne ""} {
+        [dict get $groups $best] addInst $inst
+        dict incr counts $best
     }
-    if {$count == 0} { error "no cell matches the $band band's units ($prefixes)" }
-    puts [format "%-5s band %7.2f %7.2f %7.2f %7.2f: %6d cells" $band $x0 $y0 $x1 $y1 $count]
+}
+set north [dict get $groups north]
+set south [dict get $groups south]
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq $south && [string first u_passthrough/ [$inst getName]] == 0
+            && [follows_north $inst $north]} {
+        $south removeInst $inst
+        $north addInst $inst
+        dict incr counts south -1
+        dict incr counts north
+    }
+}
+
+dict for {band box} $bands {
+    lassign $box x0 y0 x1 y1
+    if {[dict get $counts $band] == 0} { error "no cell matches the $band band's units ([dict get $units $band])" }
+    puts [format "%-5s band %7.2f %7.2f %7.2f %7.2f: %6d cells" $band $x0 $y0 $x1 $y1 [dict get $counts $band]]
 }
