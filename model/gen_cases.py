@@ -310,6 +310,29 @@ def exponent_walk():
     return [0, 0xFF] + [1 << bit for bit in range(8)] + [0xFF ^ 1 << bit for bit in range(8)]
 
 
+def long_borrow_items(lane):
+    """FADD pairs whose borrow runs from bit 4 of the 54-bit adder window up to bit 40 to 48.
+
+    b is 15 to 23 binades above a. Once aligned, b repeats the fraction bits of a from bit distance up and has a one
+    where the leading one of a falls, so only the lowest four bits of a are left over. They end in binary 01, which
+    starts the borrow at window bit 4. Above a, b holds zeros up to its top fraction bit, and the borrow runs all the
+    way there. The leading one of b - a sits one place higher, at bit 41 to 49. That matters because the normalizer
+    never reads the leading one itself, so a wrong carry into it would go unseen. Each pair comes with the sign of b
+    both ways, so that FADD and FSUB each get an effective subtraction. An FMA can't make such a chain, since its
+    product enters the window at bit 12 and no carry starts below that.
+    """
+    items = []
+    for distance in range(15, 24):
+        low = 1 | (lane + distance) % 4 << 2
+        shared = (0x5A5A5A * (lane + 1) + distance) >> distance & ((1 << 23 - distance) - 1)
+        exponent = 60 + 17 * lane + distance
+        sign = (lane + distance) & 1
+        a = float_pattern(sign, exponent, shared << distance | low)
+        b = float_pattern(sign ^ 1, exponent + distance, 1 << 22 | 1 << 23 - distance | shared)
+        items += [(a, b), (a, b ^ SIGN)]
+    return items
+
+
 def add_items(rng, lane):
     """FADD operand pairs for one lane: directed, cancellation at every depth, alignment at every distance, random."""
     items = ADD_DIRECTED[lane:] + ADD_DIRECTED[:lane]
@@ -345,6 +368,9 @@ def add_items(rng, lane):
                       float_pattern(rng.getrandbits(1), exponent + rng.choice((-1, 0, 0, 1)) & 0xFF,
                                     rng.getrandbits(23))))
     items += [(mixed_float(rng), mixed_float(rng)) for _ in range(10)]
+
+    # long borrows last, so the vectors above keep their places in the FSUB subset
+    items += long_borrow_items(lane)
     return items
 
 
