@@ -72,8 +72,11 @@ Tile power grid
      - 0.216
      - 5.4 each net, VDD 2.7 east of VSS
 
-In tile coordinates the VSS straps are centred at x = 2.28 + 5.4 *k* um and the VDD straps at x = 4.98 + 5.4 *k* um,
-from y = 1.07 to 77.77 um at *S* = 3.
+In tile coordinates the VSS straps are centred at x = 1.62 + 5.4 *k* um (15 straps) and the VDD straps at
+x = 4.32 + 5.4 *k* um (14 straps), from y = 1.07 to 77.77 um at *S* = 3. The core is 14.2 pitches wide, and this offset
+leaves no rail end more than 3.24 um from a strap of its net. The first layout put VSS at x = 2.28 + 5.4 *k* um, so the
+VSS rails ran 5.28 um from the core's east edge to their last strap, and the tile's VSS drop read 0.68% there
+(runs/tile_route_s3.rst).
 
 The top's M8 stripes run east to west over the tiles, so each of them crosses every M5 strap, and the top's via stacks
 land where a stripe meets a strap of its own net. Each net's stripes are at most 20 um apart, with one within 10 um of
@@ -84,8 +87,8 @@ points: every strap x above, at every landing row y.
 We estimate the drop along a strap at about 14 mA a tile. Each strap serves a 5.4 um band, so it collects about 13 uA
 per um of length, and the 0.216 um strap has about 2.1 ohm per um. Between two landings 20 um apart the worst drop is
 13 uA/um x 2.1 ohm/um x (20 um)\ :sup:`2` / 8 = 1.4 mV, which is 0.22% of 0.63 V. A strap end fed from 10 um away
-drops the same. No rail runs more than 2.7 um to a strap of its net. That leaves about half of the tile's 0.5% share of
-the IR limit to the vias and followpins.
+drops the same. Inside the core no rail runs more than 2.7 um to a strap of its net, and 3.24 um at its edges. That
+leaves about half of the tile's 0.5% share of the IR limit to the vias and followpins.
 
 Tile scan chains
 ----------------
@@ -227,8 +230,8 @@ column on M5 and M6.
 Unit regions
 ------------
 
-Each unit of the top is held in its band by a region found from the instance names. A cell joins the first band that
-claims it, in the order of the table.
+Each unit of the top is held in its band by a region found from the instance names. A cell joins the band whose
+prefix in the table matches the longest part of its name.
 
 .. list-table::
    :header-rows: 1
@@ -238,20 +241,31 @@ claims it, in the order of the table.
    * - West
      - ``u_vin0``, ``u_vin1``, ``gen_sin``, ``u_issue_register``
    * - East
-     - ``u_output``, ``u_sout0``, ``u_sout1``
+     - ``u_output``, ``u_sout0``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*`` and
+       ``u_config/sout_word*``
    * - North
      - ``u_passthrough/north_*``, ``u_passthrough/pt_in_credit`` (stage 1 registers)
    * - South
-     - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``, ``u_issue``
+     - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``, ``u_issue``, and the
+       scalar buffers' holding flags ``u_sout0/holding*`` and ``u_sout1/holding*``
 
 The issue unit sits in the south band, beside the configuration and the counter chain, because its issue signal
 starts the counter chain's six-level carry in the same cycle. Its links to the FIFOs in the west band are a few
 flags. Cells of the pass-through that only stage 1 registers drive, such as their output inverters, join the north band too,
 so that ``pt_in_credit`` does not make a round trip to the south band.
 
+Two kinds of register sit away from their unit. The lane and word selects are configuration registers, but they steer
+every lane's result words into the scalar buffers, and from the south band they cost 61 ps of setup there. The holding
+flags feed busy, and busy gates the start of a program, which resets all six counter levels in the same cycle. From
+the east band that path missed by 100 ps. With both moved, the placed top missed by 28 ps, all in the counter chain
+(commit 4434512).
+
 The regions run to the die edges, so the port buffers are added before global placement and each joins the band of its
 pin's edge. Without that, global placement could not bring a buffer to its pin and diverged (GPL-0305). Repair buffers,
-clock gates outside the units and the top's reset register stay free and may use the channels.
+clock gates outside the units and the top's reset register stay free and may use the channels. A free cell can't be
+legalized inside a band, so before each legalization a repair or tree buffer that lies in a band joins that band's
+group, and the flow's own legalization after the clock tree and global route gets the same 150 um displacement limit as
+detailed placement. Without that, the first clock tree stopped with DPL-0036 on tree buffers over the tiles.
 
 Top pins
 --------

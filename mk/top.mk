@@ -26,10 +26,10 @@ TOP_FLOORPLAN_INPUTS = $(TOP_STAMPS)/synth.sha256 flow/common/scan.tcl \
 	$(addprefix flow/pcu/,layer_rc.tcl setup.tcl outline.tcl pins.tcl scan_flops.tcl floorplan.tcl power_grid.tcl power_sources.tcl)
 TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 \
 	$(addprefix flow/pcu/,port_buffers.tcl global_place.tcl release_port_buffers.tcl scan_chains.tcl constraints.tcl repair.tcl \
-	report_paths.tcl)
+	bands.tcl pre_detail_place.tcl report_paths.tcl)
 TOP_TRIAL_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/clock.tcl
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/pre_clock.tcl flow/pcu/bands.tcl flow/pcu/legalize.tcl flow/pcu/clock.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl flow/pcu/legalize.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/pcu/final.tcl $(TILE_GDS)
 TILE_GDS ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.gds

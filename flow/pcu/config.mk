@@ -66,6 +66,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 export DONT_BUFFER_PORTS = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW)/constraints.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW)/repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
 export PLACE_DENSITY = 0.45
 # Routability-driven inflation made global placement diverge inside the narrow bands (GPL-0307), and the buffers that
 # timing-driven placement adds belong to no region and diverged in the channels. Repair buffers the nets afterwards.
@@ -80,6 +81,7 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # Port budgets follow the tree, so timing is repaired in the hook once the constraints see the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -5,3 +5,5 @@
 # wires over the rows.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
+
+source [file join [file dirname [info script]] legalize.tcl]

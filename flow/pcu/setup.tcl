@@ -10,7 +10,9 @@ set ::fifo_height [ord::dbu_to_microns [$::fifo_master getHeight]]
 set ::macro_halo $::env(MACRO_ROWS_HALO_X)
 
 # Tile array
-set ::channel 12.0
+# The channels are drawn a little under the specification's 12 um, because placement rounds each tile's origin onto its
+# grid, and at 12.0 the channels came out 12.024 um wide.
+set ::channel 11.95
 set ::array_width [expr {4 * $::tile_width + 3 * $::channel}]
 set ::array_height [expr {2 * $::tile_height + $::channel}]
 

@@ -1,0 +1,2 @@
+# Before the clock tree
+source [file join [file dirname [info script]] legalize.tcl]
