@@ -74,7 +74,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 0
 # Repair buffers on nets that cross the array land over the tiles and must move out to a row in a channel or band.
 # The limit is in um, and the first placement moved one cell 111 um.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {150 150}
+export TOP_MAX_DISPLACEMENT = 150
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_MAX_DISPLACEMENT) $(TOP_MAX_DISPLACEMENT)}
 export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 

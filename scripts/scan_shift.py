@@ -1,0 +1,421 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of the final netlists of pcu_tile and pcu."""
+
+import argparse
+import collections
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+LEVELS = {
+    "tile": {
+        "module": "pcu_tile",
+        "chains": 2,
+        "netlist": "build/pcu_tile/results/asap7/pcu_tile/base/6_final.v",
+    },
+    "top": {
+        "module": "pcu",
+        "chains": 16,
+        "netlist": "build/pcu/results/asap7/pcu/base/6_final.v",
+    },
+}
+TILE_NETLIST = "build/pcu_tile/results/asap7/pcu_tile/base/6_final.v"
+
+LIBERTY_GROUPS = ["SIMPLE", "AO", "OA", "INVBUF", "SEQ"]
+LIBERTY_FLAVOURS = ["LVT", "RVT", "SLVT"]
+
+MODEL_FILES = [
+    "tb/models/ICGx1_ASAP7_75t_L.sv",
+    "tb/scan/ICGx1_ASAP7_75t_R.sv",
+    "tb/scan/ICGx1_ASAP7_75t_SL.sv",
+    "tb/models/fakeregfile_64x64.sv",
+]
+TESTBENCH = "tb/scan/scan_shift_tb.sv"
+
+CLOCK_PORTS = {"clk", "s_axi_aclk"}
+RESET_PORTS = {"rst_n", "s_axi_aresetn"}
+
+SCAN_FLOP = re.compile(r"^SDFH")
+OTHER_SEQUENTIAL = re.compile(r"^(DFF|SDFL|DHL|DLL|ICG)")
+
+# Bits compared at the longest delay that the length run can find
+LENGTH_WINDOW = 256
+DATA_MARGIN = 64
+
+
+class ScanError(Exception):
+    pass
+
+
+# Netlist reading
+
+NAME = r"(?:\\\S+|[A-Za-z_][A-Za-z0-9_$]*)"
+INSTANCE = re.compile(rf"^\s*({NAME})\s+({NAME})\s*\(")
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_$]*)\s*;")
+KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endmodule"}
+
+
+def read_netlist(path):
+    modules = {}
+    current = None
+    with open(path) as netlist:
+        for line in netlist:
+            if current is None:
+                match = re.match(rf"^\s*module\s+({NAME})", line)
+                if match:
+                    current = {"ports": [], "masters": collections.Counter(), "file": path}
+                    modules[match.group(1)] = current
+                continue
+            if re.match(r"^\s*endmodule\b", line):
+                current = None
+                continue
+            match = PORT.match(line)
+            if match:
+                direction, msb, lsb, name = match.groups()
+                width = abs(int(msb) - int(lsb)) + 1 if msb is not None else 1
+                current["ports"].append((direction, name, width))
+                continue
+            match = INSTANCE.match(line)
+            if match and match.group(1) not in KEYWORDS:
+                current["masters"][match.group(1)] += 1
+    if current is not None:
+        raise ScanError(f"{path} ends inside a module")
+    if not modules:
+        raise ScanError(f"{path} holds no module")
+    return modules
+
+
+def flat_masters(modules, name):
+    total = collections.Counter()
+    for master, count in modules[name]["masters"].items():
+        if master in modules:
+            for leaf, leaf_count in flat_masters(modules, master).items():
+                total[leaf] += count * leaf_count
+        else:
+            total[master] += count
+    return total
+
+
+# Tools
+
+def run(command, log_path, timeout, what):
+    start = time.monotonic()
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
+        except subprocess.TimeoutExpired:
+            raise ScanError(f"{what} timed out after {timeout} s, see {log_path}")
+    seconds = time.monotonic() - start
+    if result.returncode != 0:
+        with open(log_path) as log:
+            tail = log.readlines()[-15:]
+        sys.stdout.write("".join("  | " + line for line in tail))
+        raise ScanError(f"{what} exited with status {result.returncode}, see {log_path}")
+    return seconds
+
+
+def cell_library(work, timeout):
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lib", "NLDM")
+    commands = []
+    for group in LIBERTY_GROUPS:
+        for flavour in LIBERTY_FLAVOURS:
+            names = [name for name in sorted(os.listdir(platform)) if
+                     re.match(rf"asap7sc7p5t_{group}_{flavour}_TT_nldm_\d+\.lib(\.gz)?$", name)] \
+                if os.path.isdir(platform) else []
+            if not names:
+                raise ScanError(f"no TT Liberty file of {group} {flavour} in {platform}")
+            commands.append(f"read_liberty -ignore_miss_func {os.path.join(platform, names[-1])}")
+
+    # The clock gates come out of read_liberty without a function and are left to the models in tb/
+    library = os.path.join(work, "asap7_cells.v")
+    commands.append("delete ICG*")
+    commands.append(f"write_verilog -noattr {library}")
+    run(["yosys", "-q", "-p", "; ".join(commands)], os.path.join(work, "yosys.log"), timeout, "yosys")
+
+    with open(library) as generated:
+        text = generated.read()
+    with open(library, "w") as generated:
+        generated.write("// Generated by scripts/scan_shift.py from the ASAP7 TT Liberty files with yosys read_liberty\n")
+        generated.write(text)
+    return library, set(re.findall(r"^module\s+(\w+)", text, re.M))
+
+
+def model_modules():
+    names = set()
+    for path in MODEL_FILES:
+        with open(os.path.join(ROOT, path)) as model:
+            names.update(re.findall(r"^\s*module\s+(\w+)", model.read(), re.M))
+    return names
+
+
+def write_dut(work, module, ports):
+    lines = ["// Generated by scripts/scan_shift.py from the port list of " + module, f"{module} dut ("]
+    connections = []
+    for direction, name, width in ports:
+        if name in CLOCK_PORTS:
+            value = "clock"
+        elif name in RESET_PORTS or name == "scan_en":
+            value = "1'b1"
+        elif name in ("scan_in", "scan_out"):
+            value = name
+        elif direction == "input":
+            value = f"{width}'b0"
+        else:
+            value = ""
+        connections.append(f"  .{name}({value})")
+    lines.append(",\n".join(connections))
+    lines.append(");")
+    with open(os.path.join(work, "scan_dut.svh"), "w") as include:
+        include.write("\n".join(lines) + "\n")
+
+
+def build(simulator, work, sources, chains, timeout):
+    folder = os.path.join(work, simulator)
+    os.makedirs(folder, exist_ok=True)
+    if simulator == "icarus":
+        binary = os.path.join(folder, "scan_shift_tb.vvp")
+        command = ["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", f"-Pscan_shift_tb.CHAINS={chains}",
+                   "-I", work] + sources
+    else:
+        binary = os.path.join(folder, "scan_shift_tb")
+        command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "--timescale", "1ns/1ps", "--top-module", "scan_shift_tb", f"-GCHAINS={chains}",
+                   "--x-initial", "unique", "-I" + work, "--Mdir", folder, "-o", "scan_shift_tb"] + sources
+    seconds = run(command, os.path.join(folder, "build.log"), timeout, f"{simulator} build")
+    return binary, seconds
+
+
+def simulate(simulator, binary, work, name, stimulus, chains, seed, timeout):
+    stimulus_path = os.path.join(work, f"{name}.stimulus")
+    record_path = os.path.join(work, f"{name}.record")
+    with open(stimulus_path, "w") as out:
+        for bits in stimulus:
+            out.write(format(bits, f"0{chains}b") + "\n")
+    if os.path.exists(record_path):
+        os.remove(record_path)
+    plusargs = [f"+stimulus={stimulus_path}", f"+record={record_path}", f"+cycles={len(stimulus)}"]
+    if simulator == "icarus":
+        command = ["vvp", "-n", binary] + plusargs
+    else:
+        # Two-state simulation has no X, so every flop starts at a random value instead
+        command = [binary, "+verilator+rand+reset+2", f"+verilator+seed+{seed}"] + plusargs
+    log = os.path.join(work, f"{name}.log")
+    seconds = run(command, log, timeout, f"{name} run")
+    with open(log) as text:
+        if f"SCAN TB DONE {len(stimulus)} cycles" not in text.read():
+            raise ScanError(f"{name} run did not finish, see {log}")
+    with open(record_path) as record:
+        lines = record.read().split()
+    if len(lines) != len(stimulus):
+        raise ScanError(f"{record_path} has {len(lines)} lines for {len(stimulus)} cycles")
+    print(f"{name} run: {len(stimulus)} cycles, {seconds:.0f} s")
+    return lines
+
+
+# Bit streams as integers, bit t for cycle t
+
+def stream_in(stimulus, chain):
+    value = 0
+    for cycle, bits in enumerate(stimulus):
+        value |= ((bits >> chain) & 1) << cycle
+    return value
+
+
+def stream_out(lines, chains, chain):
+    value = 0
+    unknown = 0
+    for cycle, line in enumerate(lines):
+        if len(line) != chains:
+            raise ScanError(f"record line {cycle} is {line!r}, expected {chains} bits")
+        bit = line[chains - 1 - chain]
+        if bit == "1":
+            value |= 1 << cycle
+        elif bit != "0":
+            unknown |= 1 << cycle
+    return value, unknown
+
+
+def measure(shifted_in, shifted_out, unknown, cycles, bound):
+    """Every (delay, inversion) under which the output repeats the input from that delay on."""
+    found = []
+    for delay in range(0, min(bound, cycles - LENGTH_WINDOW) + 1):
+        mask = (1 << (cycles - delay)) - 1
+        if (unknown >> delay) & mask:
+            continue
+        difference = ((shifted_out >> delay) ^ shifted_in) & mask
+        if difference == 0:
+            found.append((delay, 0))
+        elif difference == mask:
+            found.append((delay, 1))
+    return found
+
+
+def compare(stimulus, lines, chains, chain, delay, inversion):
+    """Counts of wrong and unknown output bits from the delay on, and the first cycle of either."""
+    shifted_in = stream_in(stimulus, chain)
+    shifted_out, unknown = stream_out(lines, chains, chain)
+    mask = (1 << (len(stimulus) - delay)) - 1
+    expected = shifted_in ^ (mask if inversion else 0)
+    unknown = (unknown >> delay) & mask
+    wrong = (((shifted_out >> delay) ^ expected) & mask) & ~unknown
+    errors = wrong | unknown
+    first = (errors & -errors).bit_length() - 1 + delay if errors else None
+    return bin(wrong).count("1"), bin(unknown).count("1"), first
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=sorted(LEVELS), required=True)
+    parser.add_argument("--netlist", help="final netlist of the level")
+    parser.add_argument("--tile-netlist", default=TILE_NETLIST, help="final netlist of pcu_tile, read with the top")
+    parser.add_argument("--work", help="output folder")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout", type=int, default=3600, help="limit of each tool run in seconds")
+    args = parser.parse_args()
+
+    level = LEVELS[args.level]
+    netlist = args.netlist or level["netlist"]
+    work = args.work or os.path.join("build", "scan_shift", args.level)
+    name = level["module"]
+    start = time.monotonic()
+    print(f"scan shift of {name}: {netlist}, seed {args.seed}")
+
+    failures = []
+    try:
+        missing = [tool for tool in ["yosys", "verilator", "make", "iverilog", "vvp"] if shutil.which(tool) is None]
+        if missing:
+            raise ScanError("not on PATH: " + ", ".join(missing))
+        netlists = [netlist] + ([args.tile_netlist] if args.level == "top" else [])
+        for path in netlists + MODEL_FILES + [TESTBENCH]:
+            if not os.path.isfile(os.path.join(ROOT, path)):
+                raise ScanError(f"no file {path}")
+        work = os.path.join(ROOT, work)
+        os.makedirs(work, exist_ok=True)
+
+        # Netlists
+        modules = {}
+        for path in netlists:
+            for module, content in read_netlist(os.path.join(ROOT, path)).items():
+                if module in modules:
+                    raise ScanError(f"module {module} is defined in {modules[module]['file']} and {path}")
+                modules[module] = content
+        if name not in modules:
+            raise ScanError(f"{netlist} has no module {name}")
+        ports = modules[name]["ports"]
+        widths = {port: width for _, port, width in ports}
+        chains = widths.get("scan_in")
+        if chains != level["chains"] or widths.get("scan_out") != level["chains"]:
+            raise ScanError(f"{name} has scan_in and scan_out of {chains} and {widths.get('scan_out')} bits, "
+                            f"expected {level['chains']}")
+        masters = flat_masters(modules, name)
+        flops = sum(count for master, count in masters.items() if SCAN_FLOP.match(master))
+        others = collections.Counter()
+        for master, count in masters.items():
+            if OTHER_SEQUENTIAL.match(master):
+                others[re.sub(r"_ASAP7_75t_\w+$", "", master)] += count
+        print(f"netlist: {flops} scan flops flattened, other sequential cells: "
+              + (", ".join(f"{count} {cell}" for cell, count in sorted(others.items())) or "none"))
+        if flops == 0:
+            raise ScanError(f"{name} has no scan flop")
+
+        # Models
+        library, library_modules = cell_library(work, args.timeout)
+        known = library_modules | model_modules() | set(modules)
+        unmodelled = sorted(set(masters) - known)
+        if unmodelled:
+            raise ScanError("no simulation model for " + ", ".join(unmodelled))
+        write_dut(work, name, ports)
+        sources = [library] + [os.path.join(ROOT, path) for path in MODEL_FILES]
+        sources += [os.path.join(ROOT, path) for path in reversed(netlists)] + [os.path.join(ROOT, TESTBENCH)]
+
+        # Length, in two-state simulation. No chain can be longer than the design has flops.
+        binary, seconds = build("verilator", work, sources, chains, args.timeout)
+        print(f"verilator build: {seconds:.0f} s")
+        generator = random.Random(args.seed)
+        stimulus = [generator.getrandbits(chains) for _ in range(flops + LENGTH_WINDOW)]
+        lines = simulate("verilator", binary, work, "length", stimulus, chains, args.seed, args.timeout)
+        lengths = {}
+        for chain in range(chains):
+            shifted_out, unknown = stream_out(lines, chains, chain)
+            found = measure(stream_in(stimulus, chain), shifted_out, unknown, len(stimulus), flops)
+            if len(found) == 1:
+                lengths[chain] = found[0]
+            elif not found:
+                failures.append(f"chain {chain}: scan_out does not follow scan_in at any delay up to {flops}")
+            else:
+                failures.append(f"chain {chain}: scan_out follows scan_in at several delays {found[:4]}")
+        longest = max((delay for delay, _ in lengths.values()), default=0)
+
+        # Data: random, all-zero and all-one flushes, sized by the longest chain
+        if lengths:
+            kinds = []
+            for kind, count in [("random", 2 * longest + DATA_MARGIN), ("zeros", longest + DATA_MARGIN),
+                                ("ones", longest + DATA_MARGIN), ("tail", longest + DATA_MARGIN)]:
+                kinds += [kind] * count
+            data_stimulus = []
+            for kind in kinds:
+                if kind == "zeros":
+                    data_stimulus.append(0)
+                elif kind == "ones":
+                    data_stimulus.append((1 << chains) - 1)
+                else:
+                    data_stimulus.append(generator.getrandbits(chains))
+            data_lines = simulate("verilator", binary, work, "data", data_stimulus, chains, args.seed + 1,
+                                  args.timeout)
+
+        # Unknowns, in four-state simulation from an all-X start
+        if lengths:
+            binary, seconds = build("icarus", work, sources, chains, args.timeout)
+            print(f"icarus build: {seconds:.0f} s")
+            x_stimulus = [generator.getrandbits(chains) for _ in range(longest + LENGTH_WINDOW)]
+            x_lines = simulate("icarus", binary, work, "four_state", x_stimulus, chains, args.seed, args.timeout)
+
+        # Per chain
+        for chain in range(chains):
+            if chain not in lengths:
+                print(f"chain {chain:2d}  length unknown  FAIL")
+                continue
+            delay, inversion = lengths[chain]
+            problems = []
+            checked = collections.Counter(kinds[cycle - delay] for cycle in range(delay, len(data_stimulus)))
+            wrong, _, first = compare(data_stimulus, data_lines, chains, chain, delay, inversion)
+            if wrong:
+                problems.append(f"{wrong} wrong bits in two-state simulation, the first in cycle {first}")
+            x_wrong, x_unknown, x_first = compare(x_stimulus, x_lines, chains, chain, delay, inversion)
+            if x_wrong or x_unknown:
+                problems.append(f"{x_wrong} wrong and {x_unknown} unknown bits after the flush in four-state "
+                                f"simulation, the first in cycle {x_first}")
+            if inversion != delay % 2:
+                problems.append(f"inverts {'' if inversion else 'not '}through {delay} flops")
+            if checked["random"] < 2 * delay or checked["zeros"] < delay or checked["ones"] < delay:
+                problems.append("fewer bits compared than planned")
+            print(f"chain {chain:2d}  length {delay:5d}  inverted {'yes' if inversion else 'no ':3s}  "
+                  f"random {checked['random']:5d}  zeros {checked['zeros']:5d}  ones {checked['ones']:5d}  "
+                  f"wrong {wrong}  four-state {len(x_stimulus) - delay} bits, {x_wrong} wrong, {x_unknown} X  "
+                  f"{'FAIL' if problems else 'ok'}")
+            failures += [f"chain {chain}: {problem}" for problem in problems]
+
+        total = sum(delay for delay, _ in lengths.values())
+        if len(lengths) == chains and total != flops:
+            failures.append(f"chain lengths add up to {total}, the netlist has {flops} scan flops")
+    except (ScanError, OSError) as error:
+        failures.append(str(error))
+
+    seconds = time.monotonic() - start
+    if failures:
+        for failure in failures:
+            print(f"  {failure}")
+        print(f"SCAN SHIFT FAIL {name}: {len(failures)} errors, {seconds:.0f} s")
+        return 1
+    print(f"SCAN SHIFT PASS {name}: {chains} chains, {total} of {flops} scan flops, {seconds:.0f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
