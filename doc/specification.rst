@@ -211,6 +211,14 @@ The ``clk`` and ``axi_clk`` trees are built separately and must be balanced for 
 pin is driven earlier by the tile's own insertion delay, so that top registers, tile registers and macro clock pins see
 the same arrival.
 
+At the slow corner, the mean clock arrival at the tile registers, at the FIFO macros' clock pins and at the ``axi_clk``
+registers must each lie within 30 ps of the mean arrival at the top's own ``clk`` registers. The tile's port budgets
+count from the same edge at both levels, and its hold budget at the inputs is only 20 ps, so an offset between the
+levels comes straight out of those budgets. ``make clock-tree-top`` checks this on the routed top, adding each tile
+register's own insertion (from ``make clock-tree-tile``) to the arrival at its tile's clock pin. The ``axi_clk`` tree
+has about 100 flops against 6,600 on ``clk``, so the flow puts a chain of buffers at its root after the trees are
+built, until the two means agree.
+
 In ``shift`` both clocks come from the tester at 100 MHz.
 
 Resets

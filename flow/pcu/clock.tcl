@@ -6,6 +6,36 @@ read_sdc $::env(TOP_SDC)
 set_max_transition 320 [current_design]
 estimate_parasitics -placement
 
+# axi_clk balance
+# The two trees are built apart, and the 100 axi_clk flops get a fraction of the clk tree's insertion. Buffers go in at
+# the axi_clk root, one at a time, until its flops' mean arrival is within one buffer of the clk flops'.
+proc ::mean_flop_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        if {![string match SDFH* [get_property [get_property $pin instance] ref_name]]} { continue }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} { error "balance: no scan flop on $clock" }
+    return [expr {$sum / $count}]
+}
+
+set_propagated_clock [all_clocks]
+set root_net [[[ord::get_db_block] findBTerm s_axi_aclk] getNet]
+set root [get_nets [$root_net getName]]
+set added 0
+while 1 {
+    set gap [expr {[mean_flop_arrival clk] - [mean_flop_arrival axi_clk]}]
+    if {$gap < 25.0} { break }
+    if {$added == 60} { error "balance: axi_clk still $gap ps early after $added buffers" }
+    insert_buffer -net $root -buffer_cell BUFx2_ASAP7_75t_L -buffer_name axi_clk_delay_$added \
+        -net_name axi_clk_delay_net_$added
+    incr added
+    estimate_parasitics -placement
+}
+utl::info FLW 920 [format "balance: %d buffers at the axi_clk root, axi_clk flops %.1f ps before the clk flops" $added $gap]
+
 repair_timing_helper
 
 detailed_placement
