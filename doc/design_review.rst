@@ -89,7 +89,8 @@ testbench at the commit that the README names.
        to the first cycle (about 850 ps). The second cycle keeps the rest (about 800 ps). If it still misses, every
        operation gets a third cycle.
      - Tile trial synthesis and placement at SS with the worst path of each FU cycle, ``runs/tile_trial_synthesis.rst``
-     - Met: at placement the first cycle has 34 ps and the second 6 ps of slack (``runs/tile_place_s3.rst``), and the routed trial tile meets setup at SS
+     - Met: on the routed tile with extracted parasitics the first cycle has 8.0 ps and the second 5.8 ps of slack at
+       SS (``runs/tile_route_2.rst``), and sign-off meets setup at +5.8 ps
    * - DR-10
      - The tile's IR run fed current over its whole M5 straps, and the top's run drew it at the via stacks, so neither
        saw the drop along a strap. At about 14 mA a tile on 0.12 um straps that drop is 0.18% at 19.5 um stripe spacing,
@@ -99,7 +100,9 @@ testbench at the commit that the README names.
        points through ``power.sources``.
      - The tile's sign-off IR run with those sources, compared with a flat analysis of one tile under the top grid, with
        its record under ``runs/``
-     - Open: the first tile IR run read 0.62% against 0.5%, with feed points from an older tile outline (``runs/tile_route_trial.rst``). The flat comparison has not been run
+     - Met: the tile's sign-off IR run fed at the 145 landings reads 0.43% (VDD) and 0.39% (VSS) against 0.5%, and
+       ``make flat-ir`` with the top's grid over one tile reads 0.55% and 0.52%, up to 0.59% over ``u_tile2``, against
+       the 2% that both levels share (``runs/tile_route_2.rst``)
    * - DR-11
      - Configuration registers clocked only by their write strobe can't be cleared by a synchronous reset. A random
        power-up enable (``sout1``, say) then makes issue wait forever.

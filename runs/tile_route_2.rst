@@ -48,6 +48,14 @@ committed files (the abstract target found a stage input changed and rebuilt the
      - 11.15 mW
      - 11.10 mW
 
+The worst path of each class on the routed tile, at SS with its extracted parasitics
+(``flow/pcu_tile/report_paths.tcl`` on ``6_final.odb``), covers DR-9::
+
+   FU first cycle        8.0  gen_stage[1].stage.operand[24]$_DFF_P_/QN -> gen_stage[1].stage.fu.leading_zeros_q[1]$_DFF_P_/D
+   FU second cycle       5.8  gen_stage[0].stage.fu.take_plus_one_q$_DFF_P_/QN -> gen_stage[1].stage.bank.xlane[14]$_DFF_P_/D
+   bank read           718.8  gen_stage[0].stage.bank.entries[80]$_DFF_P_/QN -> gen_stage[0].stage.operand[48]$_DFF_P_/D
+   cross-lane in       358.4  xlane_in2[76] -> gen_stage[2].stage.operand[76]$_DFF_P_/D
+
 VDD is now worst at the east edge, where its last strap ends 3.24 um short of the core's edge. ``make scan-shift-tile``
 flushed both chains (1,581 and 1,582 flops). ``make flat-ir`` put the top's grid over the tile (M8 and M9 stripes and
 their via stacks, fed from M9) and read 0.55% on VDD and 0.52% on VSS for ``u_tile0``, up to 0.59% on VDD for

@@ -1,8 +1,14 @@
 # Worst path of each class at the slow corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(PATHS_DATABASE) 3_place.sdc
-estimate_parasitics -placement
+# The routed tile is timed on its extracted parasitics, the placed one on estimates
+if {[string match 6_* $::env(PATHS_DATABASE)]} {
+  load_design $::env(PATHS_DATABASE) 6_final.sdc
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  load_design $::env(PATHS_DATABASE) 3_place.sdc
+  estimate_parasitics -placement
+}
 
 set operands {*stage.operand[*}
 set internal {*stage.fu.*_q*}
