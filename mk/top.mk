@@ -28,7 +28,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 \
 	$(addprefix flow/pcu/,port_buffers.tcl global_place.tcl release_port_buffers.tcl scan_chains.tcl constraints.tcl repair.tcl \
 	bands.tcl pre_detail_place.tcl report_paths.tcl)
 TOP_TRIAL_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
-TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/pre_clock.tcl flow/pcu/bands.tcl flow/pcu/legalize.tcl flow/pcu/clock.tcl
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/pre_clock.tcl flow/pcu/bands.tcl flow/pcu/legalize.tcl flow/pcu/clock_balance.tcl flow/pcu/clock.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl flow/pcu/legalize.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/pcu/final.tcl $(TILE_GDS)

@@ -6,14 +6,17 @@ read_sdc $::env(TOP_SDC)
 set_max_transition 320 [current_design]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # axi_clk balance
 # The two trees are built apart, and the 100 axi_clk flops get a fraction of the clk tree's insertion. Buffers go in at
 # the axi_clk root, one at a time, until its flops' mean arrival is within one buffer of the clk flops'.
 proc ::mean_flop_arrival {clock} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        if {![string match SDFH* [get_property [get_property $pin instance] ref_name]]} { continue }
+    foreach flop [all_registers -clock [get_clocks $clock] -edge_triggered] {
+        if {![string match SDFH* [get_property $flop ref_name]]} { continue }
+        set pin [get_pins "[get_full_name $flop]/CLK"]
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
         incr count
     }
@@ -28,7 +31,7 @@ set added 0
 while 1 {
     set gap [expr {[mean_flop_arrival clk] - [mean_flop_arrival axi_clk]}]
     if {$gap < 25.0} { break }
-    if {$added == 60} { error "balance: axi_clk still $gap ps early after $added buffers" }
+    if {$added == 100} { error "balance: axi_clk still $gap ps early after $added buffers" }
     insert_buffer -net $root -buffer_cell BUFx2_ASAP7_75t_L -buffer_name axi_clk_delay_$added \
         -net_name axi_clk_delay_net_$added
     incr added
@@ -36,7 +39,8 @@ while 1 {
 }
 utl::info FLW 920 [format "balance: %d buffers at the axi_clk root, axi_clk flops %.1f ps before the clk flops" $added $gap]
 
-repair_timing_helper
+# The FIFO macros need about 50 ps of hold at every input, which takes more buffers than the default share.
+repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose

@@ -9,6 +9,12 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # The view must carry no input driver, because write_timing_model would add its delay to every arc
 set ::tile_abstract 1
+
+# A routed tile's arcs carry its clock tree, so the top sees its registers where they are clocked. The tree's
+# insertion also goes into the view as its clock tree path, for the top's tree builder.
+if {[string match 6_* $::env(ABSTRACT_DATABASE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TILE_FLOW_SDC)
 if {[string match 6_* $::env(ABSTRACT_DATABASE)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

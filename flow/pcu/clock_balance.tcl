@@ -1,0 +1,85 @@
+# clk balance after the tree
+# The tree builder balances each clock gate as a sink, without the subtree behind it, so the gated flops came out up
+# to 166 ps after the free ones, and the port registers behind gates up to 100 ps after the mean arrival that the port
+# budgets count from. Hold repair then ran out of buffers. Here every leaf net is brought up to the latest one by
+# buffers in front of its sinks. A tile's sinks are its registers, so its pin counts with the tile's own insertion.
+
+# The tile's mean insertion from its clock pin to its registers at SS, with an 80 ps transition at the pin
+# (make clock-tree-tile on the routed tile)
+set ::tile_clock_insertion 211.0
+
+# Mean arrival of each leaf net's sinks: net name -> {pins, mean in ps}
+proc ::clock_leaf_groups {} {
+    set pins [dict create]
+    foreach cell [all_registers -clock [get_clocks clk] -edge_triggered] {
+        set ref [get_property $cell ref_name]
+        if {[string match SDFH* $ref]} {
+            set pin [get_pins "[get_full_name $cell]/CLK"]
+            set extra 0.0
+        } elseif {$ref eq "pcu_tile"} {
+            set pin [get_pins "[get_full_name $cell]/clk"]
+            set extra $::tile_clock_insertion
+        } elseif {$ref eq "fakeregfile_64x64"} {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[string match *clk [get_full_name $pin]]} {
+                    dict lappend pins [get_full_name [get_nets -of_objects $pin]] [list $pin 0.0]
+                }
+            }
+            continue
+        } else {
+            continue
+        }
+        dict lappend pins [get_full_name [get_nets -of_objects $pin]] [list $pin $extra]
+    }
+
+    set groups [dict create]
+    dict for {net members} $pins {
+        set sum 0.0
+        set sinks {}
+        foreach member $members {
+            lassign $member pin extra
+            set sum [expr {$sum + [get_property $pin arrival_max_rise] + $extra}]
+            lappend sinks $pin
+        }
+        dict set groups $net [list $sinks [expr {$sum / [llength $members]}]]
+    }
+    return $groups
+}
+
+# Buffers go in front of a leaf net's sinks, at their centre, one a round, until each leaf net lies within 20 ps of
+# the latest one as first measured. Measuring the latest again each round let it creep up 5 ps a round.
+proc ::sink_centre {sinks} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $sinks {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength $sinks]
+    return [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+}
+
+set_propagated_clock [all_clocks]
+set groups [clock_leaf_groups]
+set latest 0.0
+dict for {net group} $groups {
+    set latest [expr {max($latest, [lindex $group 1])}]
+}
+set step 0
+for {set round 0} {$round < 12} {incr round} {
+    set early 0
+    dict for {net group} $groups {
+        lassign $group sinks mean
+        if {$latest - $mean < 20.0} { continue }
+        insert_buffer -load_pins $sinks -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_balance_$step \
+            -net_name clk_balance_net_$step -location [sink_centre $sinks]
+        incr step
+        incr early
+    }
+    estimate_parasitics -placement
+    utl::info FLW 921 [format "clk balance: round %d, %d leaf nets 20 ps or more before %.1f ps" $round $early $latest]
+    if {$early == 0} { break }
+    set groups [clock_leaf_groups]
+}
+utl::info FLW 922 "clk balance: $step buffers in front of leaf nets"
