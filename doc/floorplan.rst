@@ -210,7 +210,11 @@ freeze. The width is rounded to a multiple of 0.432 um (site and M5 pitch) and t
      - Pass-through stage 2, AXI4-Lite slave, configuration, counter chain, issue unit, clock and reset entry
 
 With the planned tile of 77.76 um the die is 409.968 x 226.8 um (1.81:1). With the tile at *S* = 3 (75.24 um) it
-becomes 399.6 x 222.48 um.
+became 399.6 x 222.48 um. The routed tile is 78.84 um square, and with channels drawn at 11.95 um the die is
+413.856 x 228.96 um (94,757 um\ :sup:`2`, 1.81:1). ``make check-top-floorplan`` measures the channels at 11.928 to
+11.976 um. The tiles and macros take 51,599 um\ :sup:`2` of the 94,113 um\ :sup:`2` core and their halos 6,264
+um\ :sup:`2`, which leaves 36,250 um\ :sup:`2` for 6,299 um\ :sup:`2` of the top's placed cells (17.4%). The outline is
+set by the bands and the tile array, not by the top's logic, which fills the bands to about a fifth.
 
 Row 0 (lanes 0 to 3, west to east) is the south row and is placed as drawn. Row 1 (lanes 7 to 4, west to east) is the
 north row and is mirrored about the x axis. Both rows then show the tile's north edge, with the issue, configuration and
@@ -324,7 +328,7 @@ Top power grid
 Over each tile row a net's first stripe is 3 um (VDD) or 6 um (VSS) from the row's spine edge and its stripes are
 spaced evenly, (*H* - 9) / (*n* - 1) apart with *n* the smallest count that keeps the spacing at 20 um or less. For
 *H* = 75.243 um (*S* = 3) that is five stripes of each net, 16.56 um apart, and the last one lies 3 um (VSS) or 6 um
-(VDD) inside the far edge. Every tile gets 135 via stack landings. The south row takes the mirror image of the north row about the spine, so every tile sees the same
+(VDD) inside the far edge. Every tile gets 145 via stack landings on its 29 straps. The south row takes the mirror image of the north row about the spine, so every tile sees the same
 stripes in its own coordinates. The bands get stripe pairs at the same spacing. The tiles' M5 straps meet the M8 stripes
 through via stacks, and no other shape of the top lies on M6 or M7 over the tiles.
 
@@ -346,3 +350,33 @@ middle of a row (512 cross-lane, 128 FIFO slices, 128 result words). The first t
 most 171, because the cross-lane links to neighbours meet in the channels and the issue word and result words do not
 cross the rows. The spine is the crowded part instead: it carries the issue word, the configuration bus and
 ``xlane_in2`` of every tile, and its M6 is over capacity along its whole length.
+
+Top clock tree
+--------------
+
+The tree builder puts the tiles, the FIFO macros and the 110 clock gates on one tree and the free flops on another,
+and balances each clock gate as a sink without the subtree behind it. On the placed top that left the ``clk`` flops
+between 521 and 687 ps at SS, the gated ones late, while the port budgets count from their mean arrival. After the
+tree the flow therefore measures every leaf net, the net that drives flops, macro clock pins or a tile's clock pin,
+and puts buffers in front of the sinks of each early leaf net, one a round at their centre, until each lies within
+20 ps of the latest (``flow/pcu/clock_balance.tcl``). A tile's pin counts with the tile's own insertion to its
+registers, 211 ps at SS, so the tile's registers line up with the top's. The first run put 2,447 buffers in front of
+leaf nets and brought every leaf to within 20 ps of 721 ps.
+
+The ``axi_clk`` tree has about 100 flops and came out 491 ps before ``clk``. Buffers at its root, added one at a time,
+bring its flops' mean arrival within 25 ps of the ``clk`` flops' (32 buffers in the first run).
+
+The port budgets count from the mean arrival, and the sign-off derates the clock paths by 5% each way. An input's
+hold check therefore sets the early arrival at the reference register against the late arrival at the capturing flop,
+about 45 ps apart at FF at this insertion, and every input port needs that much delay after its port buffer.
+
+Top scan chains
+---------------
+
+The top's 6,656 flops are swapped for scan flops after floorplanning. After global placement the 6,556 ``clk`` flops
+are ordered as in the tile, by clock net and in serpentine bands, and cut into 16 slices of 409 or 410. The slices go
+west to east to the chains in the order of their tiles' columns, so chain *k* ends near tile *k*/2, whose chain *k*
+mod 2 it enters next, and it leaves that tile for ``scan_out[k]``. The 100 ``axi_clk`` flops, found by tracing the clock
+from ``s_axi_aclk``, lead chain 11, the chain whose slice starts nearest to them, and meet its ``clk`` flops through
+the lockup latch ``scan_lockup_latch`` (``DLLx1``, open while ``axi_clk`` is low). Top chains are 1,990 to 2,092 flops
+long. Every chain ends on a buffer of its own.

@@ -2,9 +2,9 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-own
 
-signoff: signoff-tile signoff-top
+signoff: signoff-tile signoff-top signoff-own
 
 # Tile: routed, its views from the routed database, then the whole run
 signoff-tile:
@@ -18,5 +18,15 @@ signoff-tile:
 # Top: routed on the routed tile's views, then the whole run
 signoff-top: signoff-tile
 	$(MAKE) top-final
-	$(MAKE) check-reset
 	signoff run signoff/pcu.toml -j $(SIGNOFF_JOBS)
+
+# Own checks for what the sign-off does not measure. Each runs even when an earlier one fails.
+OWN_CHECKS = check-reset scan-shift flat-timing clock-tree-tile clock-tree-top check-top-floorplan flat-ir
+
+signoff-own: signoff-top
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(MAKE) $$check TOP_FLOORPLAN_DATABASE=$(abspath $(TOP_RESULTS))/6_final.odb || { status=1; echo "FAILED: $$check"; }; \
+	done; \
+	exit $$status

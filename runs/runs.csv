@@ -19,3 +19,5 @@ top_place_4,2026-12-24,36bdc27,pcu,place,-54.0,-2146,-17.3,,,,,issue unit moved 
 tile_slew_margin,2026-12-24,9be0e22,pcu_tile,global route,,,,GRT-0116,,,,SLEW_MARGIN 20; incremental global route after repair failed on congestion; setting taken out
 tile_route_s3,2026-12-24,9be0e22,pcu_tile,signoff,3.4,0.0,11.8,0,0,3899.3,31130,make tile-final at HEAD flow; SIGNOFF OPEN: ir VSS 0.68%, 58 slow pins, scan_out[0] port buffer, record
 tile_route_2,2026-12-25,51c8531,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,31388,SIGNOFF PASS; VSS straps to the east edge; repair at 290 ps; chain end buffers
+top_place_5,2026-12-25,ff7a206,pcu,place,0.0,0.0,-11.3,,,6298.5,43366,scan in; routed tile views; channels 11.95 um
+top_cts_1,2026-12-25,ff7a206,pcu,cts,8.2,,15.0,,,,,leaf and axi_clk balance; 2447 balance and 15512 hold buffers; placement parasitics
