@@ -44,9 +44,9 @@ step model-test make model-test
 step test-fu make test-fu
 step check-reset make check-reset
 
-# Sign-off function checks at both levels
-step pcu-function signoff run signoff/pcu.toml --only lock,design,bench,mutants --out "$out/pcu-function" -j "$jobs"
-step pcu_tile-function signoff run signoff/pcu_tile.toml --only lock,design,bench,mutants --out "$out/pcu_tile-function" -j "$jobs"
+# Sign-off function checks at both levels, coverage included from RTL freeze on
+step pcu-function signoff run signoff/pcu.toml --only lock,design,bench,mutants,coverage --out "$out/pcu-function" -j "$jobs"
+step pcu_tile-function signoff run signoff/pcu_tile.toml --only lock,design,bench,mutants,coverage --out "$out/pcu_tile-function" -j "$jobs"
 
 # Tile flow through global placement, with its constraint, macro, supply and floorplan checks
 step tile-ci make tile-ci
