@@ -43,6 +43,12 @@ Make builds every view from a clean checkout. None of them is kept in the reposi
      - ``pcu``, ``pcu_tile``
      - Only after the full flow
 
+The tile's Liberty views are written from its routed database one corner a session, with its clock tree
+propagated, so every arc from or to ``clk`` includes the tile's own insertion (about 200 ps at SS and 112 to 130 ps at
+FF), and the insertion is also given as the view's clock tree path. The top drives each tile's clock pin early by that
+insertion. The views are written from constraints without an input driver, because the timing model would otherwise
+add the driver's delay to every arc. The top's own views are not built yet, since the top is not routed.
+
 The kit provides ``fakeregfile_64x64`` as LEF and Liberty only, so the eight FIFO macros appear in our GDS as empty
 cells of that name. The macro also has only a typical timing view, derated by 10%. Our own timing and IR figures on
 paths through the macros are therefore estimates.

@@ -46,3 +46,18 @@ budgets count from the mean arrival at the top's registers, so an input's hold c
 reference register (5% derate down) against the late arrival at the capturing flop (5% up). At about 430 ps of
 insertion at FF that is some 45 ps apart, and with the 10 ps uncertainty and the flop's hold time each input needs
 about 70 ps after its port buffer. A shorter tree would shrink this in proportion. It was not tried in this session.
+
+``make clock-tree-top`` on this database, with placement parasitics (not for sign-off), at SS::
+
+   CLOCK: group                            sinks   min ps  mean ps   max ps  skew ps
+   CLOCK: clk registers                     6666    361.7    665.3    730.7    369.1
+   CLOCK: FIFO macro clock pins               16    673.1    684.5    699.9     26.8
+   CLOCK: tile clock pins                      8    461.1    472.7    484.7     23.6
+   CLOCK: tile registers                   25464    543.6    672.9    701.7    158.0
+   CLOCK: axi_clk registers                  101    646.4    647.8    649.1      2.7
+   CLOCK: mean of the tile registers against the clk registers +7.6 ps (limit 30.0 ps)
+   CLOCK: mean of the FIFO macro clock pins against the clk registers +19.2 ps (limit 30.0 ps)
+   CLOCK: mean of the axi_clk registers against the clk registers -17.5 ps (limit 30.0 ps)
+
+The clock gates count among the registers, and they are the early end of the ``clk`` group, since their subtrees
+follow. The same report at FF gives a mean of 407.0 ps at the ``clk`` registers.

@@ -1,0 +1,45 @@
+top_grt_2: global route of the top after its clock trees (not converged in this session)
+======================================================================================
+
+``make top-grt`` on ``top_cts_1`` (flow of ff7a206), with the adjustment at 0.25 on M2 to M5 and 0.1 on M6 and M7,
+and the stock 30 congestion iterations. The router's overflow reports at every fifth iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Overflowed gcells
+   * - 5
+     - 7,076
+   * - 10
+     - 3,058
+   * - 15
+     - 2,214
+
+Each iteration took two to five minutes, and the run had not ended when this record was written, so the top has no
+global route, detailed route or GDS from this session.
+
+Of the 2,214 overflowed gcells at iteration 15, 1,468 are horizontal and 746 vertical. 1,307 lie over the tiles, where
+only M6 and M7 are free and the via stacks under the M8 stripes take rows of M6, 532 in the channels between the
+columns, 204 in the spine and 168 in the west band. The nets named in them are, by count:
+
+.. code-block:: text
+
+    unnamed repair nets (hold buffers)   16415
+    pt_in_data[*]                         3528
+    u_passthrough/_*_                     3334
+    lane_word*                            1398
+    u_passthrough/net*                    1030
+    gen_sin*.u_sin/_*_                     944
+    xlane*                                 497
+    issue_vector*                          420
+
+The nets of the 15,512 hold buffers (``top_cts_1``) lead, then the pass-through: its input ports, which needed about
+70 ps of hold delay each, and its 514 wires from stage 1 in the north band down to stage 2 in the south band. The
+first trial route (``top_grt_1``), before scan, clock trees and hold repair, had 4,418 overflowed gcells, nearly all in
+the spine.
+
+Next steps, from this diagnosis: fewer hold buffers through a shorter tree (the port hold need grows with the
+insertion, about 10% of it at FF with the 5% derates each way; the help's figure for a BUFx12 tree on M5 was about
+300 ps at SS against 721 ps here), hold buffers kept in the band of their flop, and the pass-through's southbound wires
+given their own M7 tracks in the channels between the columns.
