@@ -30,16 +30,12 @@ foreach name {TOP_FLOORPLAN_DATABASE MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   }
 }
 set database $::env(TOP_FLOORPLAN_DATABASE)
-if {![file readable $database]} {
-  fail "cannot read $database"
+source [file join [file dirname [info script]] read_checked_db.tcl]
+if {[catch {read_checked_db $database} block]} {
+  fail $block
   finish
 }
-if {[catch {read_db $database} message]} {
-  fail "read_db $database: $message"
-  finish
-}
-set block [ord::get_db_block]
-if {$block eq "NULL" || [$block getName] ne "pcu"} {
+if {[$block getName] ne "pcu"} {
   fail "$database holds no pcu block"
   finish
 }

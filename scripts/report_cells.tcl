@@ -42,17 +42,9 @@ if {![info exists ::env(CELLS_DATABASE)] || $::env(CELLS_DATABASE) eq ""} {
   finish
 }
 set database $::env(CELLS_DATABASE)
-if {![file readable $database]} {
-  fail "cannot read $database"
-  finish
-}
-if {[catch {read_db $database} message]} {
-  fail "read_db $database: $message"
-  finish
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$database holds no block"
+source [file join [file dirname [info script]] read_checked_db.tcl]
+if {[catch {read_checked_db $database} block]} {
+  fail $block
   finish
 }
 set core [$block getCoreArea]

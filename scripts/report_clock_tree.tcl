@@ -68,17 +68,9 @@ if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 0.01} {
 }
 
 # Database
-if {![file readable $database]} {
-  fail "cannot read $database"
-  finish
-}
-if {[catch {read_db $database} message]} {
-  fail "read_db $database: $message"
-  finish
-}
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  fail "$database holds no block"
+source [file join [file dirname [info script]] read_checked_db.tcl]
+if {[catch {read_checked_db $database} block]} {
+  fail $block
   finish
 }
 set design [$block getName]
