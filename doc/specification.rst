@@ -432,6 +432,11 @@ whose multiply needs a fourth stage, takes a second pass. The top's own logic ca
 (``runs/top_synth_1.rst``), well above its 17,000 estimate. The counter chain (4,745 cells) and the two scalar output buffers
 (about 3,760 each) are the largest parts, and every flop maps to a QN-only cell with an inverter beside it. The top's planned size of 34,000 cells in its sign-off limits still holds it.
 
+The RTL is frozen at commit 145b1d5, after the counter chain took its carries from registers (``runs/top_place_5.rst``).
+At freeze the top synthesizes to 25,952 cells, the routed tile holds 31,388 cells besides fill, and the top's outline is
+413.856 x 228.96 um, derived in Flensburg-PCU floorplan, Top outline. Later RTL changes need a reason from a report, a
+review or a failing test.
+
 Verification
 ------------
 

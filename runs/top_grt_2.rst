@@ -39,7 +39,10 @@ The nets of the 15,512 hold buffers (``top_cts_1``) lead, then the pass-through:
 first trial route (``top_grt_1``), before scan, clock trees and hold repair, had 4,418 overflowed gcells, nearly all in
 the spine.
 
-Next steps, from this diagnosis: fewer hold buffers through a shorter tree (the port hold need grows with the
-insertion, about 10% of it at FF with the 5% derates each way; the help's figure for a BUFx12 tree on M5 was about
-300 ps at SS against 721 ps here), hold buffers kept in the band of their flop, and the pass-through's southbound wires
-given their own M7 tracks in the channels between the columns.
+Next steps, from this diagnosis. The port hold need grows with the insertion, about 10% of it at FF with the 5%
+derates each way, so a shorter tree would need fewer hold buffers. A tree of BUFx12 only, tried on the same placement,
+gave a mean of 593.5 ps at the ``clk`` flops against 584.4 ps with the stock BUFx24, so the depth through the clock
+gates and not the buffer size sets it. Hold delay cells in place of buffers would cut the count: the platform bars
+the ``HB*xp*`` delay cells with its ``*xp*`` rule, and the top could free them for hold repair. Hold buffers should
+also stay in the band of their flop, and the pass-through's southbound wires could be given their own M7 tracks in
+the channels between the columns.
