@@ -61,3 +61,17 @@ about 70 ps after its port buffer. A shorter tree would shrink this in proportio
 
 The clock gates count among the registers, and they are the early end of the ``clk`` group, since their subtrees
 follow. The same report at FF gives a mean of 407.0 ps at the ``clk`` registers.
+
+Hold delay cells
+----------------
+
+A trial on the same placement (a copy of the flow's clock tree stage with the platform's ``*xp*`` cells other than
+``*xp33*`` allowed) needed 6,283 hold cells instead of 15,512, nearly all ``HB4xp67_ASAP7_75t_R``, for the same
+result::
+
+   [INFO RSZ-0046] Found 5500 endpoints with hold violations.
+       final |       0 |    6283 |            0 |    +1.1% |  15.002 |   0.000 | u_sout1/gen_entry[22].stored[24]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 6283 hold buffers.
+
+The flow's clock tree stage now frees the ``HB*xp67`` delay cells before its timing repair. Its global route on that
+trial had not ended when the session closed, and the flow's own run with the change has not been made.

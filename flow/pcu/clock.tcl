@@ -39,7 +39,10 @@ while 1 {
 }
 utl::info FLW 920 [format "balance: %d buffers at the axi_clk root, axi_clk flops %.1f ps before the clk flops" $added $gap]
 
-# The FIFO macros need about 50 ps of hold at every input, which takes more buffers than the default share.
+# Hold repair may use the kit's hold delay cells, which the platform's *xp* rule bars. The port registers and the
+# FIFO macros' inputs each need 50 to 90 ps of hold delay at FF. With buffers alone hold repair placed 15,512 cells,
+# whose nets crowded the global route over the tiles; with HB4xp67 a trial on the same tree needed 6,283.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
