@@ -1,5 +1,5 @@
-top_grt_2: global route of the top after its clock trees (not converged in this session)
-======================================================================================
+top_grt_2: global route of the top after its clock trees (stopped unconverged)
+=============================================================================
 
 ``make top-grt`` on ``top_cts_1`` (flow of ff7a206), with the adjustment at 0.25 on M2 to M5 and 0.1 on M6 and M7,
 and the stock 30 congestion iterations. The router's overflow reports at every fifth iteration:
@@ -16,8 +16,9 @@ and the stock 30 congestion iterations. The router's overflow reports at every f
    * - 15
      - 2,214
 
-Each iteration took two to five minutes, and the run had not ended when this record was written, so the top has no
-global route, detailed route or GDS from this session.
+Each iteration took two to five minutes. The run was stopped in its 18th iteration, after 61 minutes, once the
+diagnosis below had led to a change in hold repair (``top_cts_1``, Hold delay cells), so the top has no global route,
+detailed route or GDS from this session.
 
 Of the 2,214 overflowed gcells at iteration 15, 1,468 are horizontal and 746 vertical. 1,307 lie over the tiles, where
 only M6 and M7 are free and the via stacks under the M8 stripes take rows of M6, 532 in the channels between the
