@@ -22,3 +22,4 @@ tile_route_2,2026-12-25,51c8531,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,31388,SI
 top_place_5,2026-12-25,ff7a206,pcu,place,0.0,0.0,-11.3,,,6298.5,43366,scan in; routed tile views; channels 11.95 um
 top_cts_1,2026-12-25,ff7a206,pcu,cts,8.2,,15.0,,,,,leaf and axi_clk balance; 2447 balance and 15512 hold buffers; placement parasitics
 top_grt_2,2026-12-25,ff7a206,pcu,global route,,,,2214 at iteration 15,,,,stopped in iteration 18 of 30; hold-buffer and pass-through nets over the tiles
+top_cts_2,2026-12-25,e6cf8d0,pcu,cts,8.2,,15.0,,,,,hold repair with HB4xp67 delay cells: 4211 hold cells

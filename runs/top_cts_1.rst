@@ -73,5 +73,9 @@ result::
        final |       0 |    6283 |            0 |    +1.1% |  15.002 |   0.000 | u_sout1/gen_entry[22].stored[24]$_DFF_P_/SI
    [INFO RSZ-0032] Inserted 6283 hold buffers.
 
-The flow's clock tree stage now frees the ``HB*xp67`` delay cells before its timing repair. Its global route on that
-trial had not ended when the session closed, and the flow's own run with the change has not been made.
+The flow's clock tree stage now frees the ``HB*xp67`` delay cells before its timing repair. The flow's own run with
+that change (same tree, flow of e6cf8d0) needed 4,211 hold cells, with setup +8.2 ps and hold +15.0 ps as
+before::
+
+       final |       0 |    4211 |            0 |    +1.2% |  15.002 |   0.000 | u_sout1/gen_entry[22].stored[24]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 4211 hold buffers.

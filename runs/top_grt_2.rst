@@ -47,3 +47,31 @@ gates and not the buffer size sets it. Hold delay cells in place of buffers woul
 the ``HB*xp*`` delay cells with its ``*xp*`` rule, and the top could free them for hold repair. Hold buffers should
 also stay in the band of their flop, and the pass-through's southbound wires could be given their own M7 tracks in
 the channels between the columns.
+
+With hold delay cells
+---------------------
+
+The global route of the trial with hold delay cells (6,283 hold cells) and that of the flow's own run with them
+(4,211) overflowed less at the same iterations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 15,512 hold buffers
+     - 6,283 hold cells (trial)
+     - 4,211 hold cells (flow)
+   * - 5
+     - 7,076
+     - 5,328
+     - 5,616
+   * - 10
+     - 3,058
+     - 1,468
+     - not reached
+   * - 15
+     - 2,214
+     - not reached
+     - not reached
+
+Neither had ended when the session closed. The flow's run restarts from its clock tree database at ``make top-grt``.
