@@ -351,6 +351,15 @@ most 171, because the cross-lane links to neighbours meet in the channels and th
 cross the rows. The spine is the crowded part instead: it carries the issue word, the configuration bus and
 ``xlane_in2`` of every tile, and its M6 is over capacity along its whole length.
 
+Repeaters of the top can stand only in the bands, the channels and the spine. Before global route the flow estimates
+signal wires with M6's resistance and capacitance for horizontal wire and M7's for vertical (``flow/pcu/layer_rc.tcl``),
+since every long net of the top runs over the tiles on those layers. With the platform's estimate of the lower layers
+(32 ohm/um against 12), the placement's repair cut each net that crosses the array into pieces that a buffer can
+drive at 320 ps: the top after its clock tree had 5,223 repeaters in the channels and the spine, the 514 pass-through
+wires took two each, and the wires gathered at the channel mouths, where global route overflowed. With the M6 and M7
+estimate a buffer drives 301 um instead of 173, placement inserted 3,936 buffers instead of 6,230, and the pass-through
+wires take one repeater each, in the spine under their own column (``runs/top_grt_3.rst``).
+
 Top clock tree
 --------------
 

@@ -4,3 +4,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The tree is routed on M4 to M7, and the platform's clock wire (51 ohm/um) is far above M5's 19
 set_wire_rc -clock -layer M5
+
+# Signal wires before global route. The platform's estimate (32 ohm/um) is that of the lower layers, and with it the
+# placement's repair cut every net that crosses the array into pieces of about 70 um. Those repeaters can stand only
+# in the channels and the spine, since the tiles take no top cells, and the 5,223 of them on the placed top pulled the
+# pass-through, result and cross-lane wires into the channel mouths, where global route overflowed
+# (runs/top_grt_3.rst). Over the tiles only M6 and M7 are free, so every long net of the top runs there: the estimate
+# takes M6 for horizontal and M7 for vertical wire (12 ohm/um). Global route replaces it with each net's own layers.
+set_wire_rc -signal -layers {M6 M7}
