@@ -80,10 +80,13 @@ $(TOP_STAMPS)/cts.sha256: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(TOP_ORFS) do-cts
 
-# Global route with repair
+# Global route
+# Without the flow's repair after global route: on the top it put 2,949 slew buffers on routes over the tiles, the
+# legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended after
+# an hour (runs/top_grt_3.rst). The slews it found stand in signoff/pending.
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
 
 # Detailed route and filler
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb

@@ -23,3 +23,6 @@ top_place_5,2026-12-25,ff7a206,pcu,place,0.0,0.0,-11.3,,,6298.5,43366,scan in; r
 top_cts_1,2026-12-25,ff7a206,pcu,cts,8.2,,15.0,,,,,leaf and axi_clk balance; 2447 balance and 15512 hold buffers; placement parasitics
 top_grt_2,2026-12-25,ff7a206,pcu,global route,,,,2214 at iteration 15,,,,stopped in iteration 18 of 30; hold-buffer and pass-through nets over the tiles
 top_cts_2,2026-12-25,e6cf8d0,pcu,cts,8.2,,15.0,,,,,hold repair with HB4xp67 delay cells: 4211 hold cells
+top_place_6,2026-12-25,90b322a,pcu,place,72.3,,,,,,,signal wires estimated on M6/M7: 3936 placement buffers in 1956 nets (was 6230); worst placed path +72.3 ps (ideal clocks)
+top_cts_3,2026-12-25,90b322a,pcu,cts,6.0,,15.0,,,,50946,1752 balance buffers; 31 axi_clk root buffers; 6820 hold cells (HB4xp67); placement parasitics
+top_grt_3,2026-12-25,90b322a,pcu,global route,-391.2,-133341.4,-212.3,0,,,,converged in iteration 22 (4738/809/127/8 at 5/10/15/20); no repair after global route; 4865 slew/cap violations; global route parasitics
