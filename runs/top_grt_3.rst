@@ -137,7 +137,7 @@ The worst setup path runs from ``u_tile6/out_valid``, which drives 62.4 fF at 39
 every leaf to within 20 ps (``flow/pcu/clock_balance.tcl``) was made with the placement estimate of the clock wires
 (M5), and does not hold on the routed tree. Even with placement parasitics, 47 pins already broke the 320 ps limit
 after the tree, among them the inputs of the ``clk_regs`` leaf buffers (up to 486 ps, a BUFx24 driving 19 leaf
-buffers over 160 um) and the ``scan_out`` ports (up to 617 ps with the M4/M5 estimate).
+buffers over 160 um) and the ``scan_out`` ports (up to 435 ps).
 
 Next steps, from these paths: an estimate between M4/M5 and M6/M7 for the placement's repair, so that repeaters are
 placed before the clock tree where global placement can still put them; the clock balance done again on the global
