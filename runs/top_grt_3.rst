@@ -143,3 +143,8 @@ Next steps, from these paths: an estimate between M4/M5 and M6/M7 for the placem
 placed before the clock tree where global placement can still put them; the clock balance done again on the global
 route parasitics of the clock nets; a split of the ``clk_regs`` tree's upper nets; and port buffers for ``scan_out``
 near their pins.
+
+A trial from the same floorplan with the estimate on M4 and M5 (``set_wire_rc -signal -layers {M4 M5}``) was run to
+the clock tree and stopped there to free the cores for detailed routing. Its placement inserted 5,512 buffers in 2,351
+nets (1,918 slew violations found with M6 and M7, 2,323 with M4 and M5), its clock balance 3,374 leaf buffers and 35
+at the ``axi_clk`` root, and its hold repair 3,424 hold cells instead of 6,820. It has no global route.
