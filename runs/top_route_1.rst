@@ -44,3 +44,74 @@ Own checks on the final database
    FLOORPLAN: channels across the spine (um)               11.976 to 11.976  at most 12.0
    FLOORPLAN: utilization of the free core area (%)                19.3
    FLOORPLAN: the top meets its channel, aspect ratio and fixed block targets
+
+``make clock-tree-top`` on the final database with its SPEF, at SS::
+
+   CLOCK: clk registers                     6666    371.6    736.1    935.4    563.8
+   CLOCK: FIFO macro clock pins               16    755.8    807.7    944.6    188.8
+   CLOCK: tile clock pins                      8    441.3    519.1    638.4    197.1
+   CLOCK: tile registers                   25464    536.9    726.8    855.1    318.2
+   CLOCK: axi_clk registers                  101    618.9    620.8    622.2      3.2
+   CLOCK: mean of the tile registers against the clk registers -9.3 ps (limit 30.0 ps)
+   CLOCK: mean of the FIFO macro clock pins against the clk registers +71.6 ps (limit 30.0 ps)
+   CLOCK: mean of the axi_clk registers against the clk registers -115.3 ps (limit 30.0 ps)
+   CLOCK: 2 failures
+
+After the clock tree the same script had measured +7.6, +19.2 and -17.5 ps with placement parasitics
+(``runs/top_cts_1.rst``); the routed tree spreads the ``clk`` registers over 564 ps.
+
+``make flat-timing`` (both levels' final netlists and SPEF in sta), summary::
+
+   ss     func   overall              setup      -535.8  FAIL   u_tile6/out_valid$_SDFF_PN0_/QN -> u_sout0/gen_entry[9].entry_gate/icg/ENA
+   ss     func   overall              hold       -201.4  FAIL   u_vin1/write_pointer[1]$_SDFFE_PN0P_/QN -> u_vin1/gen_macro[0].ram/macro/waddr_in[1]
+   ss     func   bank read            setup       718.8  pass   u_tile0/.../bank.entries[80] -> u_tile0/.../operand[48]
+   ss     func   cross-lane           setup      -119.0  FAIL   u_tile0/.../bank.xlane[7] -> u_tile2/.../operand[71]
+   ss     shift  overall              hold       -201.4  FAIL
+   ff     func   overall              setup       -18.3  FAIL   u_issue_register/in_scalar[21] -> u_tile3/issue_word[85]
+   ff     func   overall              hold       -220.3  FAIL   u_issue/issuing -> u_config/read_data[2]
+   ff     func   bank read            hold         60.7  pass
+   ff     func   cross-lane           hold         -6.8  FAIL   u_tile7/.../bank.xlane[5] -> u_tile6/.../operand[69]
+   ff     shift  overall              hold       -200.9  FAIL
+   FLAT TIMING FAIL (8 rows)
+
+The top's scan shift simulation was not run on this netlist.
+
+Sign-off, in part
+-----------------
+
+Not a whole run: the session's time allowed only ``signoff run signoff/pcu.toml --only
+placement,macros,grid,routing,corners,parasitics,slack,clocks,electrical,sdc`` and ``--only drc,lvs`` beside it. The
+first ended::
+
+   OPEN  electrical   1 of 13 items passed
+         fail slew/func/SS: 2950 pins over; worst u_sout1/gen_entry[1].stored[15]$_DFF_P_/SE 1.13 ns (at most 0.32)
+         fail capacitance/func/SS: 7 pins over; worst gen_sin[0].u_sin/gen_entry[1].stored[3]$_DFF_P_/QN 54.33 fF (at most 46.08)
+   OPEN  slack        24 of 36 items passed
+         fail setup/func/SS: -0.41892 ns, u_tile6/out_valid to u_sout0/gen_entry[9].entry_gate/icg/ENA; 1106 of 19527 endpoints miss
+         fail hold/func/FF: -0.22034 ns, u_issue/issuing$_SDFFE_PN0P_/QN to u_config/read_data[2]$_SDFF_PP0_/D; 2123 of 19527 endpoints miss
+         fail output_hold/func/FF: -0.054613 ns, u_output/vout_data[147]$_DFF_P_/QN to vout_data[147]; 235 of 898 endpoints miss
+   OPEN  routing      4 of 40 items passed
+         fail rules/Cut_Short/V2: 69 ... fail rules/Lef58CutSpacingTable/V3: 485 ...
+   OPEN  clocks       11 of 16 items passed
+         fail port_skew/func/SS/clk: 0.18734 ns (at most 0.0588); 617 of 2018 port registers over
+         fail slew/func/TT: 145.51 ps (at most 60), u_passthrough/north_data[499]$_DFF_P_/CLK; 1051 of 6657 pins over
+   figures: die_area_um2=94756 core_area_um2=94113 cell_area_um2=6733.3 wire_length_um=1.4692e+06 period_ns=1.176 setup_slack_ns=-0.41892 hold_slack_ns=-0.22034
+
+Placement, macros, grid, corners, parasitics and sdc failed only on their stale pending rows (``nothing fails under
+the pending row``), so every item of theirs passed, and the rows were removed. The second run's LVS traced 659 shorts
+in the GDS, VDD to VSS among them::
+
+   OPEN  lvs          6 of 7 items passed, 363 s
+         fail shorts: 659 shorts: VDD to VSS to clk_balance_net_10927685 to clk_balance_net_11177710, ...
+
+Its DRC had not ended when the session's runs ended.
+
+What this run leaves, and the next steps
+----------------------------------------
+
+- Routing: the router needs more passes than the session had. Fewer wires in the bands and the spine (fewer repeaters
+  and hold cells) would shorten each pass.
+- Timing: the repair after global route was skipped (``runs/top_grt_3.rst``), so the routed top keeps the slews and
+  long-net delays that it found; the estimate before global route should sit between M4/M5 and M6/M7.
+- Clock: the leaf balance of ``flow/pcu/clock_balance.tcl`` was made on placement parasitics and does not hold routed
+  (564 ps of spread); the balance should be made on the clock nets' global route.
