@@ -359,6 +359,11 @@ drive at 320 ps: the top after its clock tree had 5,223 repeaters in the channel
 wires took two each, and the wires gathered at the channel mouths, where global route overflowed. With the M6 and M7
 estimate a buffer drives 301 um instead of 173, placement inserted 3,936 buffers instead of 6,230, and the pass-through
 wires take one repeater each, in the spine under their own column (``runs/top_grt_3.rst``).
+The global route then converged with no overflow, but its parasitics showed the estimate too low for many nets,
+which the router puts on M2 to M5 in the spine and the channels: the repair after global route found 1,615 slew
+violations, and its buffers, dropped on routes over the tiles, had to be legalized up to 136 um away. The flow skips
+that repair for now, so the routed top keeps those slews (``runs/top_route_1.rst``). An estimate between M4/M5 and
+M6/M7 is the next step.
 
 Top clock tree
 --------------
