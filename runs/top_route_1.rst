@@ -74,7 +74,8 @@ After the clock tree the same script had measured +7.6, +19.2 and -17.5 ps with 
    ff     shift  overall              hold       -200.9  FAIL
    FLAT TIMING FAIL (8 rows)
 
-The top's scan shift simulation was not run on this netlist.
+``make scan-shift-top`` on this netlist (31,960 scan flops, one DLLx1, 270 ICGx1) had built and run its Verilator
+simulation and was in its Icarus stage when the session's runs ended, so it gave no verdict.
 
 Sign-off, in part
 -----------------
