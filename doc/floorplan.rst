@@ -234,24 +234,48 @@ column on M5 and M6.
 Unit regions
 ------------
 
-Each unit of the top is held in its band by a region found from the instance names. A cell joins the band whose
-prefix in the table matches the longest part of its name.
+Each unit of the top is held in its band by a region found from the instance names. A cell joins the region whose
+prefix in the table matches the longest part of its name. The west band is cut at the ends of the macro columns into
+three regions, and the south band at the pass-through's last south port (x = 355.1 um), whose east end joins the east
+band's south end in a region of its own.
 
 .. list-table::
    :header-rows: 1
 
-   * - Band
+   * - Region
+     - Place
      - Instances
    * - West
-     - ``u_vin0``, ``u_vin1``, ``gen_sin``, ``u_issue_register``
+     - west band, beside the macro columns
+     - ``u_vin0``, ``u_vin1``, ``u_issue_register``
+   * - West north
+     - west band, above the macro columns
+     - scalar FIFOs ``gen_sin[0]`` and ``gen_sin[1]``
+   * - West south
+     - west band, below the macro columns
+     - scalar FIFOs ``gen_sin[2]`` and ``gen_sin[3]``
    * - East
-     - ``u_output``, ``u_sout0``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*`` and
+     - east band, north of the south band
+     - ``u_output``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*`` and
        ``u_config/sout_word*``
+   * - South east
+     - south band and east band, east of x = 355.1 um
+     - ``u_sout0``
    * - North
+     - north band
      - ``u_passthrough/north_*``, ``u_passthrough/pt_in_credit`` (stage 1 registers)
    * - South
+     - south band, west of x = 355.1 um
      - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``, ``u_issue``, and the
        scalar buffers' holding flags ``u_sout0/holding*`` and ``u_sout1/holding*``
+
+The scalar FIFOs and the scalar output buffers keep their entries in flops behind wide read multiplexers. In the first
+routed top (run top_route_1) they shared the band beside the macro columns and the east band with the vector FIFO
+logic, the issue register and the output unit. With their clock and hold cells those bands were 55 to 76% full, and
+9,000 of the router's 13,730 violations after two passes lay in the 20 um beside the inner macro column, most of them
+on the scalar FIFOs' nets. Each scalar FIFO now sits at the end of the macro columns where its ports are (``sin0`` and
+``sin1`` above, ``sin2`` and ``sin3`` below), and scalar output buffer 0 in the south-east corner beside its
+``sout0`` ports, where the bands were nearly empty.
 
 The issue unit sits in the south band, beside the configuration and the counter chain, because its issue signal
 starts the counter chain's six-level carry in the same cycle. Its links to the FIFOs in the west band are a few
@@ -317,13 +341,13 @@ Top power grid
      - 0.12
      - 4.32 (2.16 over the macros)
    * - M8
-     - VDD and VSS stripes over the whole die
+     - VDD and VSS stripes over the whole die, and over each FIFO macro a stripe pair of its own every 4 um
      - 1.0
-     - see below
+     - see below (4 over the macros)
    * - M9
-     - VDD and VSS stripes and the top's supply pins
+     - VDD and VSS stripes and the top's supply pins, VSS centred at x = 5.43 + 10 *k* um and VDD 5 um east of it
      - 1.6
-     - 20 each net
+     - 10 each net
 
 Over each tile row a net's first stripe is 3 um (VDD) or 6 um (VSS) from the row's spine edge and its stripes are
 spaced evenly, (*H* - 9) / (*n* - 1) apart with *n* the smallest count that keeps the spacing at 20 um or less. For
@@ -335,6 +359,15 @@ through via stacks, and no other shape of the top lies on M6 or M7 over the tile
 After the grid is built, the flow collects the via stacks that land on each tile's M5 straps, turns them into tile
 coordinates and stops if any tile differs from the others. The points go to ``pcu_tile_power_sources.toml`` in the
 top's results folder, in the form of ``power.sources`` for the tile's own IR run.
+
+The FIFO macros take 2 mW each (the specification's figure for the sign-off's IR run), all in the west band, and
+their supply pins are M4 rails across the macro. In the first routed top (run top_route_1) the macros reached the M8
+stripes only through their 0.12 um M5 straps, up to 14 um long, and the M9 stripes, 20 um apart for each net, put only
+VSS over the outer column and only VDD over the inner one. The sign-off's IR run read 6.6% of drop on VDD and 4.3% on VSS,
+at the macros, against 1.5%. Each macro now has M8 stripes of its own every 4 um, joined to its M5 straps below and to
+the M9 stripes above, and the M9 stripes are 10 um apart for each net, so that both nets cross both macro columns. M8
+carries no signals, and the M9 stripes land on the tiles' M8 stripes only, so the tiles' via stack landings are
+unchanged.
 
 The plan also had M6 straps in the bands. pdngen could not close its channel repair with them between the tiles
 (PDN-0179), and the M8 stripes already spread the supply sideways every 20 um, so the top has none. M6 stays free for
@@ -362,8 +395,9 @@ wires take one repeater each, in the spine under their own column (``runs/top_gr
 The global route then converged with no overflow, but its parasitics showed the estimate too low for many nets,
 which the router puts on M2 to M5 in the spine and the channels: the repair after global route found 1,615 slew
 violations, and its buffers, dropped on routes over the tiles, had to be legalized up to 136 um away. The flow skips
-that repair for now, so the routed top keeps those slews (``runs/top_route_1.rst``). An estimate between M4/M5 and
-M6/M7 is the next step.
+that repair for now, so the routed top keeps those slews (``runs/top_route_1.rst``). The estimate now averages M4 and
+M6 for horizontal wire and M5 and M7 for vertical wire, with which a buffer drives 300 um (259 um on M4 and M5 alone,
+356 um on M6 and M7 alone, by ``rsz::find_max_wire_length`` at SS).
 
 Top clock tree
 --------------
@@ -389,8 +423,16 @@ Top scan chains
 
 The top's 6,656 flops are swapped for scan flops after floorplanning. After global placement the 6,556 ``clk`` flops
 are ordered as in the tile, by clock net and in serpentine bands, and cut into 16 slices of 409 or 410. The slices go
-west to east to the chains in the order of their tiles' columns, so chain *k* ends near tile *k*/2, whose chain *k*
-mod 2 it enters next, and it leaves that tile for ``scan_out[k]``. The 100 ``axi_clk`` flops, found by tracing the clock
-from ``s_axi_aclk``, lead chain 11, the chain whose slice starts nearest to them, and meet its ``clk`` flops through
-the lockup latch ``scan_lockup_latch`` (``DLLx1``, open while ``axi_clk`` is low). Top chains are 1,990 to 2,092 flops
-long. Every chain ends on a buffer of its own.
+west to east to the chains in the order of their tiles' columns. Chain *k* enters tile *k*/2 from ``scan_in[k]``,
+through the port buffer as the RTL joins them, runs through the tile's chain *k* mod 2, and leaves it for its slice of
+the top's flops, which ends at ``scan_out[k]``. The 100 ``axi_clk`` flops, found by tracing the clock from
+``s_axi_aclk``, end the chain whose slice ends nearest to them, behind the lockup latch ``scan_lockup_latch``
+(``DLLx1``, open while ``clk`` is low). Top chains are 1,990 to 2,092 flops long with the tiles' chains. Every chain
+ends on a buffer of its own, placed at its ``scan_out`` port on the south edge.
+
+In the first routed top (run top_route_1) the chains went through the top's flops first and then through the tile, so
+each tile's scan inputs were driven by a top flop, and the sign-off's equivalence checks found 16 tile inputs that
+differ from the RTL. With the tile first, every tile input keeps the RTL's function. Its chains' port buffers also
+stood at the tile's pin in the spine and drove up to 230 um of wire to the port, at up to 435 ps of transition (run
+top_grt_3); the long wire is now the top's last scan net in front of the buffer, which the placement's repair
+buffers.

@@ -269,8 +269,8 @@ We use full scan with ``SDFHx1`` flops. Scan is inserted and stitched by our own
      - Within the tile
    * - ``pcu``
      - 16
-     - Top chain *k* runs through its own share of the top flops, then through chain *k* mod 2 of tile *k*/2 (rounded
-       down)
+     - Top chain *k* runs through chain *k* mod 2 of tile *k*/2 (rounded down), then through its own share of the top
+       flops, so that each tile's scan inputs keep their RTL connection to the ``scan_in`` ports
 
 The ``axi_clk`` flops form their own segment of a top chain. A lockup latch is placed where that segment meets the
 ``clk`` flops, because the two trees are built separately and their skew in shift could otherwise cause a hold race.

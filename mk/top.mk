@@ -87,6 +87,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 	$(TOP_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/report_grt.tcl) RUN_LOG_NAME_STEM=5_1_grt_report
 
 # Detailed route and filler
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb

@@ -74,8 +74,15 @@ After the clock tree the same script had measured +7.6, +19.2 and -17.5 ps with 
    ff     shift  overall              hold       -200.9  FAIL
    FLAT TIMING FAIL (8 rows)
 
-``make scan-shift-top`` on this netlist (31,960 scan flops, one DLLx1, 270 ICGx1) had built and run its Verilator
-simulation and was in its Icarus stage when the session's runs ended, so it gave no verdict.
+``make scan-shift-top`` on this netlist (31,960 scan flops, one DLLx1, 270 ICGx1), run again to its verdict in the
+next session (``scripts/scan_shift.py --level top --seed 1`` on a copy of ``6_final.v``, 1,434 s, 1,042 s of it in
+Icarus)::
+
+   chain  0  length  1990  inverted no   random  4248  zeros  2156  ones  2156  wrong 0  four-state 358 bits, 0 wrong, 0 X  ok
+   chain 11  length  2092  inverted no   random  4248  zeros  2156  ones  2156  wrong 0  four-state 256 bits, 0 wrong, 0 X  ok
+   SCAN SHIFT PASS pcu: 16 chains, 31960 of 31960 scan flops, 1434 s
+
+The other 14 chains are 1,990 to 1,992 flops long, each ok.
 
 Sign-off, in part
 -----------------
@@ -116,3 +123,45 @@ What this run leaves, and the next steps
   long-net delays that it found; the estimate before global route should sit between M4/M5 and M6/M7.
 - Clock: the leaf balance of ``flow/pcu/clock_balance.tcl`` was made on placement parasitics and does not hold routed
   (564 ps of spread); the balance should be made on the clock nets' global route.
+
+Sign-off, whole
+---------------
+
+In the next session ``signoff run signoff/pcu.toml -j 6`` ran every check on the same database (2,434 s, DRC the
+longest). It ended ``SIGNOFF FAIL`` with 13 checks passed::
+
+   SIGNOFF FAIL pcu (not signed off): 13 passed; failed: gatesim, crossings, antenna, power, constrained, exceptions,
+   levels; open: equiv, rtl, structure, routing, ir, drc, lvs, slack, clocks, electrical, record
+   figures: ... synth_cells=25936 die_area_um2=94756 core_area_um2=94113 cell_area_um2=6733.3 wire_length_um=1.4692e+06
+   power_mw=170.67 period_ns=1.176 setup_slack_ns=-0.41892 hold_slack_ns=-0.22034 timed_endpoints=40850
+
+The seven that failed did so only on their stale pending rows (``nothing fails under the pending row``): gatesim,
+crossings, power (170.67 mW, the eight tiles at their own 11.1 mW each), constrained, exceptions and levels passed
+every item, and antenna has nothing to judge (``the kit has no antenna rules``). Their rows were removed. mutants,
+coverage, bench, design, macros, corners, parasitics, placement, grid, size, sdc and lock passed. The open items::
+
+   OPEN  structure    fail constant_output: s_axi_bresp[0], s_axi_rresp[0]
+                      fail unread_input: s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+   OPEN  equiv        fail macros: 16 of 6664 macro inputs differ from the synthesised netlist: u_tile7/scan_in[0], ...
+   OPEN  rtl          fail macros: 16 of 6664 macro inputs differ from the RTL: u_tile7/scan_in[0], ...
+   OPEN  ir           fail drop/VDD: 6.6334 % (at most 1.5), 46.4 mV at u_vin0/gen_macro[3].ram/macro (6.18, 175.104)
+                      fail drop/VSS: 4.3249 % (at most 1.5), 30.3 mV at u_vin1/gen_macro[3].ram/macro (18.54, 175.104)
+   OPEN  drc          3 of 23 items passed (the deck ran on 194 of the die's 966 windows)
+                      fail rule/M4.AUX.3: 312 of 'M4 may not bend' at (32.12, 150.12) ...
+                      fail rule/M4.S.2: 576 of 'Min. horizontal spacing between M4 : 40nm' ...
+                      fail rule/M6.W.2: 663 of 'Max. vertical width of M6 : 640nm' ...
+   OPEN  record       error run: runs/signoff.csv has no row for pcu: run once with --record, and commit it
+
+Slack, clocks, electrical, routing and lvs gave the figures of the partial run above. What each open item showed:
+
+- structure: the AXI4-Lite slave answers only OKAY or SLVERR, so bit 0 of each response is constant, and it ignores
+  address bits [1:0], as the interface specification says. ``signoff/pcu.toml`` now lists them under ``[[allow]]``;
+  ``--only structure`` then passed 7 of 8 items, the eighth being the stale pending row.
+- equiv and rtl: the chains went through the top's flops first and then into the tile, so the stitching drove each
+  tile's ``scan_in`` pins from a top flop instead of the ``scan_in`` port as in the RTL. The chains now enter the tile
+  first (``flow/pcu/scan_chains.tcl``).
+- ir: the FIFO macros draw 2 mW each (the specification's figure). Their current reached the M8 stripes, one of each
+  net every 17.5 um, only through 0.12 um M5 straps, and the M9 stripes, 20 um apart for each net, put only VSS over
+  the outer macro column and only VDD over the inner one. The grid now gives each macro its own M8 stripes every 4 um
+  and puts M9 stripes of both nets over both columns (``flow/pcu/power_grid.tcl``).
+- drc: the markers lie in the west band beside the inner macro column, where the router left most of its violations.

@@ -27,11 +27,21 @@ lib = { slow = "build/pcu_tile/abstract/pcu_tile_slow.lib", typical = "build/pcu
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped in after floorplan and the chains stitched after global placement; the stitching rewires each tile's scan inputs into a top chain"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lockup latch where the axi_clk scan segment meets the clk flops of its chain, added by the stitching script"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0 (Flensburg-PCU interface, Top-level ports and Configuration registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "AXI4-Lite byte addresses of 32-bit registers: bits [1:0] are ignored (Flensburg-PCU interface, Top-level ports)"

@@ -44,6 +44,12 @@ foreach inst [$block getInsts] {
 # configuration registers, but they steer every result word into the scalar buffers, so they sit in the east band.
 # The scalar buffers' holding flags feed busy, and through it the start of a program, so they sit in the south band
 # with the issue unit.
+# The scalar FIFOs and the scalar output buffers hold their entries in flops behind wide read multiplexers. Packed into
+# the bands beside the macro columns and along the east edge, they and their clock and hold cells filled them to 55 to
+# 76%, and 9,000 of the router's 13,730 violations after two passes lay in the 20 um beside the inner macro column
+# (runs/top_route_1.rst). Each therefore gets a region of its own near its ports, where the bands were nearly empty:
+# scalar FIFOs 0 and 1 above the macro columns and 2 and 3 below them, and scalar output buffer 0 in the south-east
+# corner, east of the pass-through's ports. Scalar output buffer 1 stays in the east band.
 set array_top 0
 set array_bottom $::die_height
 foreach name $tiles {
@@ -52,16 +58,28 @@ foreach name $tiles {
     set array_bottom [expr {min($array_bottom, [ord::dbu_to_microns [$box yMin]])}]
 }
 set array_right [expr {$::array_x + $::array_width}]
+lassign [fifo_origin 0 0] x column_bottom
+set column_bottom [expr {$column_bottom - $::macro_halo}]
+lassign [fifo_origin 0 3] x column_top
+set column_top [expr {$column_top + $::fifo_height + $::macro_halo}]
+# East of the pass-through's last south port (pins.tcl), on the site grid
+set south_east_x [expr {ceil(($::die_width / 2.0 + 16.0 + 258 * 0.512) / 0.432) * 0.432}]
 set bands [dict create \
-    west  [list 0 0 $::array_x $::die_height] \
-    east  [list $array_right 0 $::die_width $::die_height] \
-    north [list $::array_x $array_top $array_right $::die_height] \
-    south [list $::array_x 0 $array_right $array_bottom]]
+    west       [list 0 $column_bottom $::array_x $column_top] \
+    west_north [list 0 $column_top $::array_x $::die_height] \
+    west_south [list 0 0 $::array_x $column_bottom] \
+    east       [list $array_right $array_bottom $::die_width $::die_height] \
+    south_east [list $south_east_x 0 $::die_width $array_bottom] \
+    north      [list $::array_x $array_top $array_right $::die_height] \
+    south      [list $::array_x 0 $south_east_x $array_bottom]]
 set units {
-    west  {u_vin0/ u_vin1/ gen_sin u_issue_register/}
-    east  {u_output/ u_sout0/ u_sout1/ u_config/sout_lane u_config/sout_word}
-    north {u_passthrough/north_ u_passthrough/pt_in_credit}
-    south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/ u_sout0/holding u_sout1/holding}
+    west       {u_vin0/ u_vin1/ u_issue_register/}
+    west_north {gen_sin[0] gen_sin[1]}
+    west_south {gen_sin[2] gen_sin[3]}
+    east       {u_output/ u_sout1/ u_config/sout_lane u_config/sout_word}
+    south_east {u_sout0/}
+    north      {u_passthrough/north_ u_passthrough/pt_in_credit}
+    south      {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/ u_sout0/holding u_sout1/holding}
 }
 # Cells of the pass-through that only stage 1 registers drive (their output inverters) stay north with them.
 proc follows_north {inst north} {
@@ -81,18 +99,29 @@ proc follows_north {inst north} {
 }
 
 set groups [dict create]
+# Each region is shrunk onto whole sites and rows. The tile array's east edge (398.73 um) lies between two sites,
+# and the legalizer put a buffer on the site that straddles it, outside its region (DPL-0033).
+set site_width 0.054
+set row_height 0.27
 dict for {band box} $bands {
     set region [odb::dbRegion_create $block $band]
     lassign $box x0 y0 x1 y1
+    set x0 [expr {ceil($x0 / $site_width - 1e-6) * $site_width}]
+    set x1 [expr {floor($x1 / $site_width + 1e-6) * $site_width}]
+    set y0 [expr {ceil($y0 / $row_height - 1e-6) * $row_height}]
+    set y1 [expr {floor($y1 / $row_height + 1e-6) * $row_height}]
+    dict set bands $band [list $x0 $y0 $x1 $y1]
     odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] \
         [ord::microns_to_dbu $y1]
     dict set groups $band [odb::dbGroup_create $region $band]
 }
 
-set counts [dict create west 0 east 0 north 0 south 0]
+set counts [dict create]
+dict for {band box} $bands { dict set counts $band 0 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} { continue }
-    set name [$inst getName]
+    # Escaped brackets in the names of generate blocks (gen_sin\[0\]) are matched without their backslashes
+    set name [string map {\\ {}} [$inst getName]]
     set best ""
     set length 0
     dict for {band prefixes} $units {
@@ -123,5 +152,5 @@ foreach inst [$block getInsts] {
 dict for {band box} $bands {
     lassign $box x0 y0 x1 y1
     if {[dict get $counts $band] == 0} { error "no cell matches the $band band's units ([dict get $units $band])" }
-    puts [format "%-5s band %7.2f %7.2f %7.2f %7.2f: %6d cells" $band $x0 $y0 $x1 $y1 [dict get $counts $band]]
+    puts [format "%-10s band %7.2f %7.2f %7.2f %7.2f: %6d cells" $band $x0 $y0 $x1 $y1 [dict get $counts $band]]
 }

@@ -63,7 +63,10 @@ foreach stripe $m8_stripes {
 }
 
 # M9 stripes and supply pins
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+# Both nets cross both FIFO macro columns (x = 2.0 to 10.36 and 14.36 to 22.72 um). At a 20 um pitch for each net, the
+# outer column had only VSS above it and the inner column only VDD, and the first routed top dropped 6.6% on VDD and
+# 4.3% on VSS at the macros (signoff run of top_route_1, 2 mW a macro).
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 
 # Connections above the rails
 # The cut pitches keep the kit's via spacing rules on V6 and V8, which pdngen's default arrays break.
@@ -76,9 +79,13 @@ define_pdn_grid -macro -cells pcu_tile -name tile -voltage_domains CORE -halo {0
 add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
 
 # FIFO macros
-# Their M4 pins get M5 straps of their own, stacked up to the M8 stripes.
+# Their M4 pins get M5 straps of their own, and M8 stripes of their own every 4 um, which join the M9 stripes above the
+# macro. With only the top's M8 stripes (one of each net every 17.5 um), a macro's current ran up to 14 um along the
+# 0.12 um M5 straps. The M5 straps stay narrow, because the outer column's signals cross the inner column on M5 and M6.
 define_pdn_grid -macro -cells fakeregfile_64x64 -name fifo -voltage_domains CORE \
     -halo [lrepeat 4 $::macro_halo]
 add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid fifo -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid fifo -layers {M4 M5}
 add_pdn_connect -grid fifo -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid fifo -layers {M8 M9} -cut_pitch 0.114

@@ -1,6 +1,6 @@
 # Top scan chains, stitched once the flops have a place
-# Chain k runs from scan_in[k] through its share of the top's flops into chain k mod 2 of tile k/2, and leaves that
-# tile for scan_out[k]. The axi_clk flops lead one chain and meet its clk flops through a lockup latch.
+# Chain k runs from scan_in[k] through chain k mod 2 of tile k/2, then through its share of the top's flops to
+# scan_out[k]. The axi_clk flops end one chain, behind a lockup latch after its clk flops.
 source $::env(SCAN_TCL)
 
 set block [ord::get_db_block]
@@ -55,7 +55,7 @@ foreach entry $chains {
     incr index
 }
 
-# The axi_clk segment leads the chain whose slice starts nearest to it
+# The axi_clk segment ends the chain whose slice ends nearest to it
 set axi_ordered [scan_order $axi_flops 5.4]
 set sum_x 0
 set sum_y 0
@@ -69,7 +69,7 @@ set axi_y [expr {$sum_y / [llength $axi_flops]}]
 set axi_chain ""
 set best 0
 dict for {chain slice} $slices {
-    lassign [[lindex $slice 0] getLocation] x y
+    lassign [[lindex $slice end] getLocation] x y
     set distance [expr {abs($x - $axi_x) + abs($y - $axi_y)}]
     if {$axi_chain eq "" || $distance < $best} {
         set axi_chain $chain
@@ -78,23 +78,28 @@ dict for {chain slice} $slices {
 }
 
 # Chains
+# The tile's scan input keeps the RTL's connection to the scan input port, so that every input of a tile is the same
+# function as in the RTL and equivalence checking compares them all. The chain goes on from the tile's scan output
+# through the top's flops to the scan output port. When the tile came after the top's flops, its scan inputs were
+# driven by top flops, and 16 tile inputs differed from the synthesised netlist.
 dict for {chain slice} $slices {
     set tile [$block findInst "u_tile[expr {$chain / 2}]"]
     set tile_in [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
     set tile_out [$tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    if {[$tile_in getNet] eq "NULL"} { $tile_in connect [scan_port_net "scan_in\[$chain\]"] }
 
-    # The RTL joins the scan input port, through its port buffer, straight to the tile
-    set net [$tile_in getNet]
-    if {$net eq "NULL"} { set net [scan_port_net "scan_in\[$chain\]"] }
-    $tile_in disconnect
+    set net [$tile_out getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$tile getName]_scan_out_[expr {$chain % 2}]"]
+        $tile_out connect $net
+    }
+    set net [scan_thread $slice $net]
 
     set axi_count 0
     if {$chain == $axi_chain} {
-        set net [scan_thread $axi_ordered $net]
-        set last [lindex $axi_ordered end]
-
-        # The lockup latch is open while axi_clk is low, so the clk flop after it takes a value that was launched
+        # The lockup latch is open while clk is low, so the axi_clk flop after it takes a value that was launched
         # half a period earlier, whatever the skew between the two trees.
+        set last [lindex $slice end]
         set latch [odb::dbInst_create $block [[ord::get_db] findMaster DLLx1_ASAP7_75t_L] scan_lockup_latch]
         [$latch findITerm D] connect $net
         [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
@@ -104,19 +109,14 @@ dict for {chain slice} $slices {
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
         if {[$last getGroup] ne "NULL"} { [$last getGroup] addInst $latch }
+        set net [scan_thread $axi_ordered $net]
         set axi_count [llength $axi_ordered]
     }
 
-    set net [scan_thread $slice $net]
-    $tile_in connect $net
-
-    set net [$tile_out getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "[$tile getName]_scan_out_[expr {$chain % 2}]"]
-        $tile_out connect $net
-    }
-    set box [$tile_out getBBox]
-    scan_end $net "scan_out\[$chain\]" [$box xMin] [$box yMin]
-    utl::info FLW 904 "scan: chain $chain has $axi_count axi_clk and [llength $slice] clk flops, then\
-        [$tile getName] chain [expr {$chain % 2}]"
+    # The chain's port buffer stands at its port on the south edge. Placed in the spine, it drove up to 230 um of
+    # wire to the port, at up to 435 ps of transition (runs/top_grt_3.rst).
+    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    scan_end $net "scan_out\[$chain\]" [$box xMin] [[$block getCoreArea] yMin]
+    utl::info FLW 904 "scan: chain $chain runs through [$tile getName] chain [expr {$chain % 2}], then\
+        [llength $slice] clk flops and $axi_count axi_clk flops"
 }
