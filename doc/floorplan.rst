@@ -236,8 +236,7 @@ Unit regions
 
 Each unit of the top is held in its band by a region found from the instance names. A cell joins the region whose
 prefix in the table matches the longest part of its name. The west band is cut at the ends of the macro columns into
-three regions, and the south band at the pass-through's last south port (x = 355.1 um), whose east end joins the east
-band's south end in a region of its own.
+three regions. Each region is shrunk onto whole sites and rows.
 
 .. list-table::
    :header-rows: 1
@@ -255,27 +254,26 @@ band's south end in a region of its own.
      - west band, below the macro columns
      - scalar FIFOs ``gen_sin[2]`` and ``gen_sin[3]``
    * - East
-     - east band, north of the south band
-     - ``u_output``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*`` and
-       ``u_config/sout_word*``
-   * - South east
-     - south band and east band, east of x = 355.1 um
-     - ``u_sout0``
+     - east band
+     - ``u_output``, ``u_sout0``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*``
+       and ``u_config/sout_word*``
    * - North
      - north band
      - ``u_passthrough/north_*``, ``u_passthrough/pt_in_credit`` (stage 1 registers)
    * - South
-     - south band, west of x = 355.1 um
+     - south band
      - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``, ``u_issue``, and the
        scalar buffers' holding flags ``u_sout0/holding*`` and ``u_sout1/holding*``
 
-The scalar FIFOs and the scalar output buffers keep their entries in flops behind wide read multiplexers. In the first
-routed top (run top_route_1) they shared the band beside the macro columns and the east band with the vector FIFO
-logic, the issue register and the output unit. With their clock and hold cells those bands were 55 to 76% full, and
-9,000 of the router's 13,730 violations after two passes lay in the 20 um beside the inner macro column, most of them
-on the scalar FIFOs' nets. Each scalar FIFO now sits at the end of the macro columns where its ports are (``sin0`` and
-``sin1`` above, ``sin2`` and ``sin3`` below), and scalar output buffer 0 in the south-east corner beside its
-``sout0`` ports, where the bands were nearly empty.
+The scalar FIFOs keep their entries in flops behind wide read multiplexers. In the first routed top (run top_route_1)
+they shared the band beside the macro columns with the vector FIFO logic and the issue register. With their clock and
+hold cells that part of the band was 55 to 76% full, and 9,000 of the router's 13,730 violations after two passes lay
+in the 20 um beside the inner macro column, most of them on the scalar FIFOs' nets. Each scalar FIFO now sits at the
+end of the macro columns where its ports are (``sin0`` and ``sin1`` above, ``sin2`` and ``sin3`` below), where the
+band was nearly empty, and the part beside the columns fell to 25 to 38% at placement. The scalar output buffers share
+the east band with the output unit in the same way, but a trial that moved ``u_sout0`` into the south-east corner
+(run top_grt_4) drew every lane's result words down the east band into that corner, which overflowed in global route,
+so both stay in the east band.
 
 The issue unit sits in the south band, beside the configuration and the counter chain, because its issue signal
 starts the counter chain's six-level carry in the same cycle. Its links to the FIFOs in the west band are a few
@@ -395,9 +393,11 @@ wires take one repeater each, in the spine under their own column (``runs/top_gr
 The global route then converged with no overflow, but its parasitics showed the estimate too low for many nets,
 which the router puts on M2 to M5 in the spine and the channels: the repair after global route found 1,615 slew
 violations, and its buffers, dropped on routes over the tiles, had to be legalized up to 136 um away. The flow skips
-that repair for now, so the routed top keeps those slews (``runs/top_route_1.rst``). The estimate now averages M4 and
-M6 for horizontal wire and M5 and M7 for vertical wire, with which a buffer drives 300 um (259 um on M4 and M5 alone,
-356 um on M6 and M7 alone, by ``rsz::find_max_wire_length`` at SS).
+that repair for now, so the routed top keeps those slews (``runs/top_route_1.rst``). A trial estimate that averaged
+M4 and M6 for horizontal wire and M5 and M7 for vertical wire, with which a buffer drives 300 um (259 um on M4 and M5,
+356 um on M6 and M7, by ``rsz::find_max_wire_length`` at SS), placed 4,903 repeaters instead of 3,936, most of them in
+the spine, and the spine's overflow grew (run top_grt_4). The estimate therefore stays on M6 and M7, and the slews
+that the routed parasitics show are left to a repair on the routed database.
 
 Top clock tree
 --------------
