@@ -235,8 +235,8 @@ Unit regions
 ------------
 
 Each unit of the top is held in its band by a region found from the instance names. A cell joins the region whose
-prefix in the table matches the longest part of its name. The west band is cut at the ends of the macro columns into
-three regions. Each region is shrunk onto whole sites and rows.
+prefix in the table matches the longest part of its name. The west band is cut at the south end of the macro columns
+into two regions. Each region is shrunk onto whole sites and rows.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +245,11 @@ three regions. Each region is shrunk onto whole sites and rows.
      - Place
      - Instances
    * - West
-     - west band, beside the macro columns
+     - west band, from the south end of the macro columns to the north edge
      - ``u_vin0``, ``u_vin1``, ``u_issue_register``
-   * - West north
-     - west band, above the macro columns
-     - scalar FIFOs ``gen_sin[0]`` and ``gen_sin[1]``
    * - West south
      - west band, below the macro columns
-     - scalar FIFOs ``gen_sin[2]`` and ``gen_sin[3]``
+     - the four scalar FIFOs ``gen_sin``
    * - East
      - east band
      - ``u_output``, ``u_sout0``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*``
@@ -268,9 +265,13 @@ three regions. Each region is shrunk onto whole sites and rows.
 The scalar FIFOs keep their entries in flops behind wide read multiplexers. In the first routed top (run top_route_1)
 they shared the band beside the macro columns with the vector FIFO logic and the issue register. With their clock and
 hold cells that part of the band was 55 to 76% full, and 9,000 of the router's 13,730 violations after two passes lay
-in the 20 um beside the inner macro column, most of them on the scalar FIFOs' nets. Each scalar FIFO now sits at the
-end of the macro columns where its ports are (``sin0`` and ``sin1`` above, ``sin2`` and ``sin3`` below), where the
-band was nearly empty, and the part beside the columns fell to 25 to 38% at placement. The scalar output buffers share
+in the 20 um beside the inner macro column, most of them on the scalar FIFOs' nets. The scalar FIFOs now sit below the
+macro columns, with all four scalar links' ports, where the band was nearly empty. A trial with FIFOs 0 and 1 above
+the columns (run top_grt_4) brought the part beside the columns down from 40 to 56% to 25 to 38% at placement. In the
+next run with that floorplan the leaf balance found its latest leaf net at 866.7 ps, 173 ps after the latest of the
+first routed top, and delayed every other leaf net to it with 3,963 buffers. That run was stopped before its database
+was written, so the late leaf was not named; the north-west corner is the band's farthest point from the clock entry,
+about 200 um farther than the south-west corner, and is the likely cause. The scalar output buffers share
 the east band with the output unit in the same way, but a trial that moved ``u_sout0`` into the south-east corner
 (run top_grt_4) drew every lane's result words down the east band into that corner, which overflowed in global route,
 so both stay in the east band.
@@ -304,9 +305,9 @@ Top pins
      - Ports
    * - West
      - M6
-     - ``vin0_data`` and ``vin1_data`` bits interleaved beside the macro row that stores them, ``sin0`` and ``sin1``
-       with ``vin0`` valid and credit north of the macro columns, ``sin2`` and ``sin3`` with ``vin1`` valid and credit
-       south of them
+     - ``vin0_data`` and ``vin1_data`` bits interleaved beside the macro row that stores them, ``vin0`` valid and
+       credit north of the macro columns, ``vin1`` valid and credit and ``sin0`` to ``sin3`` south of them, where the
+       scalar FIFOs sit
    * - East
      - M4
      - ``vout_data`` lanes 0 to 3 beside row 0 and lanes 4 to 7 beside row 1, ``vout_valid`` and ``vout_credit`` at

@@ -46,11 +46,11 @@ foreach inst [$block getInsts] {
 # with the issue unit.
 # The scalar FIFOs hold their entries in flops behind wide read multiplexers. Packed into the band beside the macro
 # columns, they and their clock and hold cells filled it to 55 to 76%, and 9,000 of the router's 13,730 violations
-# after two passes lay in the 20 um beside the inner macro column (runs/top_route_1.rst). Each therefore gets a region
-# at the end of the macro columns where its ports are, where the band was nearly empty: scalar FIFOs 0 and 1 above the
-# columns and 2 and 3 below them. A trial that also moved scalar output buffer 0 into the south-east corner drew the
-# result words of every lane down the 15 um east band into that corner, which overflowed in global route
-# (runs/top_grt_4.rst), so both scalar output buffers stay in the east band.
+# after two passes lay in the 20 um beside the inner macro column (runs/top_route_1.rst). They therefore get a region
+# below the macro columns, where their ports are and the band was nearly empty; it is also the band's corner nearest
+# to the clock entry (runs/top_route_2.rst). A trial that also moved scalar output buffer 0 into the south-east
+# corner drew the result words of every lane down the 15 um east band into that corner, which overflowed in global
+# route (runs/top_grt_4.rst), so both scalar output buffers stay in the east band.
 set array_top 0
 set array_bottom $::die_height
 foreach name $tiles {
@@ -64,16 +64,14 @@ set column_bottom [expr {$column_bottom - $::macro_halo}]
 lassign [fifo_origin 0 3] x column_top
 set column_top [expr {$column_top + $::fifo_height + $::macro_halo}]
 set bands [dict create \
-    west       [list 0 $column_bottom $::array_x $column_top] \
-    west_north [list 0 $column_top $::array_x $::die_height] \
+    west       [list 0 $column_bottom $::array_x $::die_height] \
     west_south [list 0 0 $::array_x $column_bottom] \
     east       [list $array_right 0 $::die_width $::die_height] \
     north      [list $::array_x $array_top $array_right $::die_height] \
     south      [list $::array_x 0 $array_right $array_bottom]]
 set units {
     west       {u_vin0/ u_vin1/ u_issue_register/}
-    west_north {gen_sin[0] gen_sin[1]}
-    west_south {gen_sin[2] gen_sin[3]}
+    west_south {gen_sin}
     east       {u_output/ u_sout0/ u_sout1/ u_config/sout_lane u_config/sout_word}
     north      {u_passthrough/north_ u_passthrough/pt_in_credit}
     south      {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/ u_sout0/holding u_sout1/holding}
