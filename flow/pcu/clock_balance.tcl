@@ -47,7 +47,7 @@ proc ::clock_leaf_groups {} {
 }
 
 # Buffers go in front of a leaf net's sinks, at their centre, one a round, until each leaf net lies within 20 ps of
-# the latest one as first measured. Measuring the latest again each round let it creep up 5 ps a round.
+# the target as first measured. Measuring the target again each round let it creep up 5 ps a round.
 proc ::sink_centre {sinks} {
     set sum_x 0
     set sum_y 0
@@ -60,12 +60,44 @@ proc ::sink_centre {sinks} {
     return [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
 }
 
+# The target is the arrival below which 99% of the flops' leaf nets lie, and at least the latest tile or macro leaf. A
+# leaf net of five flops that spanned the corner between the north and east bands arrived 100 ps after the rest, and
+# balancing every other leaf up to it took 3,972 buffers instead of 1,752 (runs/top_route_2.rst). Leaf nets later
+# than the target are left as they are and reported.
+proc ::balance_target {groups} {
+    set entries {}
+    set total 0
+    set blocks 0.0
+    dict for {net group} $groups {
+        lassign $group sinks mean
+        set pin [lindex $sinks 0]
+        if {[string match *CLK [get_full_name $pin]]} {
+            lappend entries [list $mean [llength $sinks]]
+            incr total [llength $sinks]
+        } else {
+            set blocks [expr {max($blocks, $mean)}]
+        }
+    }
+    set count 0
+    set target 0.0
+    foreach entry [lsort -real -index 0 $entries] {
+        lassign $entry mean sinks
+        incr count $sinks
+        set target $mean
+        if {$count >= 0.99 * $total} { break }
+    }
+    return [expr {max($target, $blocks)}]
+}
+
 set_propagated_clock [all_clocks]
 set groups [clock_leaf_groups]
-set latest 0.0
+set latest [balance_target $groups]
+set late {}
 dict for {net group} $groups {
-    set latest [expr {max($latest, [lindex $group 1])}]
+    if {[lindex $group 1] > $latest + 20.0} { lappend late [format "%s %.1f ps" $net [lindex $group 1]] }
 }
+utl::info FLW 923 [format "clk balance: target %.1f ps, %d leaf nets later than it by more than 20 ps: %s" $latest \
+    [llength $late] [join [lrange $late 0 4] ", "]]
 set step 0
 for {set round 0} {$round < 12} {incr round} {
     set early 0
