@@ -234,47 +234,44 @@ column on M5 and M6.
 Unit regions
 ------------
 
-Each unit of the top is held in its band by a region found from the instance names. A cell joins the region whose
-prefix in the table matches the longest part of its name. The west band is cut at the south end of the macro columns
-into two regions. Each region is shrunk onto whole sites and rows.
+Each unit of the top is held in its band by a region found from the instance names. A cell joins the band whose
+prefix in the table matches the longest part of its name. Each region is shrunk onto whole sites and rows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Region
-     - Place
+   * - Band
      - Instances
    * - West
-     - west band, from the south end of the macro columns to the north edge
-     - ``u_vin0``, ``u_vin1``, ``u_issue_register``
-   * - West south
-     - west band, below the macro columns
-     - the four scalar FIFOs ``gen_sin``
+     - ``u_vin0``, ``u_vin1``, ``gen_sin``, ``u_issue_register``
    * - East
-     - east band
-     - ``u_output``, ``u_sout0``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*``
-       and ``u_config/sout_word*``
+     - ``u_output``, ``u_sout0``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*`` and
+       ``u_config/sout_word*``
    * - North
-     - north band
      - ``u_passthrough/north_*``, ``u_passthrough/pt_in_credit`` (stage 1 registers)
    * - South
-     - south band
      - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``, ``u_issue``, and the
        scalar buffers' holding flags ``u_sout0/holding*`` and ``u_sout1/holding*``
 
 The scalar FIFOs keep their entries in flops behind wide read multiplexers. In the first routed top (run top_route_1)
 they shared the band beside the macro columns with the vector FIFO logic and the issue register. With their clock and
 hold cells that part of the band was 55 to 76% full, and 9,000 of the router's 13,730 violations after two passes lay
-in the 20 um beside the inner macro column, most of them on the scalar FIFOs' nets. The scalar FIFOs now sit below the
-macro columns, with all four scalar links' ports, where the band was nearly empty. A trial with FIFOs 0 and 1 above
-the columns (run top_grt_4) brought the part beside the columns down from 40 to 56% to 25 to 38% at placement. In the
-next run with that floorplan the leaf balance found its latest leaf net at 866.7 ps, 173 ps after the latest of the
-first routed top, and delayed every other leaf net to it with 3,963 buffers. That run was stopped before its database
-was written, so the late leaf was not named; the north-west corner is the band's farthest point from the clock entry,
-about 200 um farther than the south-west corner, and is the likely cause. The scalar output buffers share
-the east band with the output unit in the same way, but a trial that moved ``u_sout0`` into the south-east corner
-(run top_grt_4) drew every lane's result words down the east band into that corner, which overflowed in global route,
-so both stay in the east band.
+in the 20 um beside the inner macro column, most of them on the scalar FIFOs' nets. Two trials gave them regions of
+their own at the band's ends, where the band was nearly empty:
+
+- FIFOs 0 and 1 above the macro columns and 2 and 3 below them (run top_grt_4, together with other changes) brought
+  the part beside the columns from 40 to 56% down to 25 to 38% at placement. With those regions and the tree builder's
+  default clusters, the leaf balance found its latest leaf net at 866.7 ps, 173 ps after the latest of the first routed
+  top, and delayed every other leaf net to it with 3,963 buffers (that run was stopped in its clock tree step, before
+  its database was written, so the late leaf was not named).
+- All four below the macro columns, with all scalar ports there (run top_route_2, trials): the scalar FIFOs then drew
+  the counter chain, the configuration and the issue unit into the south band's west end (their centres moved from
+  x = 112, 140 and 160 um to 61, 76 and 93 um), and the router's report at its fifth iteration listed 10,000
+  horizontal and 10,000 vertical overflowed gcells, against 4,738 in all in the first routed top.
+
+So the scalar FIFOs stay in the west band as drawn first, and the crowding beside the macro columns remains. A trial
+that moved ``u_sout0`` into the south-east corner (run top_grt_4) drew every lane's result words down the east band
+into that corner, which overflowed in global route, so both scalar output buffers stay in the east band as well.
 
 The issue unit sits in the south band, beside the configuration and the counter chain, because its issue signal
 starts the counter chain's six-level carry in the same cycle. Its links to the FIFOs in the west band are a few
@@ -305,9 +302,9 @@ Top pins
      - Ports
    * - West
      - M6
-     - ``vin0_data`` and ``vin1_data`` bits interleaved beside the macro row that stores them, ``vin0`` valid and
-       credit north of the macro columns, ``vin1`` valid and credit and ``sin0`` to ``sin3`` south of them, where the
-       scalar FIFOs sit
+     - ``vin0_data`` and ``vin1_data`` bits interleaved beside the macro row that stores them, ``sin0`` and ``sin1``
+       with ``vin0`` valid and credit north of the macro columns, ``sin2`` and ``sin3`` with ``vin1`` valid and credit
+       south of them
    * - East
      - M4
      - ``vout_data`` lanes 0 to 3 beside row 0 and lanes 4 to 7 beside row 1, ``vout_valid`` and ``vout_credit`` at

@@ -91,14 +91,14 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 
 # Detailed route and filler
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb
-# The router's first pass over the top takes about 25 minutes at 8 threads and each later pass about 34
-# (runs/top_route_1.rst). TOP_DRT_END_ITERATION is the last pass the router makes, counted from 0, and the antenna repair,
-# which routes again, runs only when more passes are asked for.
+# On the first routed top the router's first pass took about 25 minutes at 8 threads and each later pass about 34
+# (runs/top_route_1.rst). TOP_DRT_END_ITERATION is the last pass the router makes, counted from 0. The antenna repair
+# after detailed route, which routes again, is skipped: the kit has no antenna rules, as the sign-off's antenna check
+# says.
 TOP_DRT_END_ITERATION ?= 1
-TOP_DRT_ANTENNA_SKIP = $(if $(filter 0 1,$(TOP_DRT_END_ITERATION)),1,0)
-$(TOP_RESULTS)/5_route.odb: TOP_CORES = 8
+$(TOP_RESULTS)/5_route.odb: TOP_CORES = 12
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
-	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=$(TOP_DRT_ANTENNA_SKIP) \
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, parasitics and GDS with the tile's layout merged

@@ -44,13 +44,13 @@ foreach inst [$block getInsts] {
 # configuration registers, but they steer every result word into the scalar buffers, so they sit in the east band.
 # The scalar buffers' holding flags feed busy, and through it the start of a program, so they sit in the south band
 # with the issue unit.
-# The scalar FIFOs hold their entries in flops behind wide read multiplexers. Packed into the band beside the macro
-# columns, they and their clock and hold cells filled it to 55 to 76%, and 9,000 of the router's 13,730 violations
-# after two passes lay in the 20 um beside the inner macro column (runs/top_route_1.rst). They therefore get a region
-# below the macro columns, where their ports are and the band was nearly empty; it is also the band's corner nearest
-# to the clock entry (runs/top_route_2.rst). A trial that also moved scalar output buffer 0 into the south-east
-# corner drew the result words of every lane down the 15 um east band into that corner, which overflowed in global
-# route (runs/top_grt_4.rst), so both scalar output buffers stay in the east band.
+# The scalar FIFOs stay in the west band with the vector FIFO logic and the issue register, although they crowd the
+# band beside the macro columns, where the router left most of its violations (runs/top_route_1.rst). Regions of their
+# own at the band's ends put their leaf nets at the clock tree's far end, or drew the counter chain, the configuration
+# and the issue unit into the south band's west end, and overflowed more in global route (runs/top_grt_4.rst,
+# runs/top_route_2.rst). A trial that moved scalar output buffer 0 into the south-east corner drew the result words of
+# every lane down the 15 um east band into that corner (runs/top_grt_4.rst), so both scalar output buffers stay in the
+# east band too.
 set array_top 0
 set array_bottom $::die_height
 foreach name $tiles {
@@ -59,22 +59,16 @@ foreach name $tiles {
     set array_bottom [expr {min($array_bottom, [ord::dbu_to_microns [$box yMin]])}]
 }
 set array_right [expr {$::array_x + $::array_width}]
-lassign [fifo_origin 0 0] x column_bottom
-set column_bottom [expr {$column_bottom - $::macro_halo}]
-lassign [fifo_origin 0 3] x column_top
-set column_top [expr {$column_top + $::fifo_height + $::macro_halo}]
 set bands [dict create \
-    west       [list 0 $column_bottom $::array_x $::die_height] \
-    west_south [list 0 0 $::array_x $column_bottom] \
-    east       [list $array_right 0 $::die_width $::die_height] \
-    north      [list $::array_x $array_top $array_right $::die_height] \
-    south      [list $::array_x 0 $array_right $array_bottom]]
+    west  [list 0 0 $::array_x $::die_height] \
+    east  [list $array_right 0 $::die_width $::die_height] \
+    north [list $::array_x $array_top $array_right $::die_height] \
+    south [list $::array_x 0 $array_right $array_bottom]]
 set units {
-    west       {u_vin0/ u_vin1/ u_issue_register/}
-    west_south {gen_sin}
-    east       {u_output/ u_sout0/ u_sout1/ u_config/sout_lane u_config/sout_word}
-    north      {u_passthrough/north_ u_passthrough/pt_in_credit}
-    south      {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/ u_sout0/holding u_sout1/holding}
+    west  {u_vin0/ u_vin1/ gen_sin u_issue_register/}
+    east  {u_output/ u_sout0/ u_sout1/ u_config/sout_lane u_config/sout_word}
+    north {u_passthrough/north_ u_passthrough/pt_in_credit}
+    south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/ u_sout0/holding u_sout1/holding}
 }
 # Cells of the pass-through that only stage 1 registers drive (their output inverters) stay north with them.
 proc follows_north {inst north} {
@@ -147,5 +141,5 @@ foreach inst [$block getInsts] {
 dict for {band box} $bands {
     lassign $box x0 y0 x1 y1
     if {[dict get $counts $band] == 0} { error "no cell matches the $band band's units ([dict get $units $band])" }
-    puts [format "%-10s band %7.2f %7.2f %7.2f %7.2f: %6d cells" $band $x0 $y0 $x1 $y1 [dict get $counts $band]]
+    puts [format "%-5s band %7.2f %7.2f %7.2f %7.2f: %6d cells" $band $x0 $y0 $x1 $y1 [dict get $counts $band]]
 }

@@ -61,12 +61,8 @@ lassign [fifo_origin 0 3] x column_top
 set column_top [expr {$column_top + $::fifo_height + $::macro_halo}]
 lassign [fifo_origin 0 0] x column_bottom
 set column_bottom [expr {$column_bottom - $::macro_halo}]
-# The four scalar links all leave below the columns, where the scalar FIFOs sit, in the corner of the west band nearest
-# to the clock entry. With sin0 and sin1 above the columns and scalar FIFOs 0 and 1 in the north-west corner, the leaf
-# balance found its latest leaf 173 ps after that of the first routed top and added 3,963 buffers (Flensburg-PCU
-# floorplan, Unit regions).
-place_line [bits vin0_valid vin0_credit] M6 west [expr {$column_top + 2.0}] 0.192
-place_line [bits vin1_valid vin1_credit sin0* sin1* sin2* sin3*] M6 west [expr {$column_bottom - 28.0}] 0.192
+place_line [bits vin0_valid vin0_credit sin0* sin1*] M6 west [expr {$column_top + 2.0}] 0.192
+place_line [bits vin1_valid vin1_credit sin2* sin3*] M6 west [expr {$column_bottom - 16.0}] 0.192
 
 # East edge on M4
 # Result lanes 0 to 3 leave beside row 0 and lanes 4 to 7 beside row 1, each in bit order from south to north.
