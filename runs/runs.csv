@@ -28,3 +28,4 @@ top_cts_3,2026-12-25,90b322a,pcu,cts,6.0,,15.0,,,,50946,1752 balance buffers; 31
 top_grt_3,2026-12-25,90b322a,pcu,global route,-391.2,-133341.4,-212.3,0,,,,converged in iteration 22 (4738/809/127/8 at 5/10/15/20); no repair after global route; 4865 slew/cap violations; global route parasitics
 top_route_1,2026-12-25,d4d8155,pcu,route,-418.9,-176500,-220.3,0,13730,6733.3,,first detailed route: 2 passes; GDS; partial sign-off: setup SS, hold FF; 2950 slew pins; 659 LVS shorts
 top_grt_4,2026-12-25,d9104c1,pcu,global route,45.5,,,1685,,,,trial stopped at iteration 10 (6795/1685 at 5/10; top_grt_3 4738/809); scalar FIFO regions; sout0 in south-east corner; M4-M7 estimate: 4903 placement buffers; clusters 12/25: 3551 balance buffers; 7822 hold cells
+top_cts_4,2026-12-25,303915f,pcu,global route,,,,20000,,,,trial: all scalar FIFOs below the macro columns; counter chain/config/issue drawn west; 3972 balance buffers (latest leaf 795.1 ps spans the north/east band corner); stopped at global route iteration 5 (10000 H + 10000 V listed)

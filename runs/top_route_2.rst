@@ -1,0 +1,47 @@
+top_route_2: the top with the tile-first scan chains, the FIFO macros' own supply stripes and the percentile clock balance
+=========================================================================================================================
+
+Trials before this run
+----------------------
+
+Two placements with the scalar FIFOs outside the band beside the macro columns were run from the flow of 353f9fe and
+303915f (RTL 145b1d5), each with the scalar output buffers back in the east band, the wire estimate on M6 and M7 and
+the tree builder's default clusters.
+
+FIFOs 0 and 1 above the macro columns, 2 and 3 below them (``build/top_g``, first attempt). The leaf balance found its
+latest leaf net at 866.7 ps, against 693.1 ps in ``top_cts_3``, and needed eleven rounds::
+
+   [INFO FLW-0921] clk balance: round 0, 553 leaf nets 20 ps or more before 866.7 ps
+   [INFO FLW-0922] clk balance: 3963 buffers in front of leaf nets
+
+The run was stopped in its clock tree step, before the database was written, so the late leaf net was not named.
+
+All four scalar FIFOs below the macro columns, with all four scalar ports moved there (``build/top_g``). The leaf
+balance still found its latest leaf at 795.1 ps and added 3,972 buffers. A count of the clock tree database by the
+drivers of the sinks' nets found the one leaf net without a balance buffer, ``clkbuf_leaf_21_clk_regs``, driving five
+flops from the north band (``u_passthrough/north_valid`` at x = 350 um, y = 217 um) to the east band
+(``u_sout1/read_pointer[0]`` at 403, 197): it spans the corner of the tile array. The clock tree database held 3,948
+balance buffers, 7,360 hold cells and 3,362 repair buffers (1,745, 6,819 and 3,319 in ``top_grt_3``).
+
+The centres of the south band's units by their cells' positions, after placement::
+
+   unit               cells   first routed top     this trial
+   u_counter_chain     5046   x 111.8, y 31.1      x 60.8, y 25.9
+   u_config            1783   x 139.5, y 30.7      x 76.3, y 26.8
+   u_issue              274   x 159.6, y 42.1      x 92.7, y 39.7
+   gen_sin             3642   x  28.1, y 121.8     x 25.6, y 52.8
+
+Global route's fifth iteration listed 10,000 horizontal and 10,000 vertical overflowed gcells (4,738 in all in
+``top_grt_3``), with the counter chain's nets named 101,869 times, the scalar output buffers' 95,656 times and the
+configuration's 27,065 times, in the south band's west end (x = 40 to 80 um, y = 0 to 80 um) and along the east band.
+The run was stopped.
+
+The same placement's clock tree was then built again with the balance target at the arrival below which 99% of the
+flops' leaf nets lie (``build/top_h``)::
+
+   [INFO FLW-0923] clk balance: target 721.4 ps, 2 leaf nets later than it by more than 20 ps:
+       clknet_leaf_21_clk_regs 795.1 ps, clknet_leaf_22_clk_regs 746.2 ps
+   [INFO FLW-0922] clk balance: 2365 buffers in front of leaf nets
+
+It was stopped in global route once the placement was known to overflow. This run returns to the first routed top's
+regions and pins, and keeps the chain order, the scan-out port buffers, the power grid and the percentile target.
