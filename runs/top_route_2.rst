@@ -45,3 +45,24 @@ flops' leaf nets lie (``build/top_h``)::
 
 It was stopped in global route once the placement was known to overflow. This run returns to the first routed top's
 regions and pins, and keeps the chain order, the scan-out port buffers, the power grid and the percentile target.
+
+The first routed top's clock wires
+----------------------------------
+
+The clock tree is built and balanced with the clock wire estimate on M5 (19 ohm/um), and ``flow/pcu/config.mk`` set
+``MIN_CLK_ROUTING_LAYER = M4``. A search of the flow's scripts finds no reader of that variable, and a count of the
+routed segments in ``top_route_1``'s ``6_final.def`` by layer (nets with ``USE CLOCK``, 2,709 of them) gives::
+
+   M2 5805 um   M3 8184 um   M4 6237 um   M5 6893 um   M6 1722 um   M7 3309 um
+
+so 14.0 of the 32.2 mm of clock wire lay on M2 and M3 (46 and 36 ohm/um). With the flow's SPEF of that run at SS the
+``clk`` registers arrived between 630.2 ps (``u_counter_chain/value[140]``) and 1,001.7 ps
+(``gen_sin[3].u_sin/gen_entry[5].stored[23]``). The late one's clock path has three wires of the upper tree and its
+leaf net at 132.5, 142.7 and 207.4 ps for BUFx24 stages that drive 12 to 70 fF::
+
+   2   12.4   28.1  132.5  932.2 v clkbuf_1_0_1_clk/Y (BUFx24_ASAP7_75t_L)
+   7   69.7   32.3  142.7 1263.4 v delaybuf_59_clk/Y (BUFx24_ASAP7_75t_L)
+   5   22.1   39.2  207.4 1470.8 v clkbuf_leaf_4_clk/Y (BUFx24_ASAP7_75t_L)
+
+The global route now keeps clock nets on M4 to M7 (``set_routing_layers -clock M4-M7`` in
+``flow/pcu/global_route.tcl``).
