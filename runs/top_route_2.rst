@@ -57,8 +57,9 @@ routed segments in ``top_route_1``'s ``6_final.def`` by layer (nets with ``USE C
 
 so 14.0 of the 32.2 mm of clock wire lay on M2 and M3 (46 and 36 ohm/um). With the flow's SPEF of that run at SS the
 ``clk`` registers arrived between 630.2 ps (``u_counter_chain/value[140]``) and 1,001.7 ps
-(``gen_sin[3].u_sin/gen_entry[5].stored[23]``). The late one's clock path has three wires of the upper tree and its
-leaf net at 132.5, 142.7 and 207.4 ps for BUFx24 stages that drive 12 to 70 fF::
+(``gen_sin[3].u_sin/gen_entry[5].stored[23]``). On the late one's clock path three BUFx24 stages take 132.5, 142.7
+and 207.4 ps each, the wire into the stage included (the report hides input pins), where the other BUFx24 stages take
+30 to 90 ps::
 
    2   12.4   28.1  132.5  932.2 v clkbuf_1_0_1_clk/Y (BUFx24_ASAP7_75t_L)
    7   69.7   32.3  142.7 1263.4 v delaybuf_59_clk/Y (BUFx24_ASAP7_75t_L)
