@@ -27,9 +27,9 @@ lib = { slow = "build/pcu_tile/abstract/pcu_tile_slow.lib", typical = "build/pcu
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after floorplan and the chains stitched after global placement; the stitching rewires each tile's scan inputs into a top chain"
+reason = "scan flops are swapped in after floorplan and the chains stitched after global placement"
 
 [[allow]]
 what = "latch"
