@@ -1,6 +1,36 @@
 top_route_2: the top with the tile-first scan chains, the FIFO macros' own supply stripes and the percentile clock balance
 =========================================================================================================================
 
+``make top-grt`` and ``make top-route`` with ``TOP_WORK=build/top_i`` (flow of b7ebfd3, RTL 145b1d5): the first routed
+top's floorplan and regions, with
+
+- the scan chains through each tile first, so that the tiles' scan inputs keep the RTL's connection, and the scan-out
+  port buffers at their ports (``flow/pcu/scan_chains.tcl``);
+- the FIFO macros' own M8 stripes every 4 um and M9 stripes 10 um apart for each net (``flow/pcu/power_grid.tcl``);
+- the leaf balance aimed at the arrival of 99% of the flops' leaf nets (``flow/pcu/clock_balance.tcl``);
+- clock nets routed on M4 to M7 (``flow/pcu/global_route.tcl``);
+- region boxes on whole sites and rows.
+
+Placement and clock tree
+------------------------
+
+::
+
+   [INFO RSZ-0034] Found 1919 slew violations.
+   [INFO RSZ-0038] Inserted 3994 buffers in 1957 nets.
+   worst slack max 122.89                                      (ideal clocks, placement parasitics, SS)
+
+   [INFO FLW-0923] clk balance: target 677.7 ps, 2 leaf nets later than it by more than 20 ps:
+       clknet_leaf_16_clk_regs 750.1 ps, clknet_leaf_17_clk_regs 702.4 ps
+   [INFO FLW-0922] clk balance: 1343 buffers in front of leaf nets
+   [INFO FLW-0920] balance: 30 buffers at the axi_clk root, axi_clk flops 19.2 ps before the clk flops
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 5671 endpoints with hold violations.
+       final |       5 |    6331 |            0 |    +1.1% |  15.000 |   0.000 | u_vin1/write_data[36]$_DFF_P_/SI
+
+A count of the clock tree database by cell name: 1,333 balance buffers, 1,193 tree buffers, 6,326 hold cells and
+3,376 repair buffers (1,745, 1,186, 6,819 and 3,319 in ``top_grt_3``).
+
 Trials before this run
 ----------------------
 
@@ -55,7 +85,8 @@ routed segments in ``top_route_1``'s ``6_final.def`` by layer (nets with ``USE C
 
    M2 5805 um   M3 8184 um   M4 6237 um   M5 6893 um   M6 1722 um   M7 3309 um
 
-so 14.0 of the 32.2 mm of clock wire lay on M2 and M3 (46 and 36 ohm/um). With the flow's SPEF of that run at SS the
+so 14.0 of the 32.2 mm of clock wire lay on M2 and M3 (46 and 36 ohm/um), 2.1 mm of it in segments longer than 5 um
+(the rest lies in shorter pieces). With the flow's SPEF of that run at SS the
 ``clk`` registers arrived between 630.2 ps (``u_counter_chain/value[140]``) and 1,001.7 ps
 (``gen_sin[3].u_sin/gen_entry[5].stored[23]``). On the late one's clock path three BUFx24 stages take 132.5, 142.7
 and 207.4 ps each, the wire into the stage included (the report hides input pins), where the other BUFx24 stages take
@@ -66,4 +97,6 @@ and 207.4 ps each, the wire into the stage included (the report hides input pins
    5   22.1   39.2  207.4 1470.8 v clkbuf_leaf_4_clk/Y (BUFx24_ASAP7_75t_L)
 
 The global route now keeps clock nets on M4 to M7 (``set_routing_layers -clock M4-M7`` in
-``flow/pcu/global_route.tcl``).
+``flow/pcu/global_route.tcl``). In this run's ``6_final.def`` the clock nets (2,303) have 13.5 of 31.9 mm on M2 and M3,
+1.7 mm of it in segments longer than 5 um, so the setting changed little, and the long stages above are not explained
+by the lower layers.

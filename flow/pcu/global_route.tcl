@@ -6,10 +6,11 @@
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
 
-# Clock nets on M4 to M7, where the clock tree's estimate puts them (M5, flow/pcu/layer_rc.tcl). The flow does not
-# read MIN_CLK_ROUTING_LAYER, and on the first routed top 14.0 of the clock nets' 32.2 mm of wire lay on M2 and M3 (46
-# and 36 ohm/um against M5's 19). One leaf net of five flops took 207 ps at SS there, and the clk registers, balanced
-# to within 20 ps on the estimate, arrived between 630 and 1,002 ps with the routed parasitics (runs/top_route_2.rst).
+# Clock nets on M4 to M7, where the clock tree's estimate puts them (M5, flow/pcu/layer_rc.tcl); the flow does not
+# read MIN_CLK_ROUTING_LAYER. On the first routed top 14.0 of the clock nets' 32.2 mm of wire lay on M2 and M3, but
+# only 2.1 mm of it in segments longer than 5 um; the rest lies in shorter pieces. With this setting the
+# second routed top had 1.7 mm of such segments, and its clk registers still spread over 496 ps at SS with the routed
+# parasitics against 564 ps (runs/top_route_2.rst), so the layers are not what spreads the routed tree.
 set_routing_layers -clock M4-M7
 
 source [file join [file dirname [info script]] legalize.tcl]
