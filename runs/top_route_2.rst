@@ -31,6 +31,144 @@ Placement and clock tree
 A count of the clock tree database by cell name: 1,333 balance buffers, 1,193 tree buffers, 6,326 hold cells and
 3,376 repair buffers (1,745, 1,186, 6,819 and 3,319 in ``top_grt_3``).
 
+Global route
+------------
+
+Overflowed gcells at iterations 5, 10, 15 and 20: 4,908, 968, 128 and 2 (``top_grt_3``: 4,738, 809, 127 and 8). No
+overflow after iteration 21, in 45 minutes. The final report gives M2 to M7 at 33.8, 32.1, 33.7, 26.5, 22.5 and 29.5%
+of their resources and 1,621,337 um of wire.
+
+With the global route's parasitics (``5_1_grt_report.log``, written by ``flow/pcu/report_grt.tcl``)::
+
+   worst slack max -290.6       (top_grt_3: -391.2)
+   worst slack min -220.2       (top_grt_3: -212.3)
+   pins over the transition or load limit: 4745 (5_1_grt_violators.rpt)      (top_grt_3: 4865)
+   clk registers                  6556  min   671.4  mean   789.6  max   950.3
+   tile clock pins + insertion       8  min   703.4  mean   788.6  max   903.1
+   axi_clk registers               100  min   673.5  mean   675.7  max   679.2
+   FIFO macro clock pins            16  min   799.0  mean   880.2  max  1022.7
+
+The worst setup path runs from ``u_tile0/out_valid`` through a hold cell and three repeaters to the ``u_sout1`` entry
+clock gates, whose enable an AND4x1 drives at 387 ps of transition into 34.6 fF.
+
+Detailed route
+--------------
+
+``make top-route TOP_DRT_END_ITERATION=2`` (passes 0 to 2, 12 threads, 55:48 in all, peak 28.5 GB)::
+
+   [INFO DRT-0199]   Number of violations = 34074.        pass 0
+   [INFO DRT-0199]   Number of violations = 12567.        pass 1
+   [INFO DRT-0199]   Number of violations = 12238.        pass 2
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0    815     49    775     15    656     15    158      4    113      4     10
+   eolKeepOut           0   1719      0   1132      0   1773      0    515      0    123      0     15
+
+Of the 10,168 markers in ``5_route_drc.rpt``, about 7,600 lie in the 20 um beside the inner macro column (x = 20 to
+40 um), as in ``top_route_1``; the spine and the channels are nearly clean. Pass 2 removed only 329 violations, so
+more passes alone will not clear the west band.
+
+.. image:: top_route_2.png
+   :width: 600
+
+The routed top (``6_final.def``), drawn by ``flow/pcu/picture.py``.
+
+Own checks on the final database
+--------------------------------
+
+``make check-top-floorplan`` on ``6_final.odb``::
+
+   FLOORPLAN: channels between columns (um)                11.928 to 11.976  at most 12.0
+   FLOORPLAN: standard cell area, 50099 cells (um2)              6902.8
+   FLOORPLAN: utilization of the free core area (%)                19.0
+   FLOORPLAN: the top meets its channel, aspect ratio and fixed block targets
+
+``make clock-tree-top`` with the final SPEF, at SS::
+
+   CLOCK: clk registers                     6667    373.7    705.8    869.4    495.7
+   CLOCK: FIFO macro clock pins               16    728.2    804.0    917.0    188.8
+   CLOCK: tile clock pins                      8    426.9    519.6    641.6    214.6
+   CLOCK: tile registers                   25464    509.4    723.6    858.2    348.8
+   CLOCK: axi_clk registers                  100    599.3    603.0    606.0      6.6
+   CLOCK: mean of the tile registers against the clk registers +17.8 ps (limit 30.0 ps)
+   CLOCK: mean of the FIFO macro clock pins against the clk registers +98.2 ps (limit 30.0 ps)
+   CLOCK: mean of the axi_clk registers against the clk registers -102.8 ps (limit 30.0 ps)
+   CLOCK: 2 failures
+
+(``top_route_1``: tiles -9.3 ps, macros +71.6 ps, axi_clk -115.3 ps, clk registers 371.6 to 935.4 ps.)
+
+``make scan-shift-top`` on the final netlist (31,960 scan flops, one DLLx1, 270 ICGx1; 1,381 s, 1,030 s of it in
+Icarus)::
+
+   chain  0  length  1990  inverted no   random  4246  zeros  2155  ones  2155  wrong 0  four-state 357 bits, 0 wrong, 0 X  ok
+   chain 10  length  2091  inverted yes  random  4246  zeros  2155  ones  2155  wrong 0  four-state 256 bits, 0 wrong, 0 X  ok
+   SCAN SHIFT PASS pcu: 16 chains, 31960 of 31960 scan flops, 1381 s
+
+The other 14 chains are 1,990 to 1,992 flops long, each ok. Chain 10 carries the 100 ``axi_clk`` flops at its end.
+
+``make flat-timing`` (both levels' final netlists and SPEF in sta), summary::
+
+   ss     func   overall              setup      -515.7  FAIL   u_tile6/out_valid -> u_sout1/gen_entry[5].entry_gate/icg/ENA
+   ss     func   overall              hold       -246.8  FAIL   u_vin0/write_pointer[5] -> u_vin0/gen_macro[2].ram/macro/waddr_in[5]
+   ss     func   bank read            setup       718.8  pass
+   ss     func   cross-lane           setup      -110.3  FAIL   u_tile1/.../bank.xlane[3] -> u_tile3/.../operand[67]
+   ss     shift  overall              hold       -246.8  FAIL
+   ff     func   overall              setup        52.5  pass
+   ff     func   overall              hold       -234.1  FAIL
+   ff     func   bank read            hold         60.8  pass
+   ff     func   cross-lane           hold        -16.3  FAIL   u_tile7/.../bank.xlane[25] -> u_tile6/.../operand[89]
+   ff     shift  overall              hold       -234.1  FAIL
+   FLAT TIMING FAIL (7 rows)
+
+Sign-off, whole
+---------------
+
+``signoff run signoff/pcu.toml -j 9 --record --out build/signoff/pcu_whole2`` (1,478 s for DRC, the longest check)::
+
+   SIGNOFF FAIL pcu (not signed off): 20 passed; failed: equiv, rtl, record; open: routing, ir, drc, lvs, slack,
+   clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... cell_area_um2=6652.9 wire_length_um=1.4645e+06 power_mw=170.25 period_ns=1.176
+   setup_slack_ns=-0.39967 hold_slack_ns=-0.2468 timed_endpoints=40850 exceptions=2 excepted_endpoints=0
+
+equiv, rtl and record failed only on their stale pending rows (``nothing fails under the pending row``): with the
+chains entering each tile first, every tile input matches the synthesised netlist and the RTL, and the run wrote its
+17 figures to ``runs/signoff.csv``. The rows were removed. A first start of this run stopped equiv and rtl on an
+``[[inserted]]`` entry that named the tiles' scan input pins, which match no port; the entry was removed and the run
+made again. The open items::
+
+   OPEN  ir           fail drop/VSS: 1.5301 % (at most 1.5), 10.7 mV at delaybuf_25_clk (25.65, 127.98)
+   OPEN  slack        fail setup/func/SS: -0.39967 ns, u_tile6/out_valid to u_sout1/gen_entry[5].entry_gate/icg/ENA;
+                      1412 of 19527 endpoints miss
+                      fail output_setup/func/SS: -0.057978 ns, gen_sin[2].u_sin/gen_entry[2].stored[17]$_DFF_P_/QN to
+                      scan_out[14]
+                      fail hold/func/FF: -0.23408 ns, u_vin0/write_pointer[5]$_SDFFE_PN0P_/QN to
+                      u_vin0/gen_macro[2].ram/macro/waddr_in[5]; 1810 of 19527 endpoints miss
+                      fail output_hold/func/FF: -0.0643 ns, u_axi_slave/write_strobe[3]$_DFFE_PP_/QN to scan_out[10]
+   OPEN  clocks       fail port_skew/func/SS/clk: 0.15675 ns (at most 0.0588); 349 of 2019 port registers over
+                      fail slew/func/TT: 194.58 ps (at most 60), u_passthrough/pt_out_data[507]$_DFF_P_/CLK;
+                      943 of 6657 pins over
+   OPEN  electrical   fail slew/func/SS: 2863 pins over; worst u_sout1/gen_entry[6].stored[8]$_DFF_P_/SE 1.065 ns
+                      fail capacitance/func/SS: 18 pins over; worst u_sout1/gen_entry[7].stored[8]$_DFF_P_/QN 55.16 fF
+   OPEN  lvs          fail shorts: 585 shorts: VDD to VSS to cfg_data[20] to clk_balance_net_11357786, ...
+   OPEN  drc          3 of 20 items passed (the deck ran on 194 of the die's 966 windows)
+                      fail rule/M6.W.2: 726 of 'Max. vertical width of M6 : 640nm' at (32.36, 156.65) ...
+                      fail rule/M4.S.2: 562 of 'Min. horizontal spacing between M4 : 40nm' at (36.95, 157.50) ...
+   OPEN  routing      4 of 40 items passed; fail rules/Lef58EolKeepOut/M4: 1786 ...
+
+Against ``top_route_1``: the IR drop at the FIFO macros is gone (6.63% and 4.32% before; the worst VSS point is now a
+clock buffer beside the inner column), setup -399.7 ps against -418.9 ps, hold -234.1 ps at FF against -220.3 ps,
+2,863 slow pins against 2,950, port skew 156.8 ps against 187.3 ps, but the clock slew at TT is 194.6 ps against
+145.5 ps. Two scan outputs now miss their functional-mode port budgets, since each chain's last flops are the top's.
+
+What this run leaves
+--------------------
+
+- The west band beside the macro columns holds most of the router's violations, the DRC markers and the LVS shorts,
+  with the same floorplan as ``top_route_1``. More router passes do not clear it (pass 2 removed 329 of 12,567). The
+  band's logic needs more room or fewer cells there; the two region trials below show what moving the scalar FIFOs out
+  costs.
+- Timing and transitions: no repair runs after global route or on the routed database, so the routed slews and the
+  long nets that the estimate missed stay. The routed clock tree still spreads the clk registers over 496 ps.
 Trials before this run
 ----------------------
 
