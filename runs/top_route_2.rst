@@ -158,7 +158,8 @@ made again. The open items::
 Against ``top_route_1``: the IR drop at the FIFO macros is gone (6.63% and 4.32% before; the worst VSS point is now a
 clock buffer beside the inner column), setup -399.7 ps against -418.9 ps, hold -234.1 ps at FF against -220.3 ps,
 2,863 slow pins against 2,950, port skew 156.8 ps against 187.3 ps, but the clock slew at TT is 194.6 ps against
-145.5 ps. Two scan outputs now miss their functional-mode port budgets, since each chain's last flops are the top's.
+145.5 ps. Two scan outputs miss their functional-mode port budgets (output setup -58.0 ps at ``scan_out[14]``, output
+hold -64.3 ps at ``scan_out[10]``); their chains now end on the top's flops, through the long net to the port buffer.
 
 What this run leaves
 --------------------
