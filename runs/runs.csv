@@ -29,5 +29,5 @@ top_grt_3,2026-12-25,90b322a,pcu,global route,-391.2,-133341.4,-212.3,0,,,,conve
 top_route_1,2026-12-25,d4d8155,pcu,route,-418.9,-176500,-220.3,0,13730,6733.3,,first detailed route: 2 passes; GDS; partial sign-off: setup SS, hold FF; 2950 slew pins; 659 LVS shorts
 top_grt_4,2026-12-25,d9104c1,pcu,global route,45.5,,,1685,,,,trial stopped at iteration 10 (6795/1685 at 5/10; top_grt_3 4738/809); scalar FIFO regions; sout0 in south-east corner; M4-M7 estimate: 4903 placement buffers; clusters 12/25: 3551 balance buffers; 7822 hold cells
 top_cts_4,2026-12-25,303915f,pcu,global route,,,,20000,,,,trial: all scalar FIFOs below the macro columns; counter chain/config/issue drawn west; 3972 balance buffers (latest leaf 795.1 ps spans the north/east band corner); stopped at global route iteration 5 (10000 H + 10000 V listed)
-top_grt_5,2026-12-25,9efbf82,pcu,global route,-290.6,-66596.3,-220.2,0,,,,top_route_2's global route: 4908/968/128/2 at 5/10/15/20; no overflow after 21; 1343 balance buffers (99% target 677.7 ps); 6331 hold cells; 4745 slew/cap pins; global route parasitics
-top_route_2,2026-12-25,9efbf82,pcu,route,-399.7,-145400,-246.8,0,12238,6652.9,50099,3 router passes (34074/12567/12238); whole sign-off: 20 passed; IR VSS 1.53% (VDD pass); 2863 slew pins; 585 LVS shorts; scan shift 16 chains pass
+top_grt_5,2026-12-25,b7ebfd3,pcu,global route,-290.6,-66596.3,-220.2,0,,,,top_route_2's global route: 4908/968/128/2 at 5/10/15/20; no overflow after 21; 1343 balance buffers (99% target 677.7 ps); 6331 hold cells; 4745 slew/cap pins; global route parasitics
+top_route_2,2026-12-25,b7ebfd3,pcu,route,-399.7,-145400,-246.8,0,12238,6652.9,50099,3 router passes (34074/12567/12238); whole sign-off: 20 passed; IR VSS 1.53% (VDD pass); 2863 slew pins; 585 LVS shorts; scan shift 16 chains pass
