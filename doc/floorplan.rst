@@ -425,8 +425,8 @@ west to east to the chains in the order of their tiles' columns. Chain *k* enter
 through the port buffer as the RTL joins them, runs through the tile's chain *k* mod 2, and leaves it for its slice of
 the top's flops, which ends at ``scan_out[k]``. The 100 ``axi_clk`` flops, found by tracing the clock from
 ``s_axi_aclk``, end the chain whose slice ends nearest to them, behind the lockup latch ``scan_lockup_latch``
-(``DLLx1``, open while ``clk`` is low). Top chains are 1,990 to 2,092 flops long with the tiles' chains. Every chain
-ends on a buffer of its own, placed at its ``scan_out`` port on the south edge.
+(``DLLx1``, open while ``clk`` is low). Top chains are 1,990 to 2,091 flops long with the tiles' chains (run
+top_route_2). Every chain ends on a buffer of its own, placed at its ``scan_out`` port on the south edge.
 
 In the first routed top (run top_route_1) the chains went through the top's flops first and then through the tile, so
 each tile's scan inputs were driven by a top flop, and the sign-off's equivalence checks found 16 tile inputs that
