@@ -85,3 +85,8 @@ min = 1000
 [[goal]]
 figure = "bench_credit_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: 413.856 x 228.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 94757

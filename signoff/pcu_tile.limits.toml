@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline fixed at RTL freeze: 78.84 x 78.84 um, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6216
