@@ -225,11 +225,82 @@ clock pins, to the spine, and lane *i* sits across the spine from lane 7 - *i*. 
 FIFO macros
 -----------
 
-The two FIFOs take one column each at the west edge, ``vin0`` outside and ``vin1`` inside, both mirrored about the y
-axis so that the macros' pins face east. Macro *k* holds lanes 2\ *k* and 2\ *k* + 1, so macros 0 and 1 face row 0 and
-macros 2 and 3 face row 1, and each column runs from macro 0 in the south to macro 3 in the north. A column is
-4 x 28 + 5 x 2 = 122 um tall and is centred on the spine. The outer column's pins reach the FIFO logic over the inner
-column on M5 and M6.
+The two FIFOs take one column each in the west band, ``vin0`` outside and ``vin1`` inside. Macro *k* holds lanes 2\ *k*
+and 2\ *k* + 1, so macros 0 and 1 face row 0 and macros 2 and 3 face row 1, and each column runs from macro 0 in the
+south to macro 3 in the north. A column is 4 x 28 + 3 x 2 = 118 um tall, 122 um with its halos, and is centred on the
+spine. A ``fakeregfile_64x64`` has all 208 signal pins on one 28 um edge, on M4 at a 0.096 um pitch, and blocks M1 to
+M4 over its whole outline.
+
+From the die's west edge the band holds, in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width (um)
+     - Holds
+   * - West strip
+     - 8.0
+     - FIFO ``vin0``'s logic and the port buffers of the west-edge inputs beside the columns
+   * - Outer column
+     - 2 + 8.36 + 2
+     - ``vin0``'s four macros, pins facing west to the west strip
+   * - Inner column
+     - 2 + 8.36 + 2
+     - ``vin1``'s four macros, mirrored about the y axis, pins facing east
+   * - East strip
+     - 15.0
+     - FIFO ``vin1``'s logic and the issue register
+
+Each column's pins thus face a strip of their own logic. The scalar FIFOs sit at the band's ends, beside their pins
+(Unit regions).
+
+West band routing budget
+------------------------
+
+Over a macro column only M6 runs east to west: the macros block M2 and M4, and M8 carries only the supply. Every
+signal that must get across a column within its height therefore takes an M6 track over the whole column, and a track
+is lost to it wherever a via stack of the grid sits on it. The router keeps 25% of every layer in reserve. We count the
+demand as the nets with a pin on each side of the column, both within its height, where a pin of the column's own
+macros counts on the side it faces (``scripts/west_band_budget.tcl`` on the placed database).
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - First plan (run top_route_2)
+     - Present plan (run top_route_3)
+   * - M6 tracks over a column's 118 um
+     - 1,843
+     - 1,843
+   * - Lost to the grid's via stacks
+     - 825
+     - 225
+   * - Usable (75% of the rest)
+     - 763
+     - 1,213
+   * - Signals crossing the outer column
+     - 256
+     - 515
+   * - Signals crossing the inner column
+     - 853
+     - 515
+   * - Inner column's demand over usable tracks
+     - 112%
+     - 42%
+
+In the first plan both columns faced east. The outer column's pins faced the back of the inner column across 4 um of
+halo, so its 832 pin nets all climbed to M6 and crossed the inner column, and the 23 um strip east of the columns took
+those crossings, the inner column's own 832 pin nets, the FIFO logic, the scalar FIFOs and the issue register. The grid
+made it worse: each macro had an M8 stripe every 2 um, and the via stack from its M5 straps to every stripe left an M6
+pad 0.99 um tall under it, which took half the M6 tracks over the columns (and broke the kit's 0.64 um limit on M6
+width). The global route's demand beside the inner column reached 1.4 times the usable M6 tracks, and after three
+passes of the detailed router about 7,600 of its 10,168 markers lay within 20 um of the inner column.
+
+In the present plan the outer column faces west, and ``vin0``'s input register, pointers and write-mask ties sit in the
+west strip beside its pins. What crosses the columns is ``vin1``'s 256 data inputs, on their way from the west edge to
+``vin1``'s input register, and ``vin0``'s 256 read data bits, on their way to the issue register, with a few flags. The
+via stacks now have three rows of cuts, whose M6 pads are 0.21 um tall, so the grid takes 225 tracks instead of 825.
 
 Unit regions
 ------------
@@ -242,8 +313,14 @@ prefix in the table matches the longest part of its name. Each region is shrunk 
 
    * - Band
      - Instances
-   * - West
-     - ``u_vin0``, ``u_vin1``, ``gen_sin``, ``u_issue_register``
+   * - West strip, beside the columns
+     - ``u_vin0``
+   * - East strip, beside the columns
+     - ``u_vin1``, ``u_issue_register``
+   * - West band, north of the columns
+     - ``gen_sin[0]``, ``gen_sin[1]``
+   * - West band, south of the columns
+     - ``gen_sin[2]``, ``gen_sin[3]``
    * - East
      - ``u_output``, ``u_sout0``, ``u_sout1``, and the scalar outputs' lane and word selects ``u_config/sout_lane*`` and
        ``u_config/sout_word*``
@@ -253,25 +330,15 @@ prefix in the table matches the longest part of its name. Each region is shrunk 
      - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``, ``u_issue``, and the
        scalar buffers' holding flags ``u_sout0/holding*`` and ``u_sout1/holding*``
 
-The scalar FIFOs keep their entries in flops behind wide read multiplexers. In the first routed top (run top_route_1)
-they shared the band beside the macro columns with the vector FIFO logic and the issue register. With their clock and
-hold cells that part of the band was 55 to 76% full, and 9,000 of the router's 13,730 violations after two passes lay
-in the 20 um beside the inner macro column, most of them on the scalar FIFOs' nets. Two trials gave them regions of
-their own at the band's ends, where the band was nearly empty:
-
-- FIFOs 0 and 1 above the macro columns and 2 and 3 below them (run top_grt_4, together with other changes) brought
-  the part beside the columns from 40 to 56% down to 25 to 38% at placement. With those regions and the tree builder's
-  default clusters, the leaf balance found its latest leaf net at 866.7 ps, 173 ps after the latest of the first routed
-  top, and delayed every other leaf net to it with 3,963 buffers (that run was stopped in its clock tree step, before
-  its database was written, so the late leaf was not named).
-- All four below the macro columns, with all scalar ports there (run top_route_2, trials): the scalar FIFOs then drew
-  the counter chain, the configuration and the issue unit into the south band's west end (their centres moved from
-  x = 112, 140 and 160 um to 61, 76 and 93 um), and the router's report at its fifth iteration listed 10,000
-  horizontal and 10,000 vertical overflowed gcells, against 4,738 in all in the first routed top.
-
-So the scalar FIFOs stay in the west band as drawn first, and the crowding beside the macro columns remains. A trial
-that moved ``u_sout0`` into the south-east corner (run top_grt_4) drew every lane's result words down the east band
-into that corner, which overflowed in global route, so both scalar output buffers stay in the east band as well.
+The scalar FIFOs keep their entries in flops behind wide read multiplexers. In the first two routed tops they shared
+the strip beside the macro columns with the vector FIFO logic and the issue register, which filled that part of the
+strip to 55 to 76%. They now sit at the band's ends, FIFOs 0 and 1 north of the columns and FIFOs 2 and 3 south of
+them, each beside its own input pins, and only their heads and flags reach the issue register. Two earlier trials
+moved them too. With the same split (run top_grt_4) the clock tree's latest leaf net came 173 ps after the first
+routed top's, because the tree builder's own tree reached the band's corners late. With all four below the columns and
+all scalar ports there (run top_route_2, trials), they drew the counter chain, the configuration and the issue unit
+into the south band's west end, and global route overflowed heavily. The split keeps the pins where they were, so
+nothing else follows them.
 
 The issue unit sits in the south band, beside the configuration and the counter chain, because its issue signal
 starts the counter chain's six-level carry in the same cycle. Its links to the FIFOs in the west band are a few
@@ -284,8 +351,8 @@ flags feed busy, and busy gates the start of a program, which resets all six cou
 the east band that path missed by 100 ps. With both moved, the placed top missed by 28 ps, all in the counter chain
 (commit 4434512).
 
-The regions run to the die edges, so the port buffers are added before global placement and each joins the band of its
-pin's edge. Without that, global placement could not bring a buffer to its pin and diverged (GPL-0305). Repair buffers,
+The regions run to the die edges, so the port buffers are added before global placement and each joins the band that
+holds its pin. Without that, global placement could not bring a buffer to its pin and diverged (GPL-0305). Repair buffers,
 clock gates outside the units and the top's reset register stay free and may use the channels. A free cell can't be
 legalized inside a band, so before each legalization a repair or tree buffer that lies in a band joins that band's
 group, and the flow's own legalization after the clock tree and global route gets the same 150 um displacement limit as
@@ -345,12 +412,18 @@ Top power grid
      - 1.6
      - 10 each net
 
-Over each tile row a net's first stripe is 3 um (VDD) or 6 um (VSS) from the row's spine edge and its stripes are
-spaced evenly, (*H* - 9) / (*n* - 1) apart with *n* the smallest count that keeps the spacing at 20 um or less. For
-*H* = 75.243 um (*S* = 3) that is five stripes of each net, 16.56 um apart, and the last one lies 3 um (VSS) or 6 um
-(VDD) inside the far edge. Every tile gets 145 via stack landings on its 29 straps. The south row takes the mirror image of the north row about the spine, so every tile sees the same
-stripes in its own coordinates. The bands get stripe pairs at the same spacing. The tiles' M5 straps meet the M8 stripes
-through via stacks, and no other shape of the top lies on M6 or M7 over the tiles.
+Over each tile row a net's first stripe is 3 um (VDD) or 6 um (VSS) from the row's spine edge and its stripes are spaced
+evenly, (*H* - 9) / (*n* - 1) apart with *n* the smallest count that keeps the spacing at 20 um or less. For *H* =
+75.243 um (*S* = 3) that is five stripes of each net, 16.56 um apart, and the last one lies 3 um (VSS) or 6 um (VDD)
+inside the far edge. The spine gets a pair of its own at its centre line, VSS 1.5 um south of it and VDD 1.5 um north,
+since the rows' nearest stripes of one net lie up to 24 um apart across it. In the second routed top, which had no such
+pair, the sign-off's IR run read its worst VSS drop (1.53%) at clock buffers in the spine beside the macro columns.
+Every tile gets 145 via stack landings on its 29 straps. The south row takes the mirror image of the north row about the
+spine, so every tile sees the same stripes in its own coordinates. The bands get stripe pairs at the same spacing. The
+tiles' M5 straps meet the M8 stripes through via stacks, and no other shape of the top lies on M6 or M7 over the tiles.
+Every stack from M5 to M8 has at most three rows of cuts. With the full width of the 1 um stripe, each stack left an M6
+pad 0.99 um tall, over the kit's 0.64 um limit for M6 width, and the sign-off's DRC of the second routed top marked 726
+of them in its sampled windows. Three rows leave a pad 0.21 um tall.
 
 After the grid is built, the flow collects the via stacks that land on each tile's M5 straps, turns them into tile
 coordinates and stops if any tile differs from the others. The points go to ``pcu_tile_power_sources.toml`` in the

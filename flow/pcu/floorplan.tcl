@@ -20,12 +20,11 @@ foreach name $tiles {
 }
 
 # FIFO macros
-# Mirrored about the y axis, so that their pins face east towards the FIFO logic.
 set macros [instances_of $::fifo_master]
 if {[llength $macros] != 8} { error "expected 8 fakeregfile_64x64 instances, found [llength $macros]" }
 foreach name $macros {
     if {![regexp {vin(\d).*?(\d+)\D*$} $name -> fifo macro]} { error "no FIFO and macro number in $name" }
-    place_macro -macro_name $name -location [fifo_origin $fifo $macro] -orientation MY
+    place_macro -macro_name $name -location [fifo_origin $fifo $macro] -orientation [fifo_orientation $fifo]
 }
 
 foreach inst [$block getInsts] {
@@ -44,13 +43,10 @@ foreach inst [$block getInsts] {
 # configuration registers, but they steer every result word into the scalar buffers, so they sit in the east band.
 # The scalar buffers' holding flags feed busy, and through it the start of a program, so they sit in the south band
 # with the issue unit.
-# The scalar FIFOs stay in the west band with the vector FIFO logic and the issue register, although they crowd the
-# band beside the macro columns, where the router left most of its violations (runs/top_route_1.rst). Regions of their
-# own at the band's ends put their leaf nets at the clock tree's far end, or drew the counter chain, the configuration
-# and the issue unit into the south band's west end, and overflowed more in global route (runs/top_grt_4.rst,
-# runs/top_route_2.rst). A trial that moved scalar output buffer 0 into the south-east corner drew the result words of
-# every lane down the 15 um east band into that corner (runs/top_grt_4.rst), so both scalar output buffers stay in the
-# east band too.
+# The west band is cut in four. FIFO vin0's logic lies in the strip at the die edge that its macros' pins face, FIFO
+# vin1's logic and the issue register in the strip east of the columns, and the scalar FIFOs at the band's ends next
+# to their pins. With all of it east of the columns, the outer column's pins and the west-edge inputs crossed the inner
+# column, and most of the router's violations lay beside it (runs/top_route_2.rst).
 set array_top 0
 set array_bottom $::die_height
 foreach name $tiles {
@@ -59,13 +55,21 @@ foreach name $tiles {
     set array_bottom [expr {min($array_bottom, [ord::dbu_to_microns [$box yMin]])}]
 }
 set array_right [expr {$::array_x + $::array_width}]
+set column_bottom [expr {[lindex [fifo_origin 0 0] 1] - $::macro_halo}]
+set column_top [expr {[lindex [fifo_origin 0 3] 1] + $::fifo_height + $::macro_halo}]
 set bands [dict create \
-    west  [list 0 0 $::array_x $::die_height] \
+    west_fifo0 [list 0 $column_bottom $::fifo_channel $column_top] \
+    west [list $::fifo_channel $column_bottom $::array_x $column_top] \
+    west_north [list 0 $column_top $::array_x $::die_height] \
+    west_south [list 0 0 $::array_x $column_bottom] \
     east  [list $array_right 0 $::die_width $::die_height] \
     north [list $::array_x $array_top $array_right $::die_height] \
     south [list $::array_x 0 $array_right $array_bottom]]
 set units {
-    west  {u_vin0/ u_vin1/ gen_sin u_issue_register/}
+    west_fifo0 {u_vin0/}
+    west  {u_vin1/ u_issue_register/}
+    west_north {gen_sin[0] gen_sin[1]}
+    west_south {gen_sin[2] gen_sin[3]}
     east  {u_output/ u_sout0/ u_sout1/ u_config/sout_lane u_config/sout_word}
     north {u_passthrough/north_ u_passthrough/pt_in_credit}
     south {u_passthrough/ u_axi_slave/ u_config/ u_counter_chain/ u_issue/ u_sout0/holding u_sout1/holding}

@@ -1,11 +1,9 @@
-# Port buffers, each in the band of its pin's edge and placed at its pin
+# Port buffers, each in the band of its pin and placed at its pin
 # A buffer outside every region can't reach a pin inside one, so the ports are buffered here and each buffer joins
-# the region of its pin's edge. It is put down at its pin and held firm through global placement, whose buffer
+# the region that holds its pin. It is put down at its pin and held firm through global placement, whose buffer
 # removal would take it out again, and is released after it. dont_touch would serve for the removal, but it stops
 # timing-driven placement from buffering the net behind the buffer (RSZ-3006).
 set block [ord::get_db_block]
-set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -16,8 +14,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 
 # Band and place of each new buffer
-set groups [dict create]
-foreach group [$block getGroups] { dict set groups [$group getName] $group }
+set regions {}
+foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+        lappend regions [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 set added 0
 set ::port_buffers {}
 foreach inst [$block getInsts] {
@@ -31,16 +33,15 @@ foreach inst [$block getInsts] {
     set box [[lindex [$port getBPins] 0] getBBox]
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$x < 1.0} {
-        set band west
-    } elseif {$x > $die_width - 1.0} {
-        set band east
-    } elseif {$y > $die_height - 1.0} {
-        set band north
-    } else {
-        set band south
+    set pin_x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 1)}]
+    set pin_y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1)}]
+    set band ""
+    foreach region $regions {
+        lassign $region group x0 y0 x1 y1
+        if {$pin_x >= $x0 && $pin_x < $x1 && $pin_y >= $y0 && $pin_y < $y1} { set band $group }
     }
-    [dict get $groups $band] addInst $inst
+    if {$band eq ""} { error "port [$port getName] lies in no band" }
+    $band addInst $inst
 
     set width [[$inst getMaster] getWidth]
     set x [expr {min(max([ord::microns_to_dbu $x], [$core xMin]), [$core xMax] - $width)}]

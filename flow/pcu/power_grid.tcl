@@ -48,6 +48,10 @@ foreach stripe $::m8_tile_offsets {
 }
 set north_edge [expr {$north_row_edge + $::tile_height}]
 set south_edge [expr {$south_row_edge - $::tile_height}]
+# The spine gets a pair of its own, since the rows' nearest stripes of one net lie up to 24 um apart across it, and the
+# second routed top dropped 1.53% on VSS at clock buffers in the spine beside the macro columns.
+lappend m8_stripes [list VSS [expr {$::spine_centre - $pair_offset / 2}]] \
+    [list VDD [expr {$::spine_centre + $pair_offset / 2}]]
 for {set y [expr {$north_edge + $edge_offset}]} {$y < $::die_height - 2.0} {set y [expr {$y + $m8_pitch}]} {
     lappend m8_stripes [list VDD $y] [list VSS [expr {$y + $pair_offset}]]
 }
@@ -63,20 +67,22 @@ foreach stripe $m8_stripes {
 }
 
 # M9 stripes and supply pins
-# Both nets cross both FIFO macro columns (x = 2.0 to 10.36 and 14.36 to 22.72 um). At a 20 um pitch for each net, the
+# Both nets cross both FIFO macro columns (x = 10.0 to 18.36 and 22.36 to 30.72 um). At a 20 um pitch for each net, the
 # outer column had only VSS above it and the inner column only VDD, and the first routed top dropped 6.6% on VDD and
 # 4.3% on VSS at the macros (signoff run of top_route_1, 2 mW a macro).
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 
 # Connections above the rails
-# The cut pitches keep the kit's via spacing rules on V6 and V8, which pdngen's default arrays break.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# The cut pitches keep the kit's via spacing rules on V6 and V8, which pdngen's default arrays break. A stack from M5
+# to a 1 um M8 stripe left an M6 pad 0.99 um tall, over the kit's 0.64 um limit for M6, and three rows of cuts leave
+# 0.21 um, which also frees M6 tracks under the stripes.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
 # Their M5 straps join the M8 stripes through stacks. M6 and M7 over the tiles stay free for signals otherwise.
 define_pdn_grid -macro -cells pcu_tile -name tile -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 
 # FIFO macros
 # Their M4 pins get M5 straps of their own, and M8 stripes of their own every 4 um, which join the M9 stripes above the
@@ -87,5 +93,5 @@ define_pdn_grid -macro -cells fakeregfile_64x64 -name fifo -voltage_domains CORE
 add_pdn_stripe -grid fifo -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid fifo -layer M8 -width 1.0 -spacing 1.0 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid fifo -layers {M4 M5}
-add_pdn_connect -grid fifo -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid fifo -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
 add_pdn_connect -grid fifo -layers {M8 M9} -cut_pitch 0.114

@@ -17,8 +17,10 @@ set ::array_width [expr {4 * $::tile_width + 3 * $::channel}]
 set ::array_height [expr {2 * $::tile_height + $::channel}]
 
 # Bands
-# The west band holds two macro columns with a halo on each side, then the FIFO, scalar FIFO and issue logic.
+# The west band holds FIFO vin0's logic at the die edge, the two macro columns with a halo on each side, then FIFO
+# vin1's logic and the issue register. The widths of the two logic strips add up to west_logic.
 set ::west_logic 23.0
+set ::fifo_channel 8.0
 set ::west_band [expr {4 * $::macro_halo + 2 * $::fifo_width + $::west_logic}]
 set ::east_band 15.0
 set ::north_band 15.0
@@ -55,10 +57,14 @@ proc tile_orientation {lane} {
 
 # FIFO macro columns
 # Macro k of a FIFO holds lanes 2k and 2k+1, so macros 0 and 1 face row 0 and macros 2 and 3 face row 1, which puts
-# macro 0 at the south end. Each column is centred on the spine with one halo between macros.
+# macro 0 at the south end. Each column is centred on the spine with one halo between macros. The outer column (vin0)
+# faces its pins west to its own logic at the die edge, and the inner column (vin1) faces east.
 proc fifo_origin {fifo macro} {
-    set x [expr {$fifo == 0 ? $::macro_halo : 3 * $::macro_halo + $::fifo_width}]
+    set x [expr {$::fifo_channel + ($fifo == 0 ? $::macro_halo : 3 * $::macro_halo + $::fifo_width)}]
     set column_bottom [expr {$::spine_centre - 2 * $::fifo_height - 1.5 * $::macro_halo}]
     set y [expr {$column_bottom + $macro * ($::fifo_height + $::macro_halo)}]
     return [list $x $y]
+}
+proc fifo_orientation {fifo} {
+    return [expr {$fifo == 0 ? "R0" : "MY"}]
 }
