@@ -2,9 +2,9 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff signoff-tile signoff-top signoff-own
+.PHONY: signoff signoff-tile signoff-top signoff-own signoff-handoff
 
-signoff: signoff-tile signoff-top signoff-own
+signoff: signoff-tile signoff-top signoff-own signoff-handoff
 
 # Tile: routed, its views from the routed database, then the whole run
 signoff-tile:
@@ -30,3 +30,7 @@ signoff-own: signoff-top
 	  $(MAKE) $$check TOP_FLOORPLAN_DATABASE=$(abspath $(TOP_RESULTS))/6_final.odb || { status=1; echo "FAILED: $$check"; }; \
 	done; \
 	exit $$status
+
+# Hand-off views of both levels from the routed databases, read back and listed
+signoff-handoff: signoff-top
+	$(MAKE) handoff
