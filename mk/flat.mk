@@ -5,6 +5,8 @@ FLAT_TIMING_TILE_NETLIST ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_fina
 FLAT_TIMING_TILE_SPEF ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.spef
 FLAT_TIMING_TOP_NETLIST ?= $(BUILD)/pcu/results/asap7/pcu/base/6_final.v
 FLAT_TIMING_TOP_SPEF ?= $(BUILD)/pcu/results/asap7/pcu/base/6_final.spef
+# Checks of the bank read and cross-lane classes at every corner (setup, hold). Empty takes setup at SS and hold at FF.
+FLAT_TIMING_CLASS_CHECKS ?=
 FLAT_TIMING_MACRO_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib
 FLAT_TIMING_STA = sta -no_splash -threads 4 -exit $(abspath scripts/flat_timing.tcl)
 
@@ -31,6 +33,7 @@ define FLAT_TIMING_RUN
 	    result=$(FLAT_TIMING_DIR)/$(1)_$${corner}_$$mode.result; \
 	    echo "flat timing: $(1) $$corner $$mode ($$log)"; \
 	    FLAT_LEVEL=$(1) FLAT_DIR=$(abspath $(FLAT_TIMING_DIR)) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	      FLAT_CLASS_CHECKS="$(FLAT_TIMING_CLASS_CHECKS)" \
 	      FLAT_SDC=$(abspath constraints)/$(1)_$$mode.sdc FLAT_LIBS="$$libs $(FLAT_TIMING_MACRO_LIB)" \
 	      FLAT_TILE_NETLIST=$(abspath $(FLAT_TIMING_TILE_NETLIST)) FLAT_TILE_SPEF=$(abspath $(FLAT_TIMING_TILE_SPEF)) \
 	      FLAT_TOP_NETLIST=$(abspath $(FLAT_TIMING_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TIMING_TOP_SPEF)) \

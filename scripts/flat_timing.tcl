@@ -71,6 +71,18 @@ proc worst {class check args} {
 
 set status [catch {
   # Inputs
+  # The bank read and cross-lane classes take setup at the slow corner and hold at the fast one, unless
+  # FLAT_CLASS_CHECKS names the checks for both corners.
+  set checks [dict get {ss max ff min} $corner]
+  if {[info exists ::env(FLAT_CLASS_CHECKS)] && $::env(FLAT_CLASS_CHECKS) ne ""} {
+    set checks {}
+    foreach name $::env(FLAT_CLASS_CHECKS) {
+      if {![dict exists {setup max hold min} $name]} {
+        error "FLAT_CLASS_CHECKS takes setup and hold, not $name"
+      }
+      lappend checks [dict get {setup max hold min} $name]
+    }
+  }
   set sdc [setting FLAT_SDC]
   set libraries [setting FLAT_LIBS]
   set tile_netlist [setting FLAT_TILE_NETLIST]
@@ -194,9 +206,7 @@ set status [catch {
   lappend rows [worst overall min]
 
   # Bank read and cross-lane paths
-  # Setup counts at the slow corner and hold at the fast one. In shift mode, scan_en holds every flop on its scan
-  # input, so neither class has a path there.
-  set check [dict get {ss max ff min} $corner]
+  # In shift mode, scan_en holds every flop on its scan input, so neither class has a path there.
   set entries [get_cells -hierarchical {*bank.entries*}]
   set operands [get_cells -hierarchical {*stage.operand[*}]
   set crosslane [get_cells -hierarchical {*bank.xlane*}]
@@ -207,11 +217,13 @@ set status [catch {
     lappend classes cross-lane [list -from $crosslane -through [get_pins u_tile*/xlane_in*] -to $operands]
   }
   foreach {class arguments} $classes {
-    set row [worst $class $check {*}$arguments]
-    if {$mode eq "shift" && [lindex $row 6] eq "no path"} {
-      lset row 5 none
+    foreach check $checks {
+      set row [worst $class $check {*}$arguments]
+      if {$mode eq "shift" && [lindex $row 6] eq "no path"} {
+        lset row 5 none
+      }
+      lappend rows $row
     }
-    lappend rows $row
   }
 } message]
 
