@@ -477,16 +477,36 @@ module pcu_tb;
   longint since_release;
   logic axi_reset_sampled;
 
+  // The bursts are checked after every reset, also one shorter than the minimum, since then they show what it left.
+  // The shortest reset of each kind is kept to hold the resets run to the lengths that it means to apply.
+  int shortest_rst_n;
+  int axi_reset_low_edges;
+  int shortest_aresetn;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_low_edges <= reset_low_edges + 1;
       since_release <= -1;
     end else begin
       if (since_release < 0) begin
-        check_bursts <= reset_low_edges >= 4;
+        check_bursts <= reset_low_edges > 0;
+      end
+      if (reset_low_edges > 0 && (shortest_rst_n == 0 || reset_low_edges < shortest_rst_n)) begin
+        shortest_rst_n <= reset_low_edges;
       end
       reset_low_edges <= 0;
       since_release <= since_release + 1;
+    end
+  end
+
+  always @(posedge s_axi_aclk) begin
+    if (!s_axi_aresetn) begin
+      axi_reset_low_edges <= axi_reset_low_edges + 1;
+    end else begin
+      if (axi_reset_low_edges > 0 && (shortest_aresetn == 0 || axi_reset_low_edges < shortest_aresetn)) begin
+        shortest_aresetn <= axi_reset_low_edges;
+      end
+      axi_reset_low_edges <= 0;
     end
   end
 
@@ -508,6 +528,9 @@ module pcu_tb;
       end
       if (core_reset_sampled && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
         fail("AXI4-Lite ready while the core is in reset");
+      end
+      if (axi_reset_sampled && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+        fail("AXI4-Lite ready while s_axi_aresetn is low");
       end
       if (axi_reset_sampled && (s_axi_bvalid || s_axi_rvalid)) begin
         fail("AXI4-Lite response valid while s_axi_aresetn is low");
@@ -692,7 +715,13 @@ module pcu_tb;
   endfunction
 
   // Resets last at least 4 core cycles (rst_n) and 2 AXI cycles (s_axi_aresetn). The link models drop their
-  // queues with the fabric reset.
+  // queues with the fabric reset. The resets run applies exactly those lengths, and +reset_cycles and
+  // +axi_reset_cycles set others for it, to show what a shorter reset leaves behind.
+  localparam int RESET_CYCLES = 4;
+  localparam int AXI_RESET_CYCLES = 2;
+  int reset_cycles;
+  int axi_reset_cycles;
+
   task automatic fabric_reset(input int length);
     @(negedge clk);
     for (int s = 0; s < STREAMS; s++) begin
@@ -712,8 +741,8 @@ module pcu_tb;
 
   task automatic both_resets();
     fork
-      fabric_reset(4);
-      axi_reset(2);
+      fabric_reset(reset_cycles);
+      axi_reset(axi_reset_cycles);
     join
   endtask
 
@@ -1792,7 +1821,7 @@ module pcu_tb;
     for (int i = 0; i < count; i++) begin
       write_register(TRIP0 + 12'(8 * (i % 6)), $urandom() | 32'h1, OKAY);
     end
-    fabric_reset(4);
+    fabric_reset(reset_cycles);
     wait_cycles(2);
     clear_register_record();
     check_registers();
@@ -1817,7 +1846,7 @@ module pcu_tb;
     end
     write_register(CTRL, 32'h1, OKAY);
     wait_idle(2000);
-    axi_reset(2);
+    axi_reset(axi_reset_cycles);
     wait_cycles(60);
     expect_register(STATUS, 32'h2);
     expect_register(TRIP0, 32'h1);
@@ -1846,7 +1875,7 @@ module pcu_tb;
       end
       begin
         wait_cycles(delay);
-        fabric_reset(4);
+        fabric_reset(reset_cycles);
       end
     join
     if (!answered) begin
@@ -1887,7 +1916,7 @@ module pcu_tb;
       axi.write(TRIP0 + 12'h20, value, 4'hF, 0, 0, 0, response, answered, response_cycle);
       begin
         repeat (delay) axi.drive_point();
-        axi_reset(2);
+        axi_reset(axi_reset_cycles);
       end
     join
     read_register(TRIP0 + 12'h20, seen, OKAY);
@@ -1920,7 +1949,7 @@ module pcu_tb;
           if (slave) begin
             both_resets();
           end else begin
-            fabric_reset(4);
+            fabric_reset(reset_cycles);
           end
         end else begin
           // The case goes on, and only its status reads are cut off and repeated
@@ -1929,13 +1958,97 @@ module pcu_tb;
           slave_reset_expected = 1'b1;
           $display("s_axi_aresetn in cycle %0d, with %0d, %0d, %0d words out", cycle, received[0], received[1],
                    received[2]);
-          axi_reset(2);
+          axi_reset(axi_reset_cycles);
         end
       end
     join
     abort = 1'b0;
     slave_reset_expected = 1'b0;
     wait_cycles(10);
+  endtask
+
+  // A program of our own that adds IMM0 to every vin0 lane in stage 0 and passes the sum on, with every
+  // configuration register away from its reset value. Both result words carry the sum, and the scalar outputs
+  // take word 1 of lane lane0 and word 0 of lane lane1.
+  task automatic add_program_setup(input logic [31:0] immediate, input int lane0, input int lane1, input int count);
+    write_register(TILE0 + 12'(4 * 8'h80), 32'h0000_01F0, OKAY);
+    write_register(TILE0 + 12'(4 * 8'h81), 32'h0000_0060, OKAY);
+    write_register(TILE0, 32'h0017_6004, OKAY);
+    write_register(TILE0 + 12'h4, immediate, OKAY);
+    for (int s = 1; s < 8; s++) begin
+      write_register(TILE0 + 12'(32 * s), 32'h0067_70C0, OKAY);
+      write_register(TILE0 + 12'(32 * s + 4), $urandom() | 32'h1, OKAY);
+    end
+    write_recorded(SOUT, 32'(lane0) | (32'h1 << 3) | (32'(lane1) << 8));
+    write_recorded(LOOP, 32'h0000_0210);
+    for (int k = 1; k < 6; k++) begin
+      write_recorded(TRIP0 + 12'(8 * k), $urandom() | 32'h1);
+    end
+    for (int k = 0; k < 6; k++) begin
+      write_recorded(TRIP0 + 12'(8 * k + 4), $urandom() | 32'h1);
+    end
+    write_recorded(TRIP0, 32'(count));
+    write_recorded(ENABLE, 32'h0000_0701);
+    for (int i = 0; i < count; i++) begin
+      vin0_memory[PROBE_BASE + i] = random_vector();
+      for (int lane = 0; lane < 8; lane++) begin
+        vout_memory[PROBE_BASE + i][32*lane +: 32] = vin0_memory[PROBE_BASE + i][32*lane +: 32] + immediate;
+      end
+      sout0_memory[PROBE_BASE + i] = vout_memory[PROBE_BASE + i][32*lane0 +: 32];
+      sout1_memory[PROBE_BASE + i] = vout_memory[PROBE_BASE + i][32*lane1 +: 32];
+    end
+  endtask
+
+  // Leave the unit busy with state everywhere: receivers that hold back their credits stall the program with
+  // the scalar buffers full, vout credits held, the vin0 FIFO full and pass-through traffic in flight
+  task automatic load_unit();
+    int count;
+
+    count = 200;
+    set_modes(PACE_FULL, RECEIVE_FAST);
+    pt_traffic <= 1'b1;
+    wait_cycles(80);
+    add_program_setup($urandom() | 32'h1, $urandom_range(7, 1), $urandom_range(7, 1), count);
+    pass_program_streams(count, count, 3'b111);
+    receive_mode <= '{default: RECEIVE_WITHHOLD};
+    write_register(CTRL, 32'h1, OKAY);
+    wait_quiet(60, 2000);
+    expect_register(STATUS, 32'h5);
+    if (received[1] != 8 || received[2] != 8 || credits[0] != 0) begin
+      fail($sformatf("loaded unit: %0d and %0d scalar words out, vin0 sender holds %0d credits", received[1],
+                     received[2], credits[0]));
+    end
+    output_limit <= '{default: 0};
+  endtask
+
+  // State after a reset, seen at the ports: the input credit bursts, every register at zero, and a program on
+  // the reset configuration, which passes vin0 to vout and lane 0 to both scalar outputs. The credit probe then
+  // finds the output credits and buffer slots that the receivers grant after the reset, and no more.
+  task automatic check_after_reset(input string what);
+    int count;
+
+    count = 40;
+    set_modes(PACE_FULL, RECEIVE_FAST);
+    settle();
+    for (int s = 0; s < STREAMS; s++) begin
+      if (credits[s] != DEPTH[s]) begin
+        fail($sformatf("%s: input %0d holds %0d credits after the burst, expected %0d", what, s, credits[s],
+                       DEPTH[s]));
+      end
+    end
+    expect_register(STATUS, '0);
+    clear_register_record();
+    check_registers();
+    pass_program_data(count, 0, 0);
+    pass_program_streams(count, count, 3'b111);
+    write_register(TRIP0, 32'(count), OKAY);
+    write_register(ENABLE, 32'h0000_0701, OKAY);
+    write_register(CTRL, 32'h1, OKAY);
+    wait_idle(2000);
+    wait_cycles(20);
+    check_counts({what, ", reset configuration"});
+    probe_credits(what);
+    $display("%s: state after the reset checked", what);
   endtask
 
   task automatic run_resets();
@@ -1950,41 +2063,39 @@ module pcu_tb;
     scramble <= 1'b0;
     both_resets();
     checking <= 1'b1;
-    settle();
-    expect_register(STATUS, '0);
-    clear_register_record();
-    check_registers();
+    check_after_reset("random start");
 
     // An access in the first cycle after rst_n ends, in both phases of the AXI clock
     axi.drive_point();
-    fabric_reset(4);
+    fabric_reset(reset_cycles);
     write_register(TRIP0, 32'h1234_5678, OKAY);
     expect_register(TRIP0, 32'h1234_5678);
     axi.sample_point();
-    fabric_reset(4);
+    fabric_reset(reset_cycles);
     read_register(TRIP0, value, OKAY);
     if (value != '0) begin
       fail($sformatf("TRIP0 reads %h in the first cycle after rst_n", value));
     end
 
     // A program that starts during the input credit burst, with the tile configuration at its reset value
-    // of zero, which passes vin0 to vout. The credits of popped entries must follow the burst.
+    // of zero, which passes vin0 to vout. The credits of popped entries must follow the burst, so the last of them
+    // leaves in cycle R+167, and the count waits until the credits stop rather than a fixed time after idle.
     pass_program_data(100, 0, 0);
     set_modes(PACE_FULL, RECEIVE_FAST);
     axi.drive_point();
-    fabric_reset(4);
+    fabric_reset(reset_cycles);
     pass_program_streams(100, 100, 3'b001);
     write_register(TRIP0, 32'd100, OKAY);
     write_register(ENABLE, 32'h0000_0101, OKAY);
     write_register(CTRL, 32'h1, OKAY);
     wait_idle(2000);
-    wait_cycles(20);
+    wait_quiet(10, 400);
     check_counts("program during the credit burst");
 
     // An access in the first cycle after s_axi_aresetn ends
-    axi_reset(2);
+    axi_reset(axi_reset_cycles);
     write_register(TRIP0, 32'h0BAD_CAFE, OKAY);
-    axi_reset(2);
+    axi_reset(axi_reset_cycles);
     expect_register(TRIP0, 32'h0BAD_CAFE);
 
     // Each reset alone after an odd and an even number of writes
@@ -2042,6 +2153,26 @@ module pcu_tb;
     run_case("programs");
     probe_credits("resets");
 
+    // A loaded unit keeps its state through s_axi_aresetn alone, and rst_n alone or both resets clear it
+    load_unit();
+    axi_reset(axi_reset_cycles);
+    check_registers();
+    expect_register(STATUS, 32'h5);
+    fabric_reset(reset_cycles);
+    check_after_reset("rst_n on a loaded unit");
+    load_unit();
+    both_resets();
+    check_after_reset("both resets on a loaded unit");
+
+    // rst_n in full flow, with the unit released 3 cycles after its partners. The words and credits that the unit
+    // sends before its own reset takes hold must still find the partners in reset.
+    set_modes(PACE_FULL, RECEIVE_FAST);
+    pt_traffic <= 1'b1;
+    dut_skew = 3;
+    reset_in_traffic(1'b1, 1'b0, "workload", 300);
+    check_after_reset("rst_n 3 cycles after the partners, in full flow");
+    dut_skew = 0;
+
     // DR-4: link models released up to 3 cycles apart
     for (int trial = 0; trial < 4; trial++) begin
       dut_skew = trial == 1 ? 3 : 0;
@@ -2054,6 +2185,12 @@ module pcu_tb;
       settle();
       run_case("programs");
       probe_credits($sformatf("link skews, trial %0d", trial));
+    end
+
+    $display("shortest rst_n %0d cycles, shortest s_axi_aresetn %0d cycles of s_axi_aclk", shortest_rst_n,
+             shortest_aresetn);
+    if (shortest_rst_n != reset_cycles || shortest_aresetn != axi_reset_cycles) begin
+      fail($sformatf("the resets were meant to last %0d and %0d cycles", reset_cycles, axi_reset_cycles));
     end
   endtask
 
@@ -2089,6 +2226,9 @@ module pcu_tb;
     check_bursts = 1'b0;
     core_reset_sampled = 1'b0;
     reset_low_edges = 0;
+    axi_reset_low_edges = 0;
+    shortest_rst_n = 0;
+    shortest_aresetn = 0;
     since_release = -1;
     measure_latency = 1'b0;
     arrival = '{default: -1};
@@ -2116,6 +2256,16 @@ module pcu_tb;
       test = "workload";
     end
     $display("run %s, clk period %0.3f ns", test, period_ns);
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) begin
+      reset_cycles = RESET_CYCLES;
+    end
+    if (!$value$plusargs("axi_reset_cycles=%d", axi_reset_cycles)) begin
+      axi_reset_cycles = AXI_RESET_CYCLES;
+    end
+    if (reset_cycles != RESET_CYCLES || axi_reset_cycles != AXI_RESET_CYCLES) begin
+      $display("resets of %0d and %0d cycles, against minimum lengths of %0d and %0d", reset_cycles,
+               axi_reset_cycles, RESET_CYCLES, AXI_RESET_CYCLES);
+    end
 
     case (test)
       "workload": run_workload();
