@@ -1,4 +1,4 @@
-# Pictures of the top for the run records: the layout of a DEF, or a demand map of a global route
+# Pictures of the top for the run records: the placed cells of a DEF, or a demand map of a global route
 # klayout -zz -rd def_path=DEF -rd lefs="LEF ..." -rd out=PNG -r flow/pcu/picture.py
 # klayout -zz -rd demand=CSV [-rd layers="M5 M6 M7"] -rd out=PNG -r flow/pcu/picture.py
 import csv
@@ -7,19 +7,11 @@ import pya
 WIDTH, HEIGHT = 1600, 900
 
 
-def layout_picture(def_path, lef_paths, out_path):
-    options = pya.LoadLayoutOptions()
-    options.lefdef_config.lef_files = lef_paths.split()
-    options.lefdef_config.read_lef_with_def = False
-    options.lefdef_config.produce_via_geometry = False
-    # The supply grid hides the cells, macros and tiles
-    options.lefdef_config.produce_special_routing = False
-    view = pya.LayoutView()
-    view.load_layout(def_path, options, True)
-    view.max_hier()
-    view.add_missing_layers()
-    view.zoom_fit()
-    view.save_image(out_path, WIDTH, HEIGHT)
+# Kinds of instance by master name, and their colours; the first match wins, and fill, tap, decap and via cells are
+# left out
+KINDS = [("pcu_tile", 0xd0d0d0), ("fakeregfile", 0x404040), ("HB", 0xf28e2b), ("ICG", 0xe15759), ("SDF", 0x4e79a7),
+         ("BUF", 0x59a14f), ("INV", 0x59a14f), ("", 0xa0cbe8)]
+SKIPPED = ("FILLER", "DECAP", "TAPCELL", "VIA")
 
 
 # Demand over usable tracks, and the colour of each band
@@ -85,7 +77,76 @@ def demand_picture(csv_path, out_path, layer_names):
     view.save_image(out_path, WIDTH, HEIGHT)
 
 
+def macro_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths.split():
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def placed_cells_picture(def_path, lef_paths, out_path):
+    sizes = macro_sizes(lef_paths)
+    layout = pya.Layout()
+    layout.dbu = 0.001
+    picture = layout.create_cell("pcu_cells")
+    layers = [layout.layer(index + 1, 0) for index in range(len(KINDS))]
+    die = layout.layer(100, 0)
+    units = 1000.0
+    in_components = False
+    with open(def_path) as design:
+        for line in design:
+            words = line.split()
+            if words[:1] == ["UNITS"]:
+                units = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [float(word) / units for word in words if word.lstrip("-").isdigit()]
+                picture.shapes(die).insert(pya.DBox(numbers[0], numbers[1], numbers[2], numbers[3]))
+            elif words[:1] == ["COMPONENTS"]:
+                in_components = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif in_components and words[:1] == ["-"] and "(" in words:
+                master = words[2]
+                if master.startswith(SKIPPED) or master not in sizes:
+                    continue
+                at = words.index("(")
+                x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
+                width, height = sizes[master]
+                if words[at + 4] in ("E", "W", "FE", "FW"):
+                    width, height = height, width
+                index = next(i for i, (prefix, _) in enumerate(KINDS) if master.startswith(prefix))
+                picture.shapes(layers[index]).insert(pya.DBox(x, y, x + width, y + height))
+
+    view = pya.LayoutView()
+    view.show_layout(layout, False)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.clear_layers()
+    for index, (_, colour) in enumerate(KINDS):
+        node = pya.LayerPropertiesNode()
+        node.source = "%d/0" % (index + 1)
+        node.fill_color = colour
+        node.frame_color = colour
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+    node = pya.LayerPropertiesNode()
+    node.source = "100/0"
+    node.frame_color = 0x000000
+    node.dither_pattern = 1
+    view.insert_layer(view.end_layers(), node)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(out_path, WIDTH, HEIGHT)
+
+
 if "demand" in globals():
     demand_picture(demand, out, globals().get("layers", "M6").split())
 else:
-    layout_picture(def_path, lefs, out)
+    placed_cells_picture(def_path, lefs, out)
