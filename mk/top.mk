@@ -3,6 +3,7 @@
 TOP_WORK := $(BUILD)/pcu
 TOP_CONFIG := flow/pcu/config.mk
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pcu/base
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pcu/eco
 TOP_STAMPS := $(TOP_WORK)/stamps
 TILE_ABSTRACT ?= $(BUILD)/pcu_tile/abstract
 
@@ -34,7 +35,7 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/pcu/final.tcl $(TILE_GDS)
 TILE_GDS ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.gds
 
-.PHONY: top-synth top-floorplan top-place top-trial-grt top-cts top-grt top-route top-final top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-trial-grt top-cts top-grt top-route top-final top-eco top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -45,6 +46,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -106,6 +108,21 @@ $(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+
+# ECO on the routed top
+# Repair with the final database's extracted parasitics, route the changed nets again, and write the final database,
+# parasitics and GDS of the flow variant eco. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0.
+TOP_ECO_DRT_END_ITERATION ?= 4
+$(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/6_final.gds
+TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 flow/pcu/eco.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: TOP_CORES = 12
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco.sha256
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_eco_in.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION)
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 top-clean:
 	rm -rf $(TOP_WORK)
