@@ -22,8 +22,9 @@ set bin_columns [expr {($band_x1 + $bin - 1) / $bin}]
 set bin_rows [expr {($die_y1 + $bin - 1) / $bin}]
 
 # Capacity of a bin on each layer
-# The FIFO macros block M1 to M4 over their outline, and the router keeps this share of every layer in reserve.
-set adjustment 0.25
+# The FIFO macros block M1 to M4 over their outline, and the router keeps a share of every layer in reserve
+# (flow/pcu/global_route.tcl).
+set adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1}
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} { continue }
@@ -74,7 +75,7 @@ foreach macro $macros {
 puts [format "%-5s %8s %8s %8s %10s" layer bins over_75 over_100 worst_share]
 foreach layer $layers {
     set pitch [[$tech findLayer $layer] getPitch]
-    set full [expr {int(16.0 * $gcell / $pitch * (1 - $adjustment))}]
+    set full [expr {int(16.0 * $gcell / $pitch * (1 - [dict get $adjustments $layer]))}]
     set over_75 0
     set over_100 0
     set worst 0.0

@@ -98,14 +98,28 @@ dict for {net group} $groups {
 }
 utl::info FLW 923 [format "clk balance: target %.1f ps, %d leaf nets later than it by more than 20 ps: %s" $latest \
     [llength $late] [join [lrange $late 0 4] ", "]]
+# The first buffer of a leaf net drives its sinks and is strong enough for the sign-off's 60 ps clock transition at TT.
+# Each later one goes in front of it. With every buffer a BUFx4 in front of the sinks, the last one drove up to 45
+# flops at up to 146 ps at SS (runs/top_route_3.rst).
 set step 0
+set heads [dict create]
 for {set round 0} {$round < 12} {incr round} {
     set early 0
     dict for {net group} $groups {
         lassign $group sinks mean
         if {$latest - $mean < 20.0} { continue }
-        insert_buffer -load_pins $sinks -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_balance_$step \
-            -net_name clk_balance_net_$step -location [sink_centre $sinks]
+        if {[dict exists $heads $net]} {
+            set head [dict get $heads $net]
+            insert_buffer -load_pins [list [get_pins $head/A]] -buffer_cell BUFx4_ASAP7_75t_L \
+                -buffer_name clk_balance_$step -net_name clk_balance_net_$step -location [sink_centre $sinks]
+        } else {
+            insert_buffer -load_pins $sinks -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clk_balance_$step \
+                -net_name clk_balance_net_$step -location [sink_centre $sinks]
+            # insert_buffer appends a number to both names, so the head is found from the sinks' new net
+            set leaf [get_nets -of_objects [lindex $sinks 0]]
+            set driver [get_pins -of_objects $leaf -filter "direction == output"]
+            dict set heads [get_full_name $leaf] [get_full_name [get_cells -of_objects $driver]]
+        }
         incr step
         incr early
     }

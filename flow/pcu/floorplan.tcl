@@ -55,11 +55,16 @@ foreach name $tiles {
     set array_bottom [expr {min($array_bottom, [ord::dbu_to_microns [$box yMin]])}]
 }
 set array_right [expr {$::array_x + $::array_width}]
+# Each strip's region also covers the macro column whose pins it faces, up to the middle of the gap between the
+# columns. The resizer puts a hold cell for a macro input at the macro, and the legalizer then takes it to a row of the
+# region it joined: with the east strip's region over both columns, the hold cells of vin0's macros went east of the
+# inner column and their nets crossed both columns twice (runs/top_route_3.rst).
 set column_bottom [expr {[lindex [fifo_origin 0 0] 1] - $::macro_halo}]
 set column_top [expr {[lindex [fifo_origin 0 3] 1] + $::fifo_height + $::macro_halo}]
+set column_gap [expr {[lindex [fifo_origin 1 0] 0] - $::macro_halo}]
 set bands [dict create \
-    west_fifo0 [list 0 $column_bottom $::fifo_channel $column_top] \
-    west [list $::fifo_channel $column_bottom $::array_x $column_top] \
+    west_fifo0 [list 0 $column_bottom $column_gap $column_top] \
+    west [list $column_gap $column_bottom $::array_x $column_top] \
     west_north [list 0 $column_top $::array_x $::die_height] \
     west_south [list 0 0 $::array_x $column_bottom] \
     east  [list $array_right 0 $::die_width $::die_height] \
