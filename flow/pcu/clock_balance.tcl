@@ -90,6 +90,21 @@ proc ::balance_target {groups} {
 }
 
 set_propagated_clock [all_clocks]
+
+# Each tile's clock pin gets a leaf net of its own, driven from a buffer at the pin. One BUFx12f drove four tiles'
+# pins 91 um apart, and global route took its net through the north band, 389 um for 103 um of half-perimeter, which
+# made those tiles 310 ps late (runs/top_route_3.rst).
+foreach cell [get_cells -filter "ref_name == pcu_tile"] {
+    set pin [get_pins [get_full_name $cell]/clk]
+    if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] <= 2} { continue }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clk_tile_pin \
+        -net_name clk_tile_pin_net -location [list $x $y]
+}
+estimate_parasitics -placement
+
 set groups [clock_leaf_groups]
 set latest [balance_target $groups]
 set late {}
