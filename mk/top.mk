@@ -93,11 +93,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 
 # Detailed route and filler
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb
-# On the first routed top the router's first pass took about 25 minutes at 8 threads and each later pass about 34
-# (runs/top_route_1.rst). TOP_DRT_END_ITERATION is the last pass the router makes, counted from 0. The antenna repair
-# after detailed route, which routes again, is skipped: the kit has no antenna rules, as the sign-off's antenna check
-# says.
-TOP_DRT_END_ITERATION ?= 1
+# TOP_DRT_END_ITERATION is the last pass the router makes, counted from 0; it stops earlier once it is clean. With the
+# redesigned west band the router went from 22,280 violations after its first pass to 2 after its sixth, in 58
+# minutes at 12 threads (runs/top_route_3.rst). The antenna repair after detailed route, which routes again, is
+# skipped: the kit has no antenna rules, as the sign-off's antenna check says.
+TOP_DRT_END_ITERATION ?= 9
 $(TOP_RESULTS)/5_route.odb: TOP_CORES = 12
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 \

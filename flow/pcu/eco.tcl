@@ -63,7 +63,10 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 930 "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# With its default 30 rounds against congestion, the incremental route of 10,662 nets on the second routed top had not
+# ended after 45 minutes. Overflow left here is the detailed router's to clear.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
     -verbose 1
