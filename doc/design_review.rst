@@ -126,3 +126,73 @@ testbench at the commit that the README names.
        tile edge.
      - The top's power-grid script, which writes and compares the landing points of both rows
      - Done: the grid script finds the same 135 landings in all eight tiles
+
+West band review
+----------------
+
+The west band was redesigned after the second routed top (Flensburg-PCU floorplan, West band routing budget). The new
+arrangement was reviewed by a reviewer who saw only the requirements and the floorplan document. Each finding came with
+a failing case. The status is that of run top_route_3 (its second run, ``build/top_l``, unless it says otherwise).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Status
+   * - DR-14
+     - With the scalar FIFOs at the band's ends the tree builder's own tree reaches their flops late. Run top_grt_4,
+       with the same split, found its latest leaf 173 ps after the first routed top's, and the leaf balance would
+       delay every other leaf to it, which raises the input hold need and the derate pessimism.
+     - High
+     - A tree branch of its own for the band's ends, or leaves later than the balance target left as they are.
+     - Open. The leaf balance aims at 696.6 ps and leaves three leaf nets later, at 717.2, 750.0 and 791.7 ps (736.3 ps
+       and two later leaf nets, of the scalar FIFOs, in the first run). A tree designed from the floorplan, which needs
+       about 350 ps (Flensburg-PCU floorplan, Top clock tree), is still to come.
+   * - DR-15
+     - The north scalar FIFOs' flags reach the issue unit in the south band over about 155 um instead of 85 um, about
+       39 ps more on a path that starts the counter chain's carry.
+     - Medium
+     - Time the path, and register the FIFOs' occupancy in the issue unit if it misses.
+     - Open: the path was not read from the routed top's reports.
+   * - DR-16
+     - Three rows of cuts in the via stacks from M5 to M8 give each stack about a fifth of its former cuts, and no IR
+       figure for the new grid exists yet.
+     - Medium
+     - Rerun the sign-off's IR on the new grid. The M6 limit of 0.64 um allows up to seven rows where IR needs them.
+     - Confirmed and open. The sign-off's IR run reads 2.31% on VDD and 1.92% on VSS (1.19% and 1.53% before), and
+       the mean drop on VDD rose from 0.67 to 1.07 mV. The worst lies at a clock leaf buffer beside the inner column's
+       halo.
+   * - DR-17
+     - The die-wide M8 stripes and the spine pair cross the FIFO macros, whose own stripes of the other net lie every
+       2 um, which would short VDD to VSS.
+     - High
+     - Stop the die-wide stripes at the macro grids.
+     - Not a fault: the grid generator cuts the die-wide stripes at the macro grids. A count of the M8 shapes of the
+       placed top finds no VDD shape that overlaps a VSS shape.
+   * - DR-18
+     - The spine pair lands a via stack on every spine strap of its net, every 4.32 um, which takes 8 of the spine's
+       187 M6 tracks on a layer that is the spine's bottleneck.
+     - Medium
+     - Land the pair on fewer straps.
+     - Open. The trial global route of the first run left most of its overflow in the spine (261 of 424 overflowed
+       cells), but the global route of the second run had 4 overflowed cells in the spine at its fifteenth round and
+       converged with no overflow. Its rounds against the spine's congestion still took six of the clock tree's trunk
+       nets out of the spine.
+   * - DR-19
+     - The strips' widths and the macros' hold needs were not derived. The west strip holds about 256 flops, 512 port
+       buffers and the hold cells of the ports and of about 80 macro inputs a macro, about 35 to 40% of its area.
+     - Medium
+     - Derive the strip widths from their cell areas.
+     - Open: the widths are not derived. In the first run the east strip's region reached over both columns, so the
+       hold cells of ``vin0``'s macro inputs were legalized east of the inner column and global route failed there.
+       Each strip's region now reaches the middle of the gap between the columns, and the west strip held its hold
+       cells (6,765 in the whole top).
+   * - DR-20
+     - A macro whose origin is not on the M4 track grid puts its 0.096 um pin pitch off the 0.048 um tracks.
+     - Medium
+     - Snap the macro origins to the M4 tracks.
+     - Not a fault: the macro placement puts every pin centre on an M4 track (y = 12 nm + 48 nm *k*).

@@ -198,7 +198,8 @@ freeze. The width is rounded to a multiple of 0.432 um (site and M5 pitch) and t
      - Eight tiles, 12 um channels, the spine between the rows
    * - West band
      - 4 x 2 + 2 x 8.36 + 23 = 47.72
-     - Two FIFO macro columns with their 2 um halos, then the vector FIFO logic, scalar FIFOs and issue register
+     - FIFO ``vin0``'s logic, two FIFO macro columns with their 2 um halos, then ``vin1``'s logic and the issue
+       register
    * - East band
      - 15
      - Output unit and both scalar output buffers
@@ -260,7 +261,7 @@ West band routing budget
 
 Over a macro column only M6 runs east to west: the macros block M2 and M4, and M8 carries only the supply. Every
 signal that must get across a column within its height therefore takes an M6 track over the whole column, and a track
-is lost to it wherever a via stack of the grid sits on it. The router keeps 25% of every layer in reserve. We count the
+is lost to it wherever a via stack of the grid sits on it. The global route keeps 10% of M6 in reserve. We count the
 demand as the nets with a pin on each side of the column, both within its height, where a pin of the column's own
 macros counts on the side it faces (``scripts/west_band_budget.tcl`` on the placed database).
 
@@ -276,9 +277,9 @@ macros counts on the side it faces (``scripts/west_band_budget.tcl`` on the plac
    * - Lost to the grid's via stacks
      - 825
      - 225
-   * - Usable (75% of the rest)
-     - 763
-     - 1,213
+   * - Usable (90% of the rest)
+     - 916
+     - 1,456
    * - Signals crossing the outer column
      - 256
      - 515
@@ -286,16 +287,23 @@ macros counts on the side it faces (``scripts/west_band_budget.tcl`` on the plac
      - 853
      - 515
    * - Inner column's demand over usable tracks
-     - 112%
-     - 42%
+     - 93%
+     - 35%
 
 In the first plan both columns faced east. The outer column's pins faced the back of the inner column across 4 um of
 halo, so its 832 pin nets all climbed to M6 and crossed the inner column, and the 23 um strip east of the columns took
 those crossings, the inner column's own 832 pin nets, the FIFO logic, the scalar FIFOs and the issue register. The grid
 made it worse: each macro had an M8 stripe every 2 um, and the via stack from its M5 straps to every stripe left an M6
 pad 0.99 um tall under it, which took half the M6 tracks over the columns (and broke the kit's 0.64 um limit on M6
-width). The global route's demand beside the inner column reached 1.4 times the usable M6 tracks, and after three
-passes of the detailed router about 7,600 of its 10,168 markers lay within 20 um of the inner column.
+width). The placer had put the input registers of macros 0 and 3 of both FIFOs north and south of the columns at the die
+edge, so only 256 of the 512 vector inputs crossed within the columns' height. The global route's demand beside the
+inner column reached 1.18 times the usable M6 tracks, and after three passes of the detailed router about 7,600 of its
+10,168 markers lay within 20 um of the inner column.
+
+The other layers carry no crossing. M2 and M4 stop at the macros, and M3, M5 and M7 run north to south. They serve
+the strips instead: each macro's 208 pins leave its edge on M4 at every second track into the 2 um halo, and climb to
+M3 and M5 there. A 15 um strip has about 310 M3, 230 M5 and 210 M7 tracks for its own north-to-south wiring after the
+reserve, and the grid's via stacks there sit on the M5 straps, which the tracks already leave out.
 
 In the present plan the outer column faces west, and ``vin0``'s input register, pointers and write-mask ties sit in the
 west strip beside its pins. What crosses the columns is ``vin1``'s 256 data inputs, on their way from the west edge to
@@ -330,15 +338,19 @@ prefix in the table matches the longest part of its name. Each region is shrunk 
      - the rest of ``u_passthrough``, ``u_axi_slave``, ``u_config``, ``u_counter_chain``, ``u_issue``, and the
        scalar buffers' holding flags ``u_sout0/holding*`` and ``u_sout1/holding*``
 
-The scalar FIFOs keep their entries in flops behind wide read multiplexers. In the first two routed tops they shared
-the strip beside the macro columns with the vector FIFO logic and the issue register, which filled that part of the
-strip to 55 to 76%. They now sit at the band's ends, FIFOs 0 and 1 north of the columns and FIFOs 2 and 3 south of
-them, each beside its own input pins, and only their heads and flags reach the issue register. Two earlier trials
-moved them too. With the same split (run top_grt_4) the clock tree's latest leaf net came 173 ps after the first
-routed top's, because the tree builder's own tree reached the band's corners late. With all four below the columns and
-all scalar ports there (run top_route_2, trials), they drew the counter chain, the configuration and the issue unit
-into the south band's west end, and global route overflowed heavily. The split keeps the pins where they were, so
-nothing else follows them.
+The scalar FIFOs keep their entries in flops behind wide read multiplexers. In the first two routed tops they shared the
+strip beside the macro columns with the vector FIFO logic and the issue register, which filled that part of the strip to
+55 to 76%. They now sit at the band's ends, FIFOs 0 and 1 north of the columns and FIFOs 2 and 3 south of them, each
+beside its own input pins, and only their heads and flags reach the issue register. The two strips' regions also cover
+the macro column whose pins each faces, up to the middle of the 4 um gap between the columns. The resizer puts a hold
+cell or a repair buffer for a macro input at the macro, and the legalizer then takes it to a row of the region it has
+joined. In the first run of the present plan the east strip's region covered both columns, so the hold cells of
+``vin0``'s macro inputs went east of the inner column, their nets crossed both columns twice, and global route kept 29
+overflowed cells over the inner column's southern macro (run top_route_3). Two earlier trials moved them too. With the
+same split (run top_grt_4) the clock tree's latest leaf net came 173 ps after the first routed top's, because the tree
+builder's own tree reached the band's corners late. With all four below the columns and all scalar ports there (run
+top_route_2, trials), they drew the counter chain, the configuration and the issue unit into the south band's west end,
+and global route overflowed heavily. The split keeps the pins where they were, so nothing else follows them.
 
 The issue unit sits in the south band, beside the configuration and the counter chain, because its issue signal
 starts the counter chain's six-level carry in the same cycle. Its links to the FIFOs in the west band are a few
@@ -413,8 +425,8 @@ Top power grid
      - 10 each net
 
 Over each tile row a net's first stripe is 3 um (VDD) or 6 um (VSS) from the row's spine edge and its stripes are spaced
-evenly, (*H* - 9) / (*n* - 1) apart with *n* the smallest count that keeps the spacing at 20 um or less. For *H* =
-75.243 um (*S* = 3) that is five stripes of each net, 16.56 um apart, and the last one lies 3 um (VSS) or 6 um (VDD)
+evenly, (*H* - 9) / (*n* - 1) apart with *n* the smallest count that keeps the spacing at 20 um or less. For the routed
+tile's *H* = 78.84 um that is five stripes of each net, 17.46 um apart, and the last one lies 3 um (VSS) or 6 um (VDD)
 inside the far edge. The spine gets a pair of its own at its centre line, VSS 1.5 um south of it and VDD 1.5 um north,
 since the rows' nearest stripes of one net lie up to 24 um apart across it. In the second routed top, which had no such
 pair, the sign-off's IR run read its worst VSS drop (1.53%) at clock buffers in the spine beside the macro columns.
@@ -423,7 +435,9 @@ spine, so every tile sees the same stripes in its own coordinates. The bands get
 tiles' M5 straps meet the M8 stripes through via stacks, and no other shape of the top lies on M6 or M7 over the tiles.
 Every stack from M5 to M8 has at most three rows of cuts. With the full width of the 1 um stripe, each stack left an M6
 pad 0.99 um tall, over the kit's 0.64 um limit for M6 width, and the sign-off's DRC of the second routed top marked 726
-of them in its sampled windows. Three rows leave a pad 0.21 um tall.
+of them in its sampled windows. Three rows leave a pad 0.21 um tall. The cuts fell to about a fifth, and the sign-off's
+IR run of top_route_3 read 2.31% on VDD and 1.92% on VSS, its mean drop up from 0.67 to 1.07 mV. Up to seven rows keep
+the pad under the limit (0.52 um), at about ten M6 tracks a stack, and that trade is still to be made.
 
 After the grid is built, the flow collects the via stacks that land on each tile's M5 straps, turns them into tile
 coordinates and stops if any tile differs from the others. The points go to ``pcu_tile_power_sources.toml`` in the
@@ -446,8 +460,10 @@ Routing
 -------
 
 The top routes signals on M2 to M7. Over the tiles only M6 (horizontal) and M7 (vertical) are free, less the via stacks
-under the M8 stripes. Each stack blocks about 1 um of M6 at every strap it lands on, which takes 176 of a row's 1,175
-M6 tracks at *S* = 3 and leaves 749 after the router's 0.25 adjustment. The plan expected about 770 wires across the
+under the M8 stripes. Up to the second routed top each stack blocked about 1 um of M6 at every strap it landed on,
+which took 176 of a row's 1,231 M6 tracks. With three rows of cuts a stack blocks 0.21 um, about four tracks, so the
+ten stripes over a row take about 40. The global route keeps 10% of M6 and M7 in reserve and 25% of the lower layers
+(``flow/pcu/global_route.tcl``). The plan expected about 770 wires across the
 middle of a row (512 cross-lane, 128 FIFO slices, 128 result words). The first trial global route found at
 most 171, because the cross-lane links to neighbours meet in the channels and the issue word and result words do not
 cross the rows. The spine is the crowded part instead: it carries the issue word, the configuration bus and
@@ -481,6 +497,22 @@ and puts buffers in front of the sinks of each early leaf net, one a round at th
 20 ps of the latest (``flow/pcu/clock_balance.tcl``). A tile's pin counts with the tile's own insertion to its
 registers, 211 ps at SS, so the tile's registers line up with the top's. The first run put 2,447 buffers in front of
 leaf nets and brought every leaf to within 20 ps of 721 ps.
+
+The first buffer that the balance puts on a leaf net is a BUFx12f in front of its sinks, and every later one goes in
+front of that buffer. When each new BUFx4 went in front of the sinks, the last one drove up to 45 flops, and the
+flops' clock transitions reached 148 ps at SS after the tree (run top_route_3, first run). With the BUFx12f the worst is
+77 ps at SS, and 53 of the 6,556 ``clk`` flops lie over 60 ps. The sign-off holds every clock pin to 60 ps at TT.
+
+The tree that the floorplan needs is much shallower than the tree builder's. The clock pin stands in the middle of the
+south edge, and the tiles' clock pins in the middle of each tile's spine edge, at most 277 um from it (153 um along the
+spine and 124 um up to it). A trunk repeated every 100 um on M5 and M6 costs about 37 ps per 100 um at SS (a BUFx12f
+and 100 um of wire at 19 ohm/um and 0.17 fF/um), so the tile pins need about 110 ps plus the root buffer, about
+140 ps. The tile adds its own 211 ps, so the top's flops and the FIFO macros must see the edge at about 350 ps. The
+farthest of them, in the band's north-west corner, lies 417 um from the clock pin, about 155 ps of trunk plus a clock
+gate and a leaf net, so every branch of the top needs delay added, not taken away. The tree builder's tree puts the
+leaf balance's target at 680 to 740 ps (runs top_route_2 and top_route_3), about twice what the floorplan needs, and
+its depth is what the 5% derates multiply. A trunk of our own from the clock pin up to the spine and along it, with
+taps for the tile pins, the macro columns and the bands, is not built yet.
 
 The ``axi_clk`` tree has about 100 flops and came out 491 ps before ``clk``. Buffers at its root, added one at a time,
 bring its flops' mean arrival within 25 ps of the ``clk`` flops' (32 buffers in the first run).

@@ -31,3 +31,7 @@ top_grt_4,2026-12-25,d9104c1,pcu,global route,45.5,,,1685,,,,trial stopped at it
 top_cts_4,2026-12-25,303915f,pcu,global route,,,,20000,,,,trial: all scalar FIFOs below the macro columns; counter chain/config/issue drawn west; 3972 balance buffers (latest leaf 795.1 ps spans the north/east band corner); stopped at global route iteration 5 (10000 H + 10000 V listed)
 top_grt_5,2026-12-25,b7ebfd3,pcu,global route,-290.6,-66596.3,-220.2,0,,,,top_route_2's global route: 4908/968/128/2 at 5/10/15/20; no overflow after 21; 1343 balance buffers (99% target 677.7 ps); 6331 hold cells; 4745 slew/cap pins; global route parasitics
 top_route_2,2026-12-25,b7ebfd3,pcu,route,-399.7,-145400,-246.8,0,12238,6652.9,50099,3 router passes (34074/12567/12238); whole sign-off: 20 passed; IR VSS 1.53% (VDD pass); 2863 slew pins; 585 LVS shorts; scan shift 16 chains pass
+top_grt_6,2026-12-25,b2f796b,pcu,global route,,,,36,,,,first run of the redesigned west band (build/top_j): 2958/427/70/56 at 5/10/15/20; failed GRT-0116 with 36 overflowed cells; 29 over the inner column's south macro from vin0 hold cells legalized east of the columns; balance target 736.3 ps; 7490 hold cells
+top_grt_7,2026-12-25,b2f796b,pcu,global route,,,,,,,,clock trial (build/top_k): set_max_transition 60 -clock_path and CTS_BUF_DISTANCE 50; target 702.8 ps; flop clock transitions unchanged; failed GRT-0116 over the same macro
+top_route_3,2026-12-25,ff8f30f,pcu,route,-370.2,-194700,-212.8,0,2,6781.8,42113,redesigned west band (build/top_l): GRT 0 overflow in 30:41; router 22280/4356/3168/165/30/2 in six passes; whole sign-off 22 passed; DRC and LVS pass; IR 2.31% VDD 1.92% VSS; 2501 slew pins; clock slew 128.4 ps TT
+top_grt_8,2026-12-25,03b7b27,pcu,global route,-224.5,,-105.2,0,,,,tree nets split at 100 um and a buffer at each tile clock pin (build/top_m): balance target 658.0 ps; flops 665.3 to 803.2 ps with GRT parasitics; 3990 slew or load pins
