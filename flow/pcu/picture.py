@@ -7,6 +7,16 @@ import pya
 WIDTH, HEIGHT = 1600, 900
 
 
+def show_layer(view, source, colour, solid=True, width=1):
+    node = pya.LayerPropertiesNode()
+    node.source = source
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0 if solid else 1
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+
+
 # Kinds of instance by master name, and their colours; the first match wins, and fill, tap, decap and via cells are
 # left out
 KINDS = [("pcu_tile", 0xd0d0d0), ("fakeregfile", 0x404040), ("HB", 0xf28e2b), ("ICG", 0xe15759), ("SDF", 0x4e79a7),
@@ -56,19 +66,8 @@ def demand_picture(csv_path, out_path, layer_names):
     view.set_config("text-color", "#000000")
     view.clear_layers()
     for index, (_, colour) in enumerate(SHADES):
-        node = pya.LayerPropertiesNode()
-        node.source = "%d/0" % (10 + index)
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = 0
-        view.insert_layer(view.end_layers(), node)
-    node = pya.LayerPropertiesNode()
-    node.source = "1/0"
-    node.fill_color = 0x000000
-    node.frame_color = 0x000000
-    node.dither_pattern = 1
-    node.width = 2
-    view.insert_layer(view.end_layers(), node)
+        show_layer(view, "%d/0" % (10 + index), colour)
+    show_layer(view, "1/0", 0x000000, solid=False, width=2)
     node = pya.LayerPropertiesNode()
     node.source = "2/0"
     view.insert_layer(view.end_layers(), node)
@@ -130,17 +129,8 @@ def placed_cells_picture(def_path, lef_paths, out_path):
     view.set_config("grid-visible", "false")
     view.clear_layers()
     for index, (_, colour) in enumerate(KINDS):
-        node = pya.LayerPropertiesNode()
-        node.source = "%d/0" % (index + 1)
-        node.fill_color = colour
-        node.frame_color = colour
-        node.dither_pattern = 0
-        view.insert_layer(view.end_layers(), node)
-    node = pya.LayerPropertiesNode()
-    node.source = "100/0"
-    node.frame_color = 0x000000
-    node.dither_pattern = 1
-    view.insert_layer(view.end_layers(), node)
+        show_layer(view, "%d/0" % (index + 1), colour)
+    show_layer(view, "100/0", 0x000000, solid=False)
     view.max_hier()
     view.zoom_fit()
     view.save_image(out_path, WIDTH, HEIGHT)
