@@ -150,7 +150,8 @@ a failing case. The status is that of run top_route_3 (its second run, ``build/t
      - High
      - A tree branch of its own for the band's ends, or leaves later than the balance target left as they are.
      - Open. The leaf balance aims at 696.6 ps and leaves three leaf nets later, at 717.2, 750.0 and 791.7 ps (736.3 ps
-       and two later leaf nets, of the scalar FIFOs, in the first run). A tree designed from the floorplan, which needs
+       and two later leaf nets, of the scalar FIFOs, in the first run). With the tree's long nets split (run
+       top_route_4) it aims at 658.0 ps and leaves one leaf net later, at 704.8 ps. A tree designed from the floorplan, which needs
        about 350 ps (Flensburg-PCU floorplan, Top clock tree), is still to come.
    * - DR-15
      - The north scalar FIFOs' flags reach the issue unit in the south band over about 155 um instead of 85 um, about

@@ -503,6 +503,14 @@ front of that buffer. When each new BUFx4 went in front of the sinks, the last o
 flops' clock transitions reached 148 ps at SS after the tree (run top_route_3, first run). With the BUFx12f the worst is
 77 ps at SS, and 53 of the 6,556 ``clk`` flops lie over 60 ps. The sign-off holds every clock pin to 60 ps at TT.
 
+Global route takes the tree's nets where the spine is crowded, and a long net's delay then grows most. In run
+top_route_3 one balance buffer drove the clock pins of tiles 0, 1, 6 and 7, and global route took its net of 103 um
+half-perimeter through the north band (389 um), so those tiles' pins came 310 ps later than at the tree step. A BUFx24
+that drove 13 leaf buffers of the west band over 361 um came out 171 ps later. So the flow splits every tree net
+longer than 100 um before the leaf balance, and gives every tile's clock pin a buffer of its own at the pin. With
+global route parasitics the flops then spread over 138 ps instead of 273 ps, and the tiles' registers come 54 ps after
+the top's flops instead of 115 ps (run top_route_4).
+
 The tree that the floorplan needs is much shallower than the tree builder's. The clock pin stands in the middle of the
 south edge, and the tiles' clock pins in the middle of each tile's spine edge, at most 277 um from it (153 um along the
 spine and 124 um up to it). A trunk repeated every 100 um on M5 and M6 costs about 37 ps per 100 um at SS (a BUFx12f

@@ -35,3 +35,4 @@ top_grt_6,2026-12-25,b2f796b,pcu,global route,,,,36,,,,first run of the redesign
 top_grt_7,2026-12-25,b2f796b,pcu,global route,,,,,,,,clock trial (build/top_k): set_max_transition 60 -clock_path and CTS_BUF_DISTANCE 50; target 702.8 ps; flop clock transitions unchanged; failed GRT-0116 over the same macro
 top_route_3,2026-12-25,ff8f30f,pcu,route,-370.2,-194700,-212.8,0,2,6781.8,42113,redesigned west band (build/top_l): GRT 0 overflow in 30:41; router 22280/4356/3168/165/30/2 in six passes; whole sign-off 22 passed; DRC and LVS pass; IR 2.31% VDD 1.92% VSS; 2501 slew pins; clock slew 128.4 ps TT
 top_grt_8,2026-12-25,03b7b27,pcu,global route,-224.5,,-105.2,0,,,,tree nets split at 100 um and a buffer at each tile clock pin (build/top_m): balance target 658.0 ps; flops 665.3 to 803.2 ps with GRT parasitics; 3990 slew or load pins
+top_route_4,2026-12-25,03b7b27,pcu,route,-257.4,-42600,-126.0,0,0,6793.0,42157,tree nets split at 100 um and a buffer at each tile clock pin (build/top_m): router 21923 to 0 in nine passes (58:30); whole sign-off 24 passed; routing DRC LVS pass; IR 2.30% VDD 1.94% VSS; port skew 72.4 ps; clock slew 128.8 ps TT; 2412 slew pins
