@@ -167,6 +167,23 @@ corners and the tile's hold-buffer share (4.78%) pass.
 
    SCAN SHIFT PASS pcu: 16 chains, 31960 of 31960 scan flops, 1154 s
 
+ECO stage, tried
+----------------
+
+The ECO stage's repair was run on this run's final database in a scratch work folder, with the steps after the
+legalization left out::
+
+   worst slack max -257.4 / min -126.0                        (before, as the sign-off read them)
+   [INFO RSZ-0034] Found 1281 slew violations.   [INFO RSZ-0038] Inserted 928 buffers in 1281 nets.
+   setup repair   final ... 0.237 ... u_sout0/gen_entry\[13\].entry_gate/icg/ENA
+   hold repair    final ... -7.144 ... u_tile6/scan_in[1]        [WARNING RSZ-0064]
+   [ERROR DPL-0017] cannot place instance clkbuf_2_0__f_u_sout1\/gen_entry\[0\].entry_clk.
+
+With the placement parasitics of the new cells the repair would meet setup and the slew limit and leave 7.1 ps of
+hold. The legalization then failed: with every unchanged cell locked, a resized clock buffer in the east band found no
+free site within reach. The stage needs the cells near each change left free, and its incremental global route
+still has to be shown to finish.
+
 What was not done
 -----------------
 
