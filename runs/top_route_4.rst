@@ -167,6 +167,11 @@ corners and the tile's hold-buffer share (4.78%) pass.
 
    SCAN SHIFT PASS pcu: 16 chains, 31960 of 31960 scan flops, 1154 s
 
+``make handoff HANDOFF_RUN=top_route_4 -j3`` wrote the 18 hand-off views of both levels from this run's and the tile's
+final databases in 2:39 and read them back together at both corners and modes::
+
+   handoff: 18 views of run top_route_4 listed in build/handoff/views.csv
+
 ECO stage, tried
 ----------------
 
