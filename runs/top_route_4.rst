@@ -186,8 +186,10 @@ legalization left out::
 
 With the placement parasitics of the new cells the repair would meet setup and the slew limit and leave 7.1 ps of
 hold. The legalization then failed: with every unchanged cell locked, a resized clock buffer in the east band found no
-free site within reach. The stage needs the cells near each change left free, and its incremental global route
-still has to be shown to finish.
+free site within reach. A second try left every cell within about 5 um of the 3,455 changed cells free (8,438 cells
+locked). Legalization then succeeded, but 18,579 nets had to be routed again, and the incremental global route had not
+ended when the try was stopped after 40 minutes. So the ECO is still not a working stage: its changes reach too many
+nets, and the incremental global route of this top is as slow as a full one.
 
 What was not done
 -----------------
