@@ -3,7 +3,6 @@
 TOP_WORK := $(BUILD)/pcu
 TOP_CONFIG := flow/pcu/config.mk
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pcu/base
-TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/pcu/eco
 TOP_STAMPS := $(TOP_WORK)/stamps
 TILE_ABSTRACT ?= $(BUILD)/pcu_tile/abstract
 
@@ -32,10 +31,10 @@ TOP_TRIAL_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/pre_clock.tcl flow/pcu/bands.tcl flow/pcu/legalize.tcl flow/pcu/clock_balance.tcl flow/pcu/clock.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl flow/pcu/legalize.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
-TOP_FINAL_INPUTS = $(TOP_STAMPS)/route.sha256 flow/pcu/final.tcl $(TILE_GDS)
+TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 flow/pcu/final.tcl $(TILE_GDS)
 TILE_GDS ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.gds
 
-.PHONY: top-synth top-floorplan top-place top-trial-grt top-cts top-grt top-route top-final top-eco top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-trial-grt top-cts top-grt top-route top-final top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -44,9 +43,9 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-trial-grt: $(TOP_RESULTS)/5_1_trial_grt.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_2_route.odb
+top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/%.sha256: FORCE
 	@mkdir -p $(@D)
@@ -91,38 +90,34 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 	$(TOP_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/report_grt.tcl) RUN_LOG_NAME_STEM=5_1_grt_report
 
-# Detailed route and filler
+# Detailed route
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb
 # TOP_DRT_END_ITERATION is the last pass the router makes, counted from 0; it stops earlier once it is clean. With the
 # redesigned west band the router went from 22,280 violations after its first pass to 2 after its sixth, in 58
 # minutes at 12 threads (runs/top_route_3.rst). The antenna repair after detailed route, which routes again, is
 # skipped: the kit has no antenna rules, as the sign-off's antenna check says.
 TOP_DRT_END_ITERATION ?= 9
+$(TOP_RESULTS)/5_2_route.odb: TOP_CORES = 12
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+
+# ECO on the routed top, then filler
+# Repair slews, loads, setup and hold with the routed top's extracted parasitics, route the changed nets again and
+# fill. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0.
+TOP_ECO_DRT_END_ITERATION ?= 9
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256 flow/pcu/eco.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
+$(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
 $(TOP_RESULTS)/5_route.odb: TOP_CORES = 12
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sha256
-	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
+	  ECO_GUIDES=$(abspath $(TOP_RESULTS))/route.guide ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION)
+	$(TOP_ORFS) do-5_route do-5_route.sdc
 
 # Final database, netlist, parasitics and GDS with the tile's layout merged
 $(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.sha256
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
-
-# ECO on the routed top
-# Repair with the final database's extracted parasitics, route the changed nets again, and write the final database,
-# parasitics and GDS of the flow variant eco. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0.
-TOP_ECO_DRT_END_ITERATION ?= 4
-$(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/6_final.gds
-TOP_ECO_INPUTS = $(TOP_STAMPS)/final.sha256 flow/pcu/eco.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
-$(TOP_ECO_RESULTS)/6_final.gds: TOP_CORES = 12
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco.sha256
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_eco_in.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/5_eco_in.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION)
-	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 top-clean:
 	rm -rf $(TOP_WORK)

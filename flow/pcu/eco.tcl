@@ -1,20 +1,40 @@
 # ECO on the routed top: repair slews, loads, setup and hold with the extracted parasitics, then route the changed nets
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_in.odb 5_eco_in.sdc
+load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] legalize.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition 320 [current_design]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
+
+# Parasitics of the routed top, extracted as the final stage does
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_eco_in.spef
+read_spef $::env(RESULTS_DIR)/5_3_eco_in.spef
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Cells and their places before the repair
+# The clock trees stay as built: a resized clock buffer or clock gate changes the balance, and with every unchanged
+# cell locked a larger one found no free site in the east band (DPL-0017 on the fourth routed top).
 set block [ord::get_db_block]
+set clock_cells 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            $inst setDoNotTouch 1
+            incr clock_cells
+            break
+        }
+    }
+}
+utl::info FLW 931 "eco: $clock_cells clock tree cells kept as they are"
+
+# Cells and their places before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -23,13 +43,20 @@ foreach inst [$block getInsts] {
 puts "\n=== Before the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_before.rpt
 
+# The global router starts from the routed top's guides. Without them its incremental mode holds no route at all and
+# routes every net of the top again once the repair adds a net: on the fourth routed top that had not ended after
+# 40 minutes. With them, a probe that moved 259 cells rerouted 41 nets in about a second.
 remove_fillers
+read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 10
+puts "\n=== After the repair, new nets on placement parasitics"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Only new and resized cells move: every other cell is locked through legalization. Without that the legalizer
 # shifted thousands of cells, and half the top's nets had to be routed again.
@@ -48,11 +75,13 @@ check_placement -verbose
 
 # Every net that touches a new, moved or resized cell is routed again
 set touched [dict create]
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
         continue
     }
+    incr changed
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
@@ -62,17 +91,23 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-utl::info FLW 930 "eco: [dict size $touched] nets to route again"
-# With its default 30 rounds against congestion, the incremental route of 10,662 nets on the second routed top had not
-# ended after 45 minutes. Overflow left here is the detailed router's to clear.
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::info FLW 930 "eco: $changed new, moved or resized cells, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
-    -verbose 1
+# The router's settings are the route stage's
+set router_args {}
+append_env_var router_args dbProcessNode -db_process_node 1
+append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var router_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
+    {*}$router_args -verbose 1
+if {![design_is_routed]} {
+    error "eco: the top has unrouted nets after the ECO's detailed route"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
