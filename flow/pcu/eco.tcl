@@ -8,7 +8,9 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 set_max_transition 320 [current_design]
 
-# Parasitics of the routed top, extracted as the final stage does
+# Parasitics of the routed top, extracted as the final stage does. Nets that the repair makes or changes get the
+# placement estimate.
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_eco_in.spef
@@ -16,12 +18,19 @@ read_spef $::env(RESULTS_DIR)/5_3_eco_in.spef
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# The clock trees stay as built: a resized clock buffer or clock gate changes the balance, and with every unchanged
-# cell locked a larger one found no free site in the east band (DPL-0017 on the fourth routed top).
+# The clock trees' buffers and inverters stay as built: a resized one changes the balance, and with every unchanged
+# cell locked a larger one found no free site in the east band (DPL-0017 on the fourth routed top). The clock gates
+# stay open to the repair, since the resizer cannot buffer a net that reaches a pin of an untouchable cell.
 set block [ord::get_db_block]
 set clock_cells 0
+set buffer_like [dict create]
+foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        dict set buffer_like [get_property $cell name] 1
+    }
+}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { continue }
+    if {![dict exists $buffer_like [[$inst getMaster] getName]]} { continue }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} { continue }
         set net [$iterm getNet]
@@ -32,7 +41,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-utl::info FLW 931 "eco: $clock_cells clock tree cells kept as they are"
+utl::info FLW 931 "eco: $clock_cells clock tree buffers and inverters kept as they are"
 
 # Cells and their places before the repair
 set before [dict create]
