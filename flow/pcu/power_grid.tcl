@@ -11,6 +11,17 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
+# The rows of the strip east of the macro columns start 0.6 um east of the nearest pair, which lies in the columns'
+# halo and so meets no rail. The strip's first cells, the clock leaf and balance buffers among them, drew their
+# current about 3.7 um along the rails, and the fourth routed top dropped most there (2.30% on VDD at
+# clkbuf_leaf_4_clk, 33.6 um). A pair of its own just inside the rows' west end feeds them. The two straps stand
+# 0.15 um apart: at the pair's usual 0.072 um the second one was not drawn.
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set strip_start [expr {[lindex [fifo_origin 1 0] 0] + $::fifo_width + $::macro_halo}]
+foreach {net x} [list VDD [expr {$strip_start + 0.25}] VSS [expr {$strip_start + 0.52}]] {
+    add_pdn_stripe -grid top -layer M5 -width 0.12 -offset [expr {$x - $core_x}] -pitch $::die_width \
+        -number_of_straps 1 -nets $net
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
@@ -74,9 +85,12 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5
 
 # Connections above the rails
 # The cut pitches keep the kit's via spacing rules on V6 and V8, which pdngen's default arrays break. A stack from M5
-# to a 1 um M8 stripe left an M6 pad 0.99 um tall, over the kit's 0.64 um limit for M6, and three rows of cuts leave
-# 0.21 um, which also frees M6 tracks under the stripes.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 3
+# to a 1 um M8 stripe left an M6 pad 0.99 um tall, over the kit's 0.64 um limit for M6. Seven rows of cuts leave a pad
+# of about 0.52 um in the bands and channels, where the stacks carry the cells' whole current; three rows (0.21 um)
+# raised the mean drop on VDD from 0.67 to 1.07 mV (runs/top_route_4.rst). Over the tiles and the FIFO macros the
+# stacks keep three rows, so that the M6 tracks across the macro columns stay free and the tile's landings stay as
+# they are.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
