@@ -57,6 +57,9 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5
 # The global router starts from the routed top's guides. Without them its incremental mode holds no route at all and
 # routes every net of the top again once the repair adds a net: on the fourth routed top that had not ended after
 # 40 minutes. With them, a probe that moved 259 cells rerouted 41 nets in about a second.
+# Resizing keeps each cell's footprint, so that only new cells need a site: with every unchanged cell locked, a
+# resized flop in the east band found none (DPL-0017 on the fourth routed top).
+set ::env(MATCH_CELL_FOOTPRINT) 1
 remove_fillers
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
