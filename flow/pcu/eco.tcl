@@ -57,9 +57,6 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5
 # The global router starts from the routed top's guides. Without them its incremental mode holds no route at all and
 # routes every net of the top again once the repair adds a net: on the fourth routed top that had not ended after
 # 40 minutes. With them, a probe that moved 259 cells rerouted 41 nets in about a second.
-# Resizing keeps each cell's footprint, so that only new cells need a site: with every unchanged cell locked, a
-# resized flop in the east band found none (DPL-0017 on the fourth routed top).
-set ::env(MATCH_CELL_FOOTPRINT) 1
 remove_fillers
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
@@ -70,11 +67,11 @@ puts "\n=== After the repair, new nets on placement parasitics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Only new and resized cells move, and the cells beside a resized one within 3 um in its own row and the rows next to
-# it, which make room for it: every other cell is locked through legalization. The platform's cells have no footprints to keep,
-# so a resized flop can grow, and with all of its neighbours locked one in the east band found no site (DPL-0017).
-# With every cell near a change free, the legalizer shifted thousands of cells, and 18,579 nets had to be routed
-# again (runs/top_route_4.rst).
+# Only new and resized cells move, and the cells within 3 um of a resized one in its own row and the rows next to it,
+# which make room for it: every other cell is locked through legalization. A resized cell can grow, since the
+# platform's cells give no footprint for the resizer to keep (with -match_cell_footprint a flop in the east band still
+# grew), and with all of its neighbours locked it found no site (DPL-0017). With every cell within 5 um of a change
+# free, the legalizer shifted thousands of cells, and 18,579 nets had to be routed again (runs/top_route_4.rst).
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 set room [ord::microns_to_dbu 3.0]
