@@ -412,7 +412,8 @@ Top power grid
      - 0.018
      - 0.54 each net
    * - M5
-     - Straps in the bands and channels, and over the FIFO macros to reach their M4 pins
+     - Straps in the bands and channels, over the FIFO macros to reach their M4 pins, and one pair at the west end
+       of the rows east of the macro columns
      - 0.12
      - 4.32 (2.16 over the macros)
    * - M8
@@ -433,11 +434,43 @@ pair, the sign-off's IR run read its worst VSS drop (1.53%) at clock buffers in 
 Every tile gets 145 via stack landings on its 29 straps. The south row takes the mirror image of the north row about the
 spine, so every tile sees the same stripes in its own coordinates. The bands get stripe pairs at the same spacing. The
 tiles' M5 straps meet the M8 stripes through via stacks, and no other shape of the top lies on M6 or M7 over the tiles.
-Every stack from M5 to M8 has at most three rows of cuts. With the full width of the 1 um stripe, each stack left an M6
+Every stack from M5 to M8 is limited in its rows of cuts. With the full width of the 1 um stripe, each stack left an M6
 pad 0.99 um tall, over the kit's 0.64 um limit for M6 width, and the sign-off's DRC of the second routed top marked 726
 of them in its sampled windows. Three rows leave a pad 0.21 um tall. The cuts fell to about a fifth, and the sign-off's
-IR run of top_route_3 read 2.31% on VDD and 1.92% on VSS, its mean drop up from 0.67 to 1.07 mV. Up to seven rows keep
-the pad under the limit (0.52 um), at about ten M6 tracks a stack, and that trade is still to be made.
+IR run of top_route_3 read 2.31% on VDD and 1.92% on VSS, its mean drop up from 0.67 to 1.07 mV (top_route_4 read
+2.30% and 1.94%). The stacks over the tiles and the FIFO macros keep three rows: the tiles' landings stay as they are,
+and the M6 tracks across the macro columns stay free. The top grid's own stacks in the bands and channels have seven
+rows, whose pads are 0.522 um tall (read from the floorplan database of top_route_5), under the limit.
+
+The worst drop of top_route_4 lay at the west end of the rows east of the inner macro column, at the clock leaf buffer
+``clkbuf_leaf_4_clk`` (33.6 um). Those rows start at x = 32.72 um, at the edge of the column's halo, and the nearest
+strap pair (about x = 32.0 um) lies in the halo, where it meets no rail. The first cells of each row, clock leaf and
+balance buffers among them, drew their current about 3.7 um along the 18 nm rails to the next pair. The grid now has a
+pair of its own just inside the rows' west end, VDD at 32.97 um and VSS at 33.24 um, over the whole height of the die.
+The two straps stand 0.15 um apart, since at the pair's usual 0.072 um the second strap was not drawn.
+
+We judged the two changes on the routed database of top_route_4, with its grid taken up and drawn again and a static
+drop computed by the flow's solver from the slow corner's power at an input activity of 0.2 and 0.63 V. That is a
+relative measure, not the sign-off's, which read 16.1 mV on VDD for the same database where this one read 12.8 mV:
+
+.. list-table:: Worst static drop, VDD and VSS, on the routed database of top_route_4
+   :header-rows: 1
+
+   * - Grid
+     - VDD (mV)
+     - VSS (mV)
+   * - As routed (three rows everywhere)
+     - 12.8
+     - 10.9
+   * - Seven rows in the bands and channels
+     - 11.3
+     - 9.6
+   * - Seven rows and the pair at the rows' west end
+     - 6.9
+     - 6.1
+
+With both, the worst VDD point moves to the FIFO macros of the inner column and the worst VSS point stays in the strip,
+at clock buffers at 186.8 um. The sign-off's figures for the new grid are those of top_route_5.
 
 After the grid is built, the flow collects the via stacks that land on each tile's M5 straps, turns them into tile
 coordinates and stops if any tile differs from the others. The points go to ``pcu_tile_power_sources.toml`` in the

@@ -67,46 +67,11 @@ puts "\n=== After the repair, new nets on placement parasitics"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Only new and resized cells move, and the cells within 3 um of a resized one in its own row and the rows next to it,
-# which make room for it: every other cell is locked through legalization. A resized cell can grow, since the
-# platform's cells give no footprint for the resizer to keep (with -match_cell_footprint a flop in the east band still
-# grew), and with all of its neighbours locked it found no site (DPL-0017). With every cell within 5 um of a change
-# free, the legalizer shifted thousands of cells, and 18,579 nets had to be routed again (runs/top_route_4.rst).
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set room [ord::microns_to_dbu 3.0]
-set grown [dict create]
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { continue }
-    if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} { continue }
-    incr resized
-    set box [$inst getBBox]
-    foreach dy [list -$row_height 0 $row_height] {
-        dict lappend grown [expr {[$box yMin] + $dy}] [list [expr {[$box xMin] - $room}] [expr {[$box xMax] + $room}]]
-    }
-}
-set locked {}
-set freed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} { continue }
-    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} { continue }
-    set box [$inst getBBox]
-    set near 0
-    if {[dict exists $grown [$box yMin]]} {
-        foreach span [dict get $grown [$box yMin]] {
-            if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} { set near 1; break }
-        }
-    }
-    if {$near} { incr freed; continue }
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-utl::info FLW 932 "eco: [llength $locked] cells locked, $freed cells beside the $resized resized ones left free"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+# Legalization moves only cells that are not legal where they stand, and those that must make room for them. With
+# every unchanged cell locked, a resized flop in the east band found no site (DPL-0017 on the fourth routed top), and
+# with only the cells within 3 um of a resized one left free an unchanged flop beside it found none either. On the
+# fourth routed top this moved 11,904 cells of the routed top up to 72 um, and the half-perimeter wire length grew 16%.
+detailed_placement -incremental
 check_placement -verbose
 
 # Every net that touches a new, moved or resized cell is routed again
