@@ -93,7 +93,10 @@ dict for {name net} $touched {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 930 "eco: $changed new, moved or resized cells, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental route of the fourth routed top's 20,428 touched nets was still in its maze rounds against congestion
+# after 40 minutes, so it gets five rounds, and overflow left after them is the detailed router's to clear.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The router's settings are the route stage's
 set router_args {}
