@@ -29,7 +29,8 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 \
 	bands.tcl pre_detail_place.tcl report_paths.tcl)
 TOP_TRIAL_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/pre_clock.tcl flow/pcu/bands.tcl flow/pcu/legalize.tcl flow/pcu/clock_balance.tcl flow/pcu/clock.tcl
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl flow/pcu/legalize.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl \
+	flow/pcu/grt_repair.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 flow/pcu/final.tcl $(TILE_GDS)
 TILE_GDS ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.gds
@@ -81,13 +82,17 @@ $(TOP_STAMPS)/cts.sha256: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(TOP_ORFS) do-cts
 
-# Global route
-# Without the flow's repair after global route: on the top it put 2,949 slew buffers on routes over the tiles, the
-# legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended after
-# an hour (runs/top_grt_3.rst). The slews it found stand in signoff/pending.
+# Global route, repair and global route again
+# The flow's own repair after global route is skipped: on the top it put 2,949 slew buffers on routes over the tiles,
+# the legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended
+# after an hour (runs/top_grt_3.rst). flow/pcu/grt_repair.tcl repairs with the global route's parasitics instead,
+# legalizes incrementally and routes the whole top again.
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
+	rm -f $@
 	$(TOP_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	mv $@ $(TOP_RESULTS)/5_1_0_grt.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/grt_repair.tcl) RUN_LOG_NAME_STEM=5_1_grt_repair
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/report_grt.tcl) RUN_LOG_NAME_STEM=5_1_grt_report
 
 # Detailed route
