@@ -29,8 +29,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 \
 	bands.tcl pre_detail_place.tcl report_paths.tcl)
 TOP_TRIAL_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/pre_clock.tcl flow/pcu/bands.tcl flow/pcu/legalize.tcl flow/pcu/clock_balance.tcl flow/pcu/clock.tcl
-TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl \
-	flow/pcu/grt_repair.tcl
+TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
 TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 flow/pcu/final.tcl $(TILE_GDS)
 TILE_GDS ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.gds
@@ -82,17 +81,24 @@ $(TOP_STAMPS)/cts.sha256: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 	$(TOP_ORFS) do-cts
 
-# Global route, repair and global route again
+# Global route, with an optional repair and global route again
 # The flow's own repair after global route is skipped: on the top it put 2,949 slew buffers on routes over the tiles,
 # the legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended
-# after an hour (runs/top_grt_3.rst). flow/pcu/grt_repair.tcl repairs with the global route's parasitics instead,
-# legalizes incrementally and routes the whole top again.
+# after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1, flow/pcu/grt_repair.tcl repairs with the global route's
+# parasitics instead, legalizes incrementally and routes the whole top again. It is off by default until a routed top
+# has been signed off with it (runs/top_route_5.rst).
+TOP_GRT_REPAIR ?= 0
+ifeq ($(TOP_GRT_REPAIR),1)
+TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl
+endif
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
 	rm -f $@
 	$(TOP_ORFS) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+ifeq ($(TOP_GRT_REPAIR),1)
 	mv $@ $(TOP_RESULTS)/5_1_0_grt.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/grt_repair.tcl) RUN_LOG_NAME_STEM=5_1_grt_repair
+endif
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/report_grt.tcl) RUN_LOG_NAME_STEM=5_1_grt_report
 
 # Detailed route
@@ -106,16 +112,26 @@ $(TOP_RESULTS)/5_2_route.odb: TOP_CORES = 12
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
 
-# ECO on the routed top, then filler
-# Repair slews, loads, setup and hold with the routed top's extracted parasitics, route the changed nets again and
-# fill. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0.
+# Filler, after an optional ECO on the routed top
+# With TOP_ECO=1, flow/pcu/eco.tcl repairs slews, loads, setup and hold with the routed top's extracted parasitics,
+# routes the changed nets again and fills. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. It is
+# off by default: on the routed tops of top_route_4 and top_route_5 its incremental global route of about 20,000
+# touched nets was still in its rounds against congestion after an hour (runs/top_route_5.rst).
+TOP_ECO ?= 0
 TOP_ECO_DRT_END_ITERATION ?= 9
-TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256 flow/pcu/eco.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
+TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
+ifeq ($(TOP_ECO),1)
+TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
+endif
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
 $(TOP_RESULTS)/5_route.odb: TOP_CORES = 12
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
+ifeq ($(TOP_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
 	  ECO_GUIDES=$(abspath $(TOP_RESULTS))/route.guide ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION)
+else
+	$(TOP_ORFS) do-5_3_fillcell
+endif
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 
 # Final database, netlist, parasitics and GDS with the tile's layout merged
