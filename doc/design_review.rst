@@ -164,9 +164,10 @@ a failing case. The status is that of run top_route_3 (its second run, ``build/t
        figure for the new grid exists yet.
      - Medium
      - Rerun the sign-off's IR on the new grid. The M6 limit of 0.64 um allows up to seven rows where IR needs them.
-     - Confirmed and open. The sign-off's IR run reads 2.31% on VDD and 1.92% on VSS (1.19% and 1.53% before), and
-       the mean drop on VDD rose from 0.67 to 1.07 mV. The worst lies at a clock leaf buffer beside the inner column's
-       halo.
+     - Confirmed, then fixed. The sign-off's IR run read 2.31% on VDD and 1.92% on VSS (1.19% and 1.53% before), and
+       the mean drop on VDD rose from 0.67 to 1.07 mV, worst at a clock leaf buffer beside the inner column's halo.
+       The top grid's own stacks now have seven rows (0.522 um pads), and the rows east of the columns got a strap
+       pair at their west end; the sign-off's IR check of ``top_route_5`` passes with 1.27% on VDD and 1.11% on VSS.
    * - DR-17
      - The die-wide M8 stripes and the spine pair cross the FIFO macros, whose own stripes of the other net lie every
        2 um, which would short VDD to VSS.
