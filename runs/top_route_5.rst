@@ -148,7 +148,8 @@ The hold repair leaves about 7 ps (``RSZ-0064``). What follows the repair did no
   that moved more than 30 um ended in the east band.
 - The incremental global route of the touched nets (20,428 on ``top_route_4``, 21,262 on ``top_route_5``) was still
   in its maze rounds (``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``, read by a debugger)
-  after 95 minutes on ``top_route_4``, with five rounds against congestion allowed, when it was stopped.
+  after about 80 minutes on ``top_route_4`` and 70 minutes on ``top_route_5``, with five rounds against congestion
+  allowed, when each was stopped.
 
 So the stage stays behind ``TOP_ECO=1`` and off by default. The cause is the disturbance: the east band has no room
 for about a thousand new cells without pushing its own cells tens of microns, and the bands' routes then have to be

@@ -94,7 +94,8 @@ dict for {name net} $touched {
 }
 utl::info FLW 930 "eco: $changed new, moved or resized cells, [dict size $touched] nets to route again"
 # The incremental route of the fourth routed top's 20,428 touched nets was still in its maze rounds against congestion
-# after 40 minutes, so it gets five rounds, and overflow left after them is the detailed router's to clear.
+# after 40 minutes, so it gets five rounds, and overflow left after them is the detailed router's to clear. With five
+# rounds it still ran for over an hour on the fourth and fifth routed tops and was stopped (runs/top_route_5.rst).
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
