@@ -126,6 +126,8 @@ set status [catch {
         if {$layer eq "M8"} {
           set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
           if {$centre <= [$box yMin] || $centre >= [$box yMax]} continue
+          # The FIFO macros' own stripes share the tile rows' y range, west of every tile
+          if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
           if {[$shape xMin] > [$box xMin] || [$shape xMax] < [$box xMax]} {
             error "the M8 stripe of $net at y = [microns $centre] um does not cross the whole tile"
           }
@@ -134,6 +136,7 @@ set status [catch {
         } elseif {$layer eq "M9"} {
           set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
           if {$centre <= [$box xMin] || $centre >= [$box xMax]} continue
+          if {[$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} continue
           if {[$shape yMin] > [$box yMin] || [$shape yMax] < [$box yMax]} {
             error "the M9 stripe of $net at x = [microns $centre] um does not cross the whole tile"
           }
