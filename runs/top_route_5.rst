@@ -119,7 +119,11 @@ Own checks
   -239.4 ps (SS, ``top_route_4``: -289.9), shift-mode hold -38.3 ps (SS) and -81.9 ps (FF). Cross-lane hold +46.8 ps
   (FF) and the bank read (+718.8 ps setup, +60.8 ps hold) pass.
 - ``make exit-criteria`` fails 1 row, cross-lane setup -239.4 ps at SS; the other rows pass (hold-buffer share 4.78%).
-- ``make scan-shift-top``, ``make flat-ir`` and ``make handoff HANDOFF_RUN=top_route_5``: see the end of this record.
+- ``make scan-shift-top`` passes: 16 chains, 31,960 of 31,960 scan flops, 1,131 s.
+- ``make flat-ir`` first stopped on the top's floorplan: the FIFO macros' own M8 stripes lie in the tile rows' y range,
+  west of every tile, and the check took them for stripes that fail to cross the tile. With shapes that miss the tile
+  skipped, it passes: 0.469% on VDD and 0.437% on VSS flat under this run's grid (2% shared limit).
+- ``make handoff HANDOFF_RUN=top_route_5`` wrote and read back the 18 views of both levels.
 
 The ECO stage, tried on two routed tops
 ---------------------------------------
