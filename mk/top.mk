@@ -89,7 +89,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # has been signed off with it (runs/top_route_5.rst).
 TOP_GRT_REPAIR ?= 0
 ifeq ($(TOP_GRT_REPAIR),1)
-TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl
+TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl
 endif
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
@@ -121,7 +121,7 @@ TOP_ECO ?= 0
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)
-TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
+TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
 endif
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
 $(TOP_RESULTS)/5_route.odb: TOP_CORES = 12

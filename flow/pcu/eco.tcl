@@ -2,11 +2,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] legalize.tcl]
-
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-set_max_transition 320 [current_design]
+source [file join [file dirname [info script]] repair_common.tcl]
+repair_constraints
 
 # Parasitics of the routed top, extracted as the final stage does. Nets that the repair makes or changes get the
 # placement estimate.
@@ -15,33 +12,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_3_eco_in.spef
 read_spef $::env(RESULTS_DIR)/5_3_eco_in.spef
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_cells
 
-# The clock trees' buffers and inverters stay as built: a resized one changes the balance, and with every unchanged
-# cell locked a larger one found no free site in the east band (DPL-0017 on the fourth routed top). The clock gates
-# stay open to the repair, since the resizer cannot buffer a net that reaches a pin of an untouchable cell.
 set block [ord::get_db_block]
-set clock_cells 0
-set buffer_like [dict create]
-foreach cell [get_lib_cells */*] {
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-        dict set buffer_like [get_property $cell name] 1
-    }
-}
-foreach inst [$block getInsts] {
-    if {![dict exists $buffer_like [[$inst getMaster] getName]]} { continue }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} { continue }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            $inst setDoNotTouch 1
-            incr clock_cells
-            break
-        }
-    }
-}
-utl::info FLW 931 "eco: $clock_cells clock tree buffers and inverters kept as they are"
+utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
 
 # Cells and their places before the repair
 set before [dict create]
@@ -49,9 +23,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-puts "\n=== Before the ECO"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_worst {Before the ECO}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_before.rpt
 
 # The global router starts from the routed top's guides. Without them its incremental mode holds no route at all and
@@ -60,12 +32,8 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5
 remove_fillers
 read_guides $::env(ECO_GUIDES)
 global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 10
-puts "\n=== After the repair, new nets on placement parasitics"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+repair_all
+report_worst {After the repair, new nets on placement parasitics}
 
 # Legalization moves only cells that are not legal where they stand, and those that must make room for them. With
 # every unchanged cell locked, a resized flop in the east band found no site (DPL-0017 on the fourth routed top), and

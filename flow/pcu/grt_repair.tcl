@@ -6,49 +6,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_0_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] global_route.tcl]
-
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
-set_propagated_clock [all_clocks]
-set_max_transition 320 [current_design]
+source [file join [file dirname [info script]] repair_common.tcl]
+repair_constraints
 estimate_parasitics -global_routing
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_cells
 
-# The clock trees' buffers and inverters stay as built
-set block [ord::get_db_block]
-set buffer_like [dict create]
-foreach cell [get_lib_cells */*] {
-    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
-        dict set buffer_like [get_property $cell name] 1
-    }
-}
-set clock_cells 0
-foreach inst [$block getInsts] {
-    if {![dict exists $buffer_like [[$inst getMaster] getName]]} { continue }
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} { continue }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            $inst setDoNotTouch 1
-            incr clock_cells
-            break
-        }
-    }
-}
-utl::info FLW 940 "grt repair: $clock_cells clock tree buffers and inverters kept as they are"
+utl::info FLW 940 "grt repair: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
 
-puts "\n=== Before the repair, global route parasitics"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_worst {Before the repair, global route parasitics}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_repair_before.rpt
 
-repair_design_helper
-repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 10
-puts "\n=== After the repair, new nets on placement parasitics"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+repair_all
+report_worst {After the repair}
 
 detailed_placement -incremental
 check_placement -verbose
@@ -62,9 +31,7 @@ log_cmd pin_access {*}$access_args
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_grt_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 estimate_parasitics -global_routing
-puts "\n=== After the new global route"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_worst {After the new global route}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_repair_after.rpt
 
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -1,0 +1,54 @@
+# Set-up shared by the repair after global route and the ECO on the routed top
+
+# The top's functional constraints with the tree's clock arrivals, the sign-off's transition limit, and the kit's hold
+# delay cells, which the platform's *xp* rule bars
+proc ::repair_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(TOP_SDC)
+    set_propagated_clock [all_clocks]
+    set_max_transition 320 [current_design]
+}
+
+proc ::repair_cells {} {
+    set_dont_use $::env(DONT_USE_CELLS)
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}
+
+# The clock trees' buffers and inverters stay as built: a resized one changes the balance, and with every unchanged
+# cell locked a larger one found no free site in the east band (DPL-0017 on the fourth routed top). The clock gates
+# stay open to the repair, since the resizer cannot buffer a net that reaches a pin of an untouchable cell (RSZ-3006).
+proc ::keep_clock_buffers {} {
+    set buffer_like [dict create]
+    foreach cell [get_lib_cells */*] {
+        if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+            dict set buffer_like [get_property $cell name] 1
+        }
+    }
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $buffer_like [[$inst getMaster] getName]]} { continue }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} { continue }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                $inst setDoNotTouch 1
+                incr kept
+                break
+            }
+        }
+    }
+    return $kept
+}
+
+proc ::report_worst {title} {
+    puts "\n=== $title"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# Slews and loads, then setup, then hold with at most 10% more cells
+proc ::repair_all {} {
+    repair_design_helper
+    repair_timing_helper -setup
+    repair_timing_helper -hold -max_buffer_percent 10
+}
