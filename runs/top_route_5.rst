@@ -104,9 +104,18 @@ Routing, DRC and LVS pass again (0 router violations, 0 DRC markers). What stays
      - 169.16 mW
      - 169.20 mW
 
-Placement and the clock tree repeat the figures of ``top_route_4``; the differences in timing and port skew above were
-not traced. The port skew doubled on 17 registers, the latest ``u_vin1/read_pointer[2]`` at 815.9 ps against a mean
-of 671.8 ps.
+Placement and the clock tree repeat the figures of ``top_route_4``. The port skew doubled on 17 registers, the latest
+``u_vin1/read_pointer[2]`` at 815.9 ps against a mean of 671.8 ps. Its clock path was traced net by net in both routed
+databases (``report_wire_length -detailed_route``): the cells are the same, and the leaf and balance nets route within
+0.3 um of each other, but two upper nets of the tree in the spine took long detours in this run::
+
+   net                       driver at (um)       top_route_4    top_route_5
+   clknet_0_clk_regs         (219.3, 109.6)        95.6 um        205.2 um
+   clknet_2_1_0_clk_regs     (126.4, 127.2)        90.9 um        334.2 um
+
+This is the cause recorded for ``top_route_3`` (``runs/top_route_3.rst``): the routers detour long tree nets out of
+the crowded spine, and which ones differs from run to run. The tree's nets are not routed first or with a rule of
+their own yet. The other differences in timing were not traced.
 
 Own checks
 ----------
