@@ -469,8 +469,9 @@ relative measure, not the sign-off's, which read 16.1 mV on VDD for the same dat
      - 6.9
      - 6.1
 
-With both, the worst VDD point moves to the FIFO macros of the inner column and the worst VSS point stays in the strip,
-at clock buffers at 186.8 um. The sign-off's figures for the new grid are those of top_route_5.
+With both, the worst points move to the FIFO macros: VDD at the inner column, VSS at the outer one. The sign-off's IR
+check of top_route_5, the first routed top with this grid, passes with 1.27% (8.87 mV) on VDD and 1.11% (7.80 mV) on
+VSS, worst at the same macros (``u_vin1/gen_macro[0]`` and ``u_vin0/gen_macro[2]``).
 
 After the grid is built, the flow collects the via stacks that land on each tile's M5 straps, turns them into tile
 coordinates and stops if any tile differs from the others. The points go to ``pcu_tile_power_sources.toml`` in the

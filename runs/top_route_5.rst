@@ -68,6 +68,9 @@ removed, and ``signoff run signoff/pcu.toml --only ir --out build/signoff/pcu_ro
    VDD  Worstcase IR drop: 8.87e-03 V   Percentage drop: 1.27 %     (top_route_4: 2.30 %)
    VSS  Worstcase IR drop: 7.80e-03 V   Percentage drop: 1.11 %     (top_route_4: 1.94 %)
 
+The worst points are now the FIFO macros, ``u_vin1/gen_macro[0]`` on VDD and ``u_vin0/gen_macro[2]`` on VSS (read from
+the run's voltage files); the clock buffers at the strip's row ends no longer lead.
+
 Routing, DRC and LVS pass again (0 router violations, 0 DRC markers). What stays open:
 
 .. list-table::
