@@ -170,3 +170,32 @@ The hold repair leaves about 7 ps (``RSZ-0064``). What follows the repair did no
 So the stage stays behind ``TOP_ECO=1`` and off by default. The cause is the disturbance: the east band has no room
 for about a thousand new cells without pushing its own cells tens of microns, and the bands' routes then have to be
 found again.
+
+Repair after global route, tried at global route
+------------------------------------------------
+
+``flow/pcu/grt_repair.tcl`` (now behind ``TOP_GRT_REPAIR=1``) repairs with the global route's parasitics, legalizes
+incrementally and routes the whole top again. It ran in ``build/top_p`` on this run's flow, rebuilt from the
+floorplan at 12 threads (its clock tree step placed 6,689 hold cells against 6,687 in ``build/top_n``; the difference
+was not traced), with ``make TOP_WORK=build/top_p TOP_CORES=12 top-grt`` at 1f0a467 plus the switch's first form::
+
+   first global route           0 overflow, 26:12
+   before the repair            setup -268.7 ps, hold -88.0 ps, 4,087 pins over the transition or load limit
+   repair_design                2,412 buffers in 1,213 nets, 11 min
+   setup repair                 -10.6 ps left (RSZ-0062), 24 s
+   hold repair                  178 hold cells, hold +15.0 ps, 32 min
+   incremental legalization     HPWL +1%, largest move 80.8 um
+   new global route             0 overflow, 21:05 (20 extra rounds)
+   after (5_1_grt_report.log)   setup -133.6 ps, hold -15.7 ps, TNS -4,976.9 ps, 505 pins over the limits
+
+   clk registers                  6556  min   667.5  mean   729.5  max   794.8
+   tile clock pins + insertion       8  min   684.0  mean   717.6  max   760.2
+   axi_clk registers               100  min   657.5  mean   659.5  max   662.5
+   FIFO macro clock pins            16  min   712.6  mean   739.5  max   760.6
+
+Against this run's global route (setup -217.0 ps, hold -77.6 ps, 4,040 pins) the repair leaves about a third of the
+setup miss, a fifth of the hold miss and an eighth of the pins. The second route takes back most of the repair's
+setup gain (-10.6 to -133.6 ps), since every net, the clock tree's among them, is routed anew. The hold repair is the
+slow step: after each hold cell the resizer updates the global route's parasitics through an incremental route of the
+changed nets (``EstimateParasitics::updateParasitics`` under ``RepairHold::makeHoldDelay``, read by a debugger). The
+detailed route of ``build/top_p`` had not ended when this record was written, so the switch stays off.
