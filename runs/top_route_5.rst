@@ -177,7 +177,7 @@ Repair after global route, tried at global route
 ``flow/pcu/grt_repair.tcl`` (now behind ``TOP_GRT_REPAIR=1``) repairs with the global route's parasitics, legalizes
 incrementally and routes the whole top again. It ran in ``build/top_p`` on this run's flow, rebuilt from the
 floorplan at 12 threads (its clock tree step placed 6,689 hold cells against 6,687 in ``build/top_n``; the difference
-was not traced), with ``make TOP_WORK=build/top_p TOP_CORES=12 top-grt`` at 1f0a467 plus the switch's first form::
+was not traced), with ``make TOP_WORK=build/top_p TOP_CORES=12 top-grt`` at 371c65c, where the repair ran unconditionally::
 
    first global route           0 overflow, 26:12
    before the repair            setup -268.7 ps, hold -88.0 ps, 4,087 pins over the transition or load limit
