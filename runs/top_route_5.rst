@@ -11,7 +11,7 @@ drop of ``top_route_4``, where the sign-off read 2.30% on VDD and 1.94% on VSS a
   33.24 um). The nearest pair of the regular pattern lies in the inner column's halo, where it meets no rail.
 
 The changes were judged on ``top_route_4``'s routed database before the run, with its grid taken up and drawn again
-and a static drop from the flow's solver (``doc/floorplan.rst``, Top power grid): worst VDD 12.8 to 6.9 mV, worst VSS
+and a static drop from the flow's solver (Flensburg-PCU floorplan, Top power grid): worst VDD 12.8 to 6.9 mV, worst VSS
 10.9 to 6.1 mV on that measure.
 
 At that commit the ECO stage stood between detailed route and filler. It did not end (see below), so the filler and
