@@ -109,8 +109,9 @@ Routing, DRC and LVS pass again (0 router violations, 0 DRC markers). What stays
 
 Placement and the clock tree repeat the figures of ``top_route_4``. The port skew doubled on 17 registers, the latest
 ``u_vin1/read_pointer[2]`` at 815.9 ps against a mean of 671.8 ps. Its clock path was traced net by net in both routed
-databases (``report_wire_length -detailed_route``): the cells are the same, and the leaf and balance nets route within
-0.3 um of each other, but two upper nets of the tree in the spine took long detours in this run::
+databases (``report_wire_length -detailed_route``): the cells are the same, the leaf and balance nets route within 0.3 um
+of each other and the net into the leaf buffer within 3.3 um, but two upper nets of the tree in the spine took long
+detours in this run::
 
    net                       driver at (um)       top_route_4    top_route_5
    clknet_0_clk_regs         (219.3, 109.6)        95.6 um        205.2 um
