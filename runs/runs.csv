@@ -39,3 +39,4 @@ top_route_4,2026-12-25,03b7b27,pcu,route,-257.4,-42600,-126.0,0,0,6793.0,42157,t
 top_grt_9,2026-12-25,4ced16c,pcu,global route,-217.0,-22828,-77.6,0,,,,seven-row stacks in the bands and channels and an edge strap pair east of the macro columns (build/top_n): GRT 0 overflow in 25:04; 4040 slew or load pins
 top_route_5,2026-12-26,4ced16c,pcu,route,-290.0,,-98.6,0,0,6792.8,42155,same (build/top_n; filler and final in build/top_n0 without the ECO stage): router 21773 to 0 in eight passes (52:05); whole sign-off 25 passed; routing DRC LVS pass; IR 1.27% VDD 1.11% VSS passes; port skew 144.1 ps; clock slew 119.8 ps TT; 2353 slew pins
 top_grt_10,2026-12-26,371c65c,pcu,global route,-133.6,-4977,-15.7,0,,,,repair after global route and a second whole global route (build/top_p; grt_repair.tcl): before -268.7 / -88.0 and 4087 pins; after 505 pins; hold repair 32 min
+top_route_6_trial,2026-12-26,371c65c,pcu,route,-226.0,,-23.6,0,,,,repair after global route (build/top_p): router 22658 to 0 in six passes (55:48); sign-off only slack electrical clocks: 183 setup endpoints, 67 hold; port skew 60.9 ps; 530 slew pins; DRC LVS IR not run

@@ -198,5 +198,19 @@ Against this run's global route (setup -217.0 ps, hold -77.6 ps, 4,040 pins) the
 setup miss, a fifth of the hold miss and an eighth of the pins. The second route takes back most of the repair's
 setup gain (-10.6 to -133.6 ps), since every net, the clock tree's among them, is routed anew. The hold repair is the
 slow step: after each hold cell the resizer updates the global route's parasitics through an incremental route of the
-changed nets (``EstimateParasitics::updateParasitics`` under ``RepairHold::makeHoldDelay``, read by a debugger). The
-detailed route of ``build/top_p`` had not ended when this record was written, so the switch stays off.
+changed nets (``EstimateParasitics::updateParasitics`` under ``RepairHold::makeHoldDelay``, read by a debugger). 
+The flow's own steps then routed, filled and finished ``build/top_p`` (``do-5_2_route`` at 12 threads with the route
+stage's settings, ``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``): the router went 22,658, 4,706,
+3,522, 153, 8, 0 in six passes, 55:48, peak 26.6 GB. ``signoff run signoff/pcu.toml --only slack,electrical,clocks
+--out build/signoff/pcu_top_p_partial`` on it, against ``top_route_5``::
+
+   setup at SS        -226.0 ps, u_issue_register/in_scalar[27] to u_tile3/in_scalar[27], 183 endpoints   (-290.0, 860)
+   hold at FF         -23.6 ps, u_passthrough/south_credit to pt_in_credit, 67 endpoints                  (-98.6, 1,006)
+   hold at SS         passes                                                                               (-90.0)
+   port skew, clk     60.9 ps at SS (1 of 2,020 registers), 59.3 TT, 63.2 FF; limit 58.8                   (144.1)
+   clock slew at TT   128.2 ps, 107 pins                                                                   (119.8)
+   slew at SS         530 pins, worst 740 ps at u_sout1 scan enables                                       (2,353)
+   load               3 pins (hold cells)                                                                  (16)
+
+Only these three checks ran on it; DRC, LVS, IR and the rest were not run, and the switch stays off until a whole
+sign-off of such a run.
