@@ -84,10 +84,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # Global route, with an optional repair and global route again
 # The flow's own repair after global route is skipped: on the top it put 2,949 slew buffers on routes over the tiles,
 # the legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended
-# after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1, flow/pcu/grt_repair.tcl repairs with the global route's
-# parasitics instead, legalizes incrementally and routes the whole top again. It is off by default until a routed top
-# has been signed off with it (runs/top_route_5.rst).
-TOP_GRT_REPAIR ?= 0
+# after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1 (the default), flow/pcu/grt_repair.tcl repairs with the
+# global route's parasitics instead, legalizes incrementally and routes the whole top again. On a copy of top_route_5's
+# flow this cut the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530
+# (runs/top_route_5.rst).
+TOP_GRT_REPAIR ?= 1
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl
 endif
@@ -114,10 +115,11 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 
 # Filler, after an optional ECO on the routed top
 # With TOP_ECO=1, flow/pcu/eco.tcl repairs slews, loads, setup and hold with the routed top's extracted parasitics,
-# routes the changed nets again and fills. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. It is
-# off by default: on the routed tops of top_route_4 and top_route_5 its incremental global route of about 20,000
-# touched nets was still in its rounds against congestion after an hour (runs/top_route_5.rst).
-TOP_ECO ?= 0
+# routes the changed nets again and fills. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. On the
+# routed tops of top_route_4 and top_route_5, without the repair after global route, it added about 4,000 cells and
+# its incremental global route of about 20,000 touched nets was still in its rounds against congestion after an hour
+# (runs/top_route_5.rst). After the repair after global route it has far less to do (runs/top_route_6.rst).
+TOP_ECO ?= 1
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)

@@ -60,6 +60,31 @@ proc ::sink_centre {sinks} {
     return [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
 }
 
+# A leaf net's sinks, split at the median of their longer extent until each part spans at most max_span um. In the
+# north band the tree's leaf nets run along the band, and a head buffer that drove 38 flops over 172 um read 128 ps of
+# clock transition at TT after routing, against 60 ps (the copy of top_route_5 repaired after global route,
+# runs/top_route_6.rst).
+proc ::split_sinks {sinks max_span} {
+    set points {}
+    foreach pin $sinks {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        lappend points [list $pin [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set span_x [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set span_y [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {[llength $sinks] < 2 || max($span_x, $span_y) <= $max_span} {
+        return [list $sinks]
+    }
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+        [split_sinks [lrange $sorted $half end] $max_span]]
+}
+
 # The target is the arrival below which 99% of the flops' leaf nets lie, and at least the latest tile or macro leaf. A
 # leaf net of five flops that spanned the corner between the north and east bands arrived 100 ps after the rest, and
 # balancing every other leaf up to it took 3,972 buffers instead of 1,752 (runs/top_route_2.rst). Leaf nets later
@@ -127,15 +152,19 @@ for {set round 0} {$round < 12} {incr round} {
             set head [dict get $heads $net]
             insert_buffer -load_pins [list [get_pins $head/A]] -buffer_cell BUFx4_ASAP7_75t_L \
                 -buffer_name clk_balance_$step -net_name clk_balance_net_$step -location [sink_centre $sinks]
+            incr step
         } else {
-            insert_buffer -load_pins $sinks -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clk_balance_$step \
-                -net_name clk_balance_net_$step -location [sink_centre $sinks]
-            # insert_buffer appends a number to both names, so the head is found from the sinks' new net
-            set leaf [get_nets -of_objects [lindex $sinks 0]]
-            set driver [get_pins -of_objects $leaf -filter "direction == output"]
-            dict set heads [get_full_name $leaf] [get_full_name [get_cells -of_objects $driver]]
+            # One head for each part of at most 40 um
+            foreach part [split_sinks $sinks 40.0] {
+                insert_buffer -load_pins $part -buffer_cell BUFx12f_ASAP7_75t_L -buffer_name clk_balance_$step \
+                    -net_name clk_balance_net_$step -location [sink_centre $part]
+                # insert_buffer appends a number to both names, so the head is found from the sinks' new net
+                set leaf [get_nets -of_objects [lindex $part 0]]
+                set driver [get_pins -of_objects $leaf -filter "direction == output"]
+                dict set heads [get_full_name $leaf] [get_full_name [get_cells -of_objects $driver]]
+                incr step
+            }
         }
-        incr step
         incr early
     }
     estimate_parasitics -placement

@@ -1,12 +1,14 @@
 # Set-up shared by the repair after global route and the ECO on the routed top
 
-# The top's functional constraints with the tree's clock arrivals, the sign-off's transition limit, and the kit's hold
-# delay cells, which the platform's *xp* rule bars
+# The top's functional constraints with the tree's clock arrivals, the sign-off's transition limit and the repair's
+# fanout limit; and the kit's hold delay cells, which the platform's *xp* rule bars
 proc ::repair_constraints {} {
     set ::clock_tree_built 1
     read_sdc $::env(TOP_SDC)
     set_propagated_clock [all_clocks]
     set_max_transition 320 [current_design]
+    # The placement repair's fanout limit (flow/pcu/constraints.tcl)
+    set_max_fanout 20 [current_design]
 }
 
 proc ::repair_cells {} {
@@ -46,9 +48,12 @@ proc ::report_worst {title} {
     report_worst_slack -min -digits 1
 }
 
-# Slews and loads, then setup, then hold with at most 10% more cells
+# Slews and loads, then setup, then hold with at most 10% more cells, then slews and loads again: on the copy of
+# top_route_5 repaired after global route, hold cells (HB4xp67) drove nets of up to 84 um to their loads, and the
+# routed top read 3 load pins over the limit and slews up to 714 ps at their outputs (runs/top_route_6.rst)
 proc ::repair_all {} {
     repair_design_helper
     repair_timing_helper -setup
     repair_timing_helper -hold -max_buffer_percent 10
+    repair_design_helper
 }
