@@ -115,11 +115,13 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 
 # Filler, after an optional ECO on the routed top
 # With TOP_ECO=1, flow/pcu/eco.tcl repairs slews, loads, setup and hold with the routed top's extracted parasitics,
-# routes the changed nets again and fills. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. On the
-# routed tops of top_route_4 and top_route_5, without the repair after global route, it added about 4,000 cells and
-# its incremental global route of about 20,000 touched nets was still in its rounds against congestion after an hour
-# (runs/top_route_5.rst). After the repair after global route it has far less to do (runs/top_route_6.rst).
-TOP_ECO ?= 1
+# routes the changed nets again and fills. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. It is
+# off by default. On the routed tops of top_route_4 and top_route_5, without the repair after global route, it added
+# about 4,000 cells and its incremental global route of about 20,000 touched nets was still in its rounds against
+# congestion after an hour (runs/top_route_5.rst). On the copy repaired after global route its repair needs far less,
+# but the detailed router, started on the routed top with the changed nets' wires taken out, read millions of
+# violations in its first pass and broke unchanged nets (runs/top_route_6.rst).
+TOP_ECO ?= 0
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)
@@ -130,7 +132,7 @@ $(TOP_RESULTS)/5_route.odb: TOP_CORES = 12
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
 ifeq ($(TOP_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
-	  ECO_GUIDES=$(abspath $(TOP_RESULTS))/route.guide ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION)
+	  ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION)
 else
 	$(TOP_ORFS) do-5_3_fillcell
 endif

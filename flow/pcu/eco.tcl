@@ -17,38 +17,89 @@ repair_cells
 set block [ord::get_db_block]
 utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
 
-# Cells and their places before the repair
+# Cells and their places, and each signal net's pins, before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc ::net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    dict set pins_before [$net getName] [net_pins $net]
 }
 
 report_worst {Before the ECO}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_before.rpt
 
-# The global router starts from the routed top's guides. Without them its incremental mode holds no route at all and
-# routes every net of the top again once the repair adds a net: on the fourth routed top that had not ended after
-# 40 minutes. With them, a probe that moved 259 cells rerouted 41 nets in about a second.
 remove_fillers
-read_guides $::env(ECO_GUIDES)
-global_route -start_incremental
 repair_all
 report_worst {After the repair, new nets on placement parasitics}
 
-# Legalization moves only cells that are not legal where they stand, and those that must make room for them. With
-# every unchanged cell locked, a resized flop in the east band found no site (DPL-0017 on the fourth routed top), and
-# with only the cells within 3 um of a resized one left free an unchanged flop beside it found none either. On the
-# fourth routed top this moved 11,904 cells of the routed top up to 72 um, and the half-perimeter wire length grew 16%.
-detailed_placement -incremental
+# Registers and clock gates keep their width: with every unchanged cell locked, a flop of the east band that the
+# repair had made wider found no site (DPL-0017 on the fourth routed top). A change of threshold voltage keeps the
+# width and stays. They cannot be kept out of the repair as untouchable cells, since the resizer then cannot buffer
+# a net that reaches them (RSZ-3006).
+set reverted 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { continue }
+    set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 1]]
+    set master [$inst getMaster]
+    if {$master eq $old_master || [$master getWidth] == [$old_master getWidth]} { continue }
+    if {![string match {SDF*} [$master getName]] && ![string match {ICG*} [$master getName]] && ![string match {D*L*x*} [$master getName]]} {
+        continue
+    }
+    $inst swapMaster $old_master
+    incr reverted
+}
+utl::info FLW 933 "eco: $reverted registers and clock gates back to their width"
+report_worst {After the registers' widths are restored}
+
+# Only new cells and cells of a new width move: every other cell is locked while they are legalized. Incremental
+# legalization with nothing locked moved 11,904 cells of the fourth routed top up to 72 um, and 2,500 to 3,100 cells of the copy of
+# top_route_5 repaired after global route; the router's first pass over that ECO then read 755,559 violations at a
+# fifth of the die (runs/top_route_6.rst).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} { continue }
+    lassign [dict get $before $name] location old_name
+    if {$location ne [$inst getLocation] || [[[ord::get_db] findMaster $old_name] getWidth] != [[$inst getMaster] getWidth]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 932 "eco: [llength $locked] unchanged cells locked for legalization"
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Every net that touches a new, moved or resized cell is routed again
+# Every net that touches a new, moved or resized cell is routed again. A change of threshold voltage alone keeps the
+# cell's layout but for its implant, so its nets keep their wires.
+proc ::cell_kind {master_name} {
+    regsub {_ASAP7_75t_[A-Z]+$} $master_name {} kind
+    return $kind
+}
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] location old_name
+        if {$location eq [$inst getLocation] && [cell_kind $old_name] eq [cell_kind [[$inst getMaster] getName]]} {
+            continue
+        }
     }
     incr changed
     foreach iterm [$inst getITerms] {
@@ -56,16 +107,33 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
     }
 }
+# Nets whose pins changed with no cell of theirs new or moved: a removed buffer's nets joined, swapped pins
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} { continue }
+    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
+        dict set touched [$net getName] $net
+    }
+}
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 utl::info FLW 930 "eco: $changed new, moved or resized cells, [dict size $touched] nets to route again"
-# The incremental route of the fourth routed top's 20,428 touched nets was still in its maze rounds against congestion
-# after 40 minutes, so it gets five rounds, and overflow left after them is the detailed router's to clear. With five
-# rounds it still ran for over an hour on the fourth and fifth routed tops and was stopped (runs/top_route_5.rst).
-global_route -end_incremental -congestion_iterations 5 -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Global route of the nets without wires. The router routes only those (2,543 nets in 21 s on the copy of
+# top_route_5 repaired after global route), on a grid that counts none of the other nets' wires. Its incremental mode
+# needs the routed top's routes: started from its guides (read_guides), it stopped on that copy with GRT-0265 (a
+# segment of net issue_index[19] that is neither horizontal, vertical nor a via), and without them it routes every
+# net of the top in its rounds against congestion, which ran for over an hour on the fourth and fifth routed tops.
+# On that copy the detailed router's first pass after this read 2.8 million violations and left 6,994 nets broken,
+# unchanged ones among them (checkConnectivity); the cause was not found (runs/top_route_6.rst), and make runs this
+# stage only with TOP_ECO=1.
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$access_args
+source [file join [file dirname [info script]] global_route.tcl]
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # The router's settings are the route stage's
 set router_args {}
