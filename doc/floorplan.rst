@@ -536,6 +536,10 @@ The first buffer that the balance puts on a leaf net is a BUFx12f in front of it
 front of that buffer. When each new BUFx4 went in front of the sinks, the last one drove up to 45 flops, and the
 flops' clock transitions reached 148 ps at SS after the tree (run top_route_3, first run). With the BUFx12f the worst is
 77 ps at SS, and 53 of the 6,556 ``clk`` flops lie over 60 ps. The sign-off holds every clock pin to 60 ps at TT.
+In the north band the tree's leaf nets run along the band, and one BUFx12f head drove 38 flops over 172 um, 135.6 ps
+at SS and 128.2 ps at TT after routing (the copy of top_route_5 repaired after global route). The balance therefore
+splits a leaf net's sinks at the median of their longer extent until each part spans at most 40 um, and gives each
+part its own head (run top_route_6).
 
 Global route takes the tree's nets where the spine is crowded, and a long net's delay then grows most. In run
 top_route_3 one balance buffer drove the clock pins of tiles 0, 1, 6 and 7, and global route took its net of 103 um

@@ -84,11 +84,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # Global route, with an optional repair and global route again
 # The flow's own repair after global route is skipped: on the top it put 2,949 slew buffers on routes over the tiles,
 # the legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended
-# after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1 (the default), flow/pcu/grt_repair.tcl repairs with the
-# global route's parasitics instead, legalizes incrementally and routes the whole top again. On a copy of top_route_5's
-# flow this cut the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530
-# (runs/top_route_5.rst).
-TOP_GRT_REPAIR ?= 1
+# after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1, flow/pcu/grt_repair.tcl repairs with the global route's
+# parasitics instead, legalizes incrementally and routes the whole top again. On a copy of top_route_5's flow this cut
+# the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (runs/top_route_5.rst). It is
+# off by default: on top_route_6's flow, with the fanout limit and the split balance heads, the legalization after it
+# displaced cells by 241 mm in all (HPWL +14%), and the new global route still had 14,357 congested cells after ten
+# rounds (runs/top_route_6.rst).
+TOP_GRT_REPAIR ?= 0
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl
 endif

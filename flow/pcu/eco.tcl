@@ -41,6 +41,8 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5
 
 remove_fillers
 repair_all
+utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
+global_connect
 report_worst {After the repair, new nets on placement parasitics}
 
 # Registers and clock gates keep their width: with every unchanged cell locked, a flop of the east band that the

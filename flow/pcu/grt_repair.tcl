@@ -17,6 +17,8 @@ report_worst {Before the repair, global route parasitics}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_repair_before.rpt
 
 repair_all
+utl::info FLW 941 "grt repair: [release_clock_buffers] kept cells released"
+global_connect
 report_worst {After the repair}
 
 detailed_placement -incremental

@@ -19,6 +19,7 @@ proc ::repair_cells {} {
 # The clock trees' buffers and inverters stay as built: a resized one changes the balance, and with every unchanged
 # cell locked a larger one found no free site in the east band (DPL-0017 on the fourth routed top). The clock gates
 # stay open to the repair, since the resizer cannot buffer a net that reaches a pin of an untouchable cell (RSZ-3006).
+set ::kept_clock_buffers {}
 proc ::keep_clock_buffers {} {
     set buffer_like [dict create]
     foreach cell [get_lib_cells */*] {
@@ -32,14 +33,27 @@ proc ::keep_clock_buffers {} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} { continue }
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![$inst isDoNotTouch]} {
                 $inst setDoNotTouch 1
+                lappend ::kept_clock_buffers $inst
                 incr kept
                 break
             }
         }
     }
     return $kept
+}
+
+# The kept buffers are released once the repair is done. The flag is saved with the database, and global_connect
+# leaves an untouchable cell's supply pins alone: on the copy of top_route_5 repaired after global route the 2,478
+# kept buffers reached the sign-off with their 4,956 supply pins on no net (runs/top_route_6.rst).
+proc ::release_clock_buffers {} {
+    foreach inst $::kept_clock_buffers {
+        $inst setDoNotTouch 0
+    }
+    set released [llength $::kept_clock_buffers]
+    set ::kept_clock_buffers {}
+    return $released
 }
 
 proc ::report_worst {title} {
