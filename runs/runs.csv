@@ -40,3 +40,6 @@ top_grt_9,2026-12-25,4ced16c,pcu,global route,-217.0,-22828,-77.6,0,,,,seven-row
 top_route_5,2026-12-26,4ced16c,pcu,route,-290.0,,-98.6,0,0,6792.8,42155,same (build/top_n; filler and final in build/top_n0 without the ECO stage): router 21773 to 0 in eight passes (52:05); whole sign-off 25 passed; routing DRC LVS pass; IR 1.27% VDD 1.11% VSS passes; port skew 144.1 ps; clock slew 119.8 ps TT; 2353 slew pins
 top_grt_10,2026-12-26,371c65c,pcu,global route,-133.6,-4977,-15.7,0,,,,repair after global route and a second whole global route (build/top_p; grt_repair.tcl): before -268.7 / -88.0 and 4087 pins; after 505 pins; hold repair 32 min
 top_route_6_trial,2026-12-26,371c65c,pcu,route,-226.0,,-23.6,0,,,,repair after global route (build/top_p): router 22658 to 0 in six passes (55:48); sign-off only slack electrical clocks: 183 setup endpoints, 67 hold; port skew 60.9 ps; 530 slew pins; DRC LVS IR not run
+top_route_6_trial_signoff,2026-12-26,371c65c,pcu,route,-226.0,-8855,-23.6,0,0,7503.8,,whole sign-off of the copy repaired after global route (build/top_p): 21 passed; grid LVS routing IR fail on the kept clock buffers' 4956 supply pins on no net and 200 cut-off repair buffers per rail; power 172.35 mW
+top_grt_11,2026-12-26,259bcb2,pcu,global route,-413.7,,-106.9,0,,,,fanout limit 20 and balance heads split to 40 um (build/top_r): GRT 0 overflow in 28:24; 3572 slew or load pins; the repair after global route then displaced cells by 241174 um (HPWL +14%) and its new global route still had 14357 congested cells after ten rounds; stopped
+top_route_6,2026-12-26,df107ec,pcu,route,-512.6,-287000,-147.5,0,0,6828.1,42855,same routed from the first global route without the repair (build/top_r): router 22649 to 0 in nine passes (64:55); whole sign-off 26 passed; routing DRC LVS IR pass; clock slew 63.1 ps TT on 1 pin; port skew 135.9 ps; 1789 slew and 29 load pins
