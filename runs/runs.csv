@@ -43,3 +43,4 @@ top_route_6_trial,2026-12-26,371c65c,pcu,route,-226.0,,-23.6,0,,,,repair after g
 top_route_6_trial_signoff,2026-12-26,371c65c,pcu,route,-226.0,-8855,-23.6,0,0,7503.8,,whole sign-off of the copy repaired after global route (build/top_p): 21 passed; grid LVS routing IR fail on the kept clock buffers' 4956 supply pins on no net and 200 cut-off repair buffers per rail; power 172.35 mW
 top_grt_11,2026-12-26,259bcb2,pcu,global route,-413.7,,-106.9,0,,,,fanout limit 20 and balance heads split to 40 um (build/top_r): GRT 0 overflow in 28:24; 3572 slew or load pins; the repair after global route then displaced cells by 241174 um (HPWL +14%) and its new global route still had 14357 congested cells after ten rounds; stopped
 top_route_6,2026-12-26,df107ec,pcu,route,-512.6,-287000,-147.5,0,0,6828.1,42855,same routed from the first global route without the repair (build/top_r): router 22649 to 0 in nine passes (64:55); whole sign-off 26 passed; routing DRC LVS IR pass; clock slew 63.1 ps TT on 1 pin; port skew 135.9 ps; 1789 slew and 29 load pins
+top_grt_12,2026-12-26,62fe853,pcu,global route,-256.2,,-104.9,0,,,,balance heads split to 40 um without the fanout limit (build/top_u; constraints.tcl edited in a checkout; not committed): GRT 0 overflow in 21:40; 3941 slew or load pins; 1826 balance buffers; 6854 hold cells; not routed

@@ -128,8 +128,7 @@ The split balance heads did what they were for: the clock transition at TT fell 
 on one. The slow pins fell by a quarter. Setup and hold are worse: the worst setup path is the clock gate path above,
 whose launching tile clock pin arrives about 300 ps after the gate's own clock, and the hold misses are the scan
 inputs' and the tiles' inputs at both corners. Without a repair after global route or on the routed top none of them
-is repaired after the tree. Which of this run's two changes moved setup and hold was not separated: a run with one
-of them alone would tell.
+is repaired after the tree. A global route of the split alone (below) puts most of the setup loss on the fanout limit.
 
 Own checks
 ----------
@@ -143,6 +142,7 @@ Own checks
 - ``make flat-timing`` fails 8 rows: setup -609.4 ps (SS) and -18.8 ps (FF) on the clock gate path, hold -139.1 ps
   (SS) and -136.7 ps (FF), cross-lane setup -306.6 ps (SS) and hold -2.9 ps (FF), shift-mode hold -72.7 ps (SS) and
   -132.6 ps (FF). The bank read passes (+718.8 ps setup, +60.8 ps hold).
+- ``make handoff HANDOFF_RUN=top_route_6`` wrote and read back the 18 views of both levels.
 - ``make exit-criteria`` fails 2 rows: cross-lane setup -306.6 ps at SS and cross-lane hold -2.9 ps at FF; the bank
   read, the other cross-lane rows and the tile's hold-buffer share (4.78%) pass.
 
@@ -200,6 +200,26 @@ pointed at it; ``--out build/signoff/pcu_top_p_full``, not recorded)::
 
 The repairs now release the buffers that they keep, and connect the supplies again, before legalization
 (``flow/pcu/repair_common.tcl``). The cut-off repair buffers and the V1 short were not traced.
+
+The two changes apart, at global route
+--------------------------------------
+
+``make top-grt TOP_WORK=build/top_u TOP_CORES=12`` from a checkout of 62fe853 with the fanout limit taken out of
+``flow/pcu/constraints.tcl`` (so the balance split alone; not committed). Placement repeats ``top_route_5``'s (worst
+path +55.7 ps); the clock tree placed 1,826 balance buffers and 6,854 hold cells. Global route 0 overflow in 21:40,
+and with its parasitics::
+
+                              split alone (top_u)   both (top_route_6)   neither (top_route_5)
+   worst slack max            -256.2                -413.7               -217.0
+   worst slack min            -104.9                -106.9               -77.6
+   slow or loaded pins        3,941                 3,572                4,040
+   clk registers              687.7 to 837.1        680.3 to 898.7       684.6 to 919.0
+   tile pins + insertion      702.7 to 933.9        703.5 to 925.5       711.2 to 901.7
+   FIFO macro clock pins      742.6 to 881.3        741.4 to 798.8       752.8 to 820.2
+
+The fanout limit costs most of the setup at global route (about 160 ps, on the tile output to clock gate path), and
+saves about 370 slow pins; the split costs about 40 ps of setup and 27 ps of hold here, within what one run differs
+from the next, but it adds 200 balance buffers and about 170 hold cells. The split alone was not routed.
 
 What the runs say
 -----------------

@@ -56,7 +56,8 @@ foreach inst [$block getInsts] {
     set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 1]]
     set master [$inst getMaster]
     if {$master eq $old_master || [$master getWidth] == [$old_master getWidth]} { continue }
-    if {![string match {SDF*} [$master getName]] && ![string match {ICG*} [$master getName]] && ![string match {D*L*x*} [$master getName]]} {
+    set kind [$master getName]
+    if {![string match {SDF*} $kind] && ![string match {ICG*} $kind] && ![string match {D*L*x*} $kind]} {
         continue
     }
     $inst swapMaster $old_master
@@ -66,15 +67,16 @@ utl::info FLW 933 "eco: $reverted registers and clock gates back to their width"
 report_worst {After the registers' widths are restored}
 
 # Only new cells and cells of a new width move: every other cell is locked while they are legalized. Incremental
-# legalization with nothing locked moved 11,904 cells of the fourth routed top up to 72 um, and 2,500 to 3,100 cells of the copy of
-# top_route_5 repaired after global route; the router's first pass over that ECO then read 755,559 violations at a
-# fifth of the die (runs/top_route_6.rst).
+# legalization with nothing locked moved 11,904 cells of the fourth routed top up to 72 um, and 2,500 to 3,100 cells of
+# the copy of top_route_5 repaired after global route; the router's first pass over that ECO then read 755,559
+# violations at a fifth of the die (runs/top_route_6.rst).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} { continue }
     lassign [dict get $before $name] location old_name
-    if {$location ne [$inst getLocation] || [[[ord::get_db] findMaster $old_name] getWidth] != [[$inst getMaster] getWidth]} {
+    set old_width [[[ord::get_db] findMaster $old_name] getWidth]
+    if {$location ne [$inst getLocation] || $old_width != [[$inst getMaster] getWidth]} {
         continue
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
