@@ -44,3 +44,4 @@ top_route_6_trial_signoff,2026-12-26,371c65c,pcu,route,-226.0,-8855,-23.6,0,0,75
 top_grt_11,2026-12-26,259bcb2,pcu,global route,-413.7,,-106.9,0,,,,fanout limit 20 and balance heads split to 40 um (build/top_r): GRT 0 overflow in 28:24; 3572 slew or load pins; the repair after global route then displaced cells by 241174 um (HPWL +14%) and its new global route still had 14357 congested cells after ten rounds; stopped
 top_route_6,2026-12-26,df107ec,pcu,route,-512.6,-287000,-147.5,0,0,6828.1,42855,same routed from the first global route without the repair (build/top_r): router 22649 to 0 in nine passes (64:55); whole sign-off 26 passed; routing DRC LVS IR pass; clock slew 63.1 ps TT on 1 pin; port skew 135.9 ps; 1789 slew and 29 load pins
 top_grt_12,2026-12-26,62fe853,pcu,global route,-256.2,,-104.9,0,,,,balance heads split to 40 um without the fanout limit (build/top_u; constraints.tcl edited in a checkout; not committed): GRT 0 overflow in 21:40; 3941 slew or load pins; 1826 balance buffers; 6854 hold cells; not routed
+top_grt_13,2026-12-26,62fe853,pcu,global route,-165.3,,-47.3,0,,,,same as top_grt_12 then the repair after global route without the fanout limit (build/top_u): 2254 buffers and 181 hold cells; legalization HPWL +1%; new global route 0 overflow in 17:55; 451 slow or loaded pins; not routed

@@ -221,6 +221,22 @@ The fanout limit costs most of the setup at global route (about 160 ps, on the t
 saves about 370 slow pins; the split costs about 40 ps of setup and 27 ps of hold here, within what one run differs
 from the next, but it adds 200 balance buffers and about 170 hold cells. The split alone was not routed.
 
+Its first global route then went through the repair after global route, the fanout limit taken out of the repairs'
+constraints too (``flow/pcu/grt_repair.tcl`` run by the flow's ``run`` target on a copy of the first global route,
+12 threads)::
+
+   repair_design              2,254 buffers in 1,123 nets, 9:43
+   setup repair               0:34
+   hold repair                181 hold cells, 28:39
+   after the repair           setup -15.8 ps, hold +15.0 ps; 2,678 kept cells released
+   legalization               total displacement 11,975 um, largest 81.9 um, HPWL +1%
+   new global route           0 overflow, 17:55 (congested cells 1,278, 317 and 20 after 5, 10 and 15 rounds)
+   after (new global route)   setup -165.3 ps, hold -47.3 ps, 451 pins over the transition or load limit
+
+So without the fanout limit the repair after global route behaves as on the copy of ``top_route_5`` (legalization
++1%, the new route converges); with it, the legalization displaced 20 times as much and the route did not converge.
+This copy was not routed.
+
 What the runs say
 -----------------
 
