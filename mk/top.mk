@@ -8,7 +8,10 @@ TILE_ABSTRACT ?= $(BUILD)/pcu_tile/abstract
 
 # DFFHQx4 has no scan twin, and the platform overwrites DONT_USE_CELLS unless it is given here.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TOP_CORES = 4
+# One thread count for every stage, since a stage repeats exactly only at a fixed count. Set per target, it reached
+# the upstream stages too whenever they were built on the way to a routed top, so placement's count hung on the
+# target asked for.
+TOP_CORES ?= 12
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP_WORK)) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -86,11 +89,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # the legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended
 # after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1, flow/pcu/grt_repair.tcl repairs with the global route's
 # parasitics instead, legalizes incrementally and routes the whole top again. On a copy of top_route_5's flow this cut
-# the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (runs/top_route_5.rst). It is
-# off by default: on top_route_6's flow, with the fanout limit and the split balance heads, the legalization after it
-# displaced cells by 241 mm in all (HPWL +14%), and the new global route still had 14,357 congested cells after ten
-# rounds (runs/top_route_6.rst).
-TOP_GRT_REPAIR ?= 0
+# the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (runs/top_route_5.rst). With
+# the fanout limit of top_route_6 its legalization displaced cells by 241 mm in all and the new global route did not
+# converge; without the limit, on a copy of that flow, it displaced them by 12 mm (HPWL +1%) and the new global route
+# converged with setup -165.3 ps and hold -47.3 ps (runs/top_route_6.rst). TOP_GRT_REPAIR=0 skips it.
+TOP_GRT_REPAIR ?= 1
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl
 endif
@@ -111,7 +114,6 @@ $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb
 # minutes at 12 threads (runs/top_route_3.rst). The antenna repair after detailed route, which routes again, is
 # skipped: the kit has no antenna rules, as the sign-off's antenna check says.
 TOP_DRT_END_ITERATION ?= 9
-$(TOP_RESULTS)/5_2_route.odb: TOP_CORES = 12
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
 
@@ -130,7 +132,6 @@ ifeq ($(TOP_ECO),1)
 TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
 endif
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
-$(TOP_RESULTS)/5_route.odb: TOP_CORES = 12
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
 ifeq ($(TOP_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \

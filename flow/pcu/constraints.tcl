@@ -5,7 +5,6 @@ read_sdc $::env(TOP_SDC)
 # The tile's pins carry no slew or load limit, so without this repair leaves the links between tiles unbuffered.
 set_max_transition 320 [current_design]
 
-# A fanout limit for the repair only, so that high-fanout nets get a buffer tree by location. Without it the scan
-# enable reached 67 flops of u_sout1 through one buffer 90 um away, and the routed top read up to 740 ps of transition
-# at their SE pins (the copy of top_route_5 repaired after global route, runs/top_route_6.rst).
-set_max_fanout 20 [current_design]
+# No fanout limit: with a limit of 20 for the repairs, top_route_6 read setup -413.7 ps at global route against
+# -256.2 ps on a copy without it, and the legalization after its repair after global route displaced cells by 241 mm
+# in all (runs/top_route_6.rst). Without it, the repair after global route leaves no scan enable among the slow pins.

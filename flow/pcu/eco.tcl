@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 932 "eco: [llength $locked] unchanged cells locked for legalization"
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 foreach inst $locked { $inst setPlacementStatus PLACED }
+utl::info FLW 933 "eco: [match_row_orientations] cells turned to their row's orientation"
 check_placement -verbose
 
 # Every net that touches a new, moved or resized cell is routed again. A change of threshold voltage alone keeps the

@@ -22,6 +22,7 @@ global_connect
 report_worst {After the repair}
 
 detailed_placement -incremental
+utl::info FLW 942 "grt repair: [match_row_orientations] cells turned to their row's orientation"
 check_placement -verbose
 
 # The whole top is routed again, with the stage's own settings

@@ -1,14 +1,12 @@
 # Set-up shared by the repair after global route and the ECO on the routed top
 
-# The top's functional constraints with the tree's clock arrivals, the sign-off's transition limit and the repair's
-# fanout limit; and the kit's hold delay cells, which the platform's *xp* rule bars
+# The top's functional constraints with the tree's clock arrivals and the sign-off's transition limit, without a
+# fanout limit (flow/pcu/constraints.tcl); and the kit's hold delay cells, which the platform's *xp* rule bars
 proc ::repair_constraints {} {
     set ::clock_tree_built 1
     read_sdc $::env(TOP_SDC)
     set_propagated_clock [all_clocks]
     set_max_transition 320 [current_design]
-    # The placement repair's fanout limit (flow/pcu/constraints.tcl)
-    set_max_fanout 20 [current_design]
 }
 
 proc ::repair_cells {} {
@@ -70,4 +68,59 @@ proc ::repair_all {} {
     repair_timing_helper -setup
     repair_timing_helper -hold -max_buffer_percent 10
     repair_design_helper
+}
+
+# Cells whose orientation does not match their row's: R0 and MY cells belong in R0 rows, MX and R180 cells in MX
+# rows; any other sits with its VSS pin on the row's VDD rail. The incremental legalization after the repair leaves
+# a new buffer where the resizer put it when that spot is already legal, in the resizer's R0 even in an MX row: on
+# the copy of top_route_5 repaired after global route, 200 such buffers shorted VDD to VSS in the sign-off's LVS
+# and were cut off from both supplies in its grid check (runs/top_route_7.rst).
+proc ::row_orientation_misses {} {
+    set block [ord::get_db_block]
+    set rows [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+    }
+    set misses {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || ![$inst isPlaced] || [[$inst getMaster] getType] ne "CORE"} { continue }
+        set box [$inst getBBox]
+        if {![dict exists $rows [$box yMin]]} {
+            utl::error FLW 950 "[$inst getName] stands on no row"
+        }
+        foreach row [dict get $rows [$box yMin]] {
+            lassign $row x0 x1 orient
+            if {[$box xMin] < $x0 || [$box xMax] > $x1} { continue }
+            set fits [expr {$orient eq "MX" ? {MX R180} : {R0 MY}}]
+            if {[$inst getOrient] ni $fits} {
+                lappend misses [list $inst $orient]
+            }
+            break
+        }
+    }
+    return $misses
+}
+
+proc ::match_row_orientations {} {
+    set flipped 0
+    foreach miss [row_orientation_misses] {
+        lassign $miss inst row_orient
+        set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set mirrored [expr {[$inst getOrient] in {MY R180}}]
+        if {$row_orient eq "MX"} {
+            $inst setOrient [expr {$mirrored ? "R180" : "MX"}]
+        } else {
+            $inst setOrient [expr {$mirrored ? "MY" : "R0"}]
+        }
+        $inst setLocation $x $y
+        incr flipped
+    }
+    set left [llength [row_orientation_misses]]
+    if {$left > 0} {
+        utl::error FLW 951 "$left cells still stand in a row of the other orientation"
+    }
+    return $flipped
 }
