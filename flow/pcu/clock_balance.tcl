@@ -130,6 +130,88 @@ foreach cell [get_cells -filter "ref_name == pcu_tile"] {
 }
 estimate_parasitics -placement
 
+# Clock gates
+# The tree builder treats a clock gate as a sink and the balance below puts all the delay that the gated registers
+# need between the gate and them, so a gate was clocked about 300 ps before its registers, and its enable's setup
+# check lost as much: setup -512.6 ps from u_tile0/out_valid to the enable of u_sout1/gen_entry[9].entry_gate on
+# top_route_6, whose gate was clocked at 403.5 ps and the tile's pin at 703.7 ps (runs/top_route_6.rst). The delay that
+# every leaf net below a gate needs goes in front of the gate instead, one buffer a round, as long as each of its
+# leaf nets stays at least a buffer's delay and the 20 ps tolerance below the target.
+
+# The clock gate above a leaf net, through the tree's buffers and inverters, or "" if none
+proc ::gate_above {pin} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                break
+            }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+                break
+            }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Latest mean arrival of the leaf nets below each clock gate: gate -> ps
+proc ::gate_leaf_latest {groups} {
+    set latest [dict create]
+    dict for {net group} $groups {
+        lassign $group sinks mean
+        set gate [gate_above [lindex $sinks 0]]
+        if {$gate eq ""} { continue }
+        if {![dict exists $latest $gate] || [dict get $latest $gate] < $mean} {
+            dict set latest $gate $mean
+        }
+    }
+    return $latest
+}
+
+set gate_cells [dict create]
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+    dict set gate_cells [sta::sta_to_db_inst $cell] [get_full_name $cell]
+}
+set groups [clock_leaf_groups]
+set latest [balance_target $groups]
+set gate_step 0
+set gate_heads [dict create]
+for {set round 0} {$round < 16} {incr round} {
+    set delayed 0
+    dict for {gate leaf_latest} [gate_leaf_latest $groups] {
+        if {$latest - $leaf_latest < 50.0} { continue }
+        set box [$gate getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        if {[dict exists $gate_heads $gate]} {
+            set load [get_pins [dict get $gate_heads $gate]/A]
+        } else {
+            set load [get_pins [dict get $gate_cells $gate]/CLK]
+        }
+        insert_buffer -load_pins [list $load] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name clk_gate_delay_$gate_step \
+            -net_name clk_gate_delay_net_$gate_step -location $location
+        set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+        dict set gate_heads $gate [get_full_name [get_cells -of_objects $driver]]
+        incr gate_step
+        incr delayed
+    }
+    estimate_parasitics -placement
+    set groups [clock_leaf_groups]
+    utl::info FLW 924 [format "clk balance: gate round %d, %d clock gates clocked one buffer later" $round $delayed]
+    if {$delayed == 0} { break }
+}
+utl::info FLW 925 "clk balance: $gate_step buffers in front of [dict size $gate_heads] clock gates"
+
 set groups [clock_leaf_groups]
 set latest [balance_target $groups]
 set late {}
