@@ -541,6 +541,19 @@ at SS and 128.2 ps at TT after routing (the copy of top_route_5 repaired after g
 splits a leaf net's sinks at the median of their longer extent until each part spans at most 40 um, and gives each
 part its own head (run top_route_6).
 
+The leaf balance puts all the delay that a gate's registers need between the gate and them, so the gate itself was
+clocked about 300 ps before its registers, and its enable's setup check lost as much: on top_route_6 the enable of a
+``u_sout1`` entry gate, reached from ``u_tile0/out_valid``, missed setup by 512.6 ps with the gate clocked at 403.5 ps
+and the tile's pin at 703.7 ps. Before the leaf balance, the flow therefore puts buffers in front of each clock gate,
+one a round, while every leaf net below the gate stays at least 50 ps before the target (a BUFx4's 25 ps and the
+balance's 20 ps tolerance); the leaf balance then adds the rest below the gate. In run top_route_7 this put 179
+buffers in front of 87 of the 110 gates and moved the gates' mean clock arrival from 501.4 to 545.7 ps; the worst
+enable setup after the tree step went from +84.5 to +157.0 ps with placement parasitics (the same placed top with and
+without the change). The leaf balance then needed 883 buffers instead of 1,826, since one chain in front of a gate
+serves all its leaf nets. The flops' arrivals stayed as they were (645.7 to 724.2 ps).
+The gain is about two to three buffers a gate, not 300 ps: the tree builder's own subtree below a gate (three levels
+for 32 flops) stays.
+
 Global route takes the tree's nets where the spine is crowded, and a long net's delay then grows most. In run
 top_route_3 one balance buffer drove the clock pins of tiles 0, 1, 6 and 7, and global route took its net of 103 um
 half-perimeter through the north band (389 um), so those tiles' pins came 310 ps later than at the tree step. A BUFx24

@@ -1,4 +1,5 @@
-# ECO on the routed top: repair slews, loads, setup and hold with the extracted parasitics, then route the changed nets
+# ECO on the routed top: repair slews, loads, setup and hold with the extracted parasitics, legalize the new and
+# resized cells, and route the top again
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] legalize.tcl]
@@ -17,25 +18,11 @@ repair_cells
 set block [ord::get_db_block]
 utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
 
-# Cells and their places, and each signal net's pins, before the repair
+# Cells and their places before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-proc ::net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    dict set pins_before [$net getName] [net_pins $net]
-}
-
 report_worst {Before the ECO}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_before.rpt
 
@@ -90,13 +77,16 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 utl::info FLW 933 "eco: [match_row_orientations] cells turned to their row's orientation"
 check_placement -verbose
 
-# Every net that touches a new, moved or resized cell is routed again. A change of threshold voltage alone keeps the
-# cell's layout but for its implant, so its nets keep their wires.
+# The whole top is routed again from a new global route. Routing only the nets of new, moved or resized cells and
+# the nets whose pins changed, on the routed top with every other net's wires kept, failed on the copy of
+# top_route_5 repaired after global route: the detailed router's first pass read 0.76 to 2.8 million violations and
+# broke 6,994 nets, unchanged ones among them (checkConnectivity), in four forms of the stage, while a probe without
+# the repair (83 nets' wires taken out) read 770 at half of its first pass. The cause was not found
+# (runs/top_route_6.rst), so no routed wire is kept: the stage costs a global and a detailed route of the whole top.
 proc ::cell_kind {master_name} {
     regsub {_ASAP7_75t_[A-Z]+$} $master_name {} kind
     return $kind
 }
-set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -107,31 +97,17 @@ foreach inst [$block getInsts] {
         }
     }
     incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
 }
-# Nets whose pins changed with no cell of theirs new or moved: a removed buffer's nets joined, swapped pins
+set unrouted 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} { continue }
-    if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne [net_pins $net]} {
-        dict set touched [$net getName] $net
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-utl::info FLW 930 "eco: $changed new, moved or resized cells, [dict size $touched] nets to route again"
-# Global route of the nets without wires. The router routes only those (2,543 nets in 21 s on the copy of
-# top_route_5 repaired after global route), on a grid that counts none of the other nets' wires. Its incremental mode
-# needs the routed top's routes: started from its guides (read_guides), it stopped on that copy with GRT-0265 (a
-# segment of net issue_index[19] that is neither horizontal, vertical nor a via), and without them it routes every
-# net of the top in its rounds against congestion, which ran for over an hour on the fourth and fifth routed tops.
-# On that copy the detailed router's first pass after this read 2.8 million violations and left 6,994 nets broken,
-# unchanged ones among them (checkConnectivity); the cause was not found (runs/top_route_6.rst), and make runs this
-# stage only with TOP_ECO=1.
+utl::info FLW 930 "eco: $changed new, moved or resized cells; the wires of $unrouted nets taken out"
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -139,6 +115,8 @@ append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 log_cmd pin_access {*}$access_args
 source [file join [file dirname [info script]] global_route.tcl]
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+report_worst {After the new global route}
 
 # The router's settings are the route stage's
 set router_args {}
