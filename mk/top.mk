@@ -92,8 +92,11 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (runs/top_route_5.rst). With
 # the fanout limit of top_route_6 its legalization displaced cells by 241 mm in all and the new global route did not
 # converge; without the limit, on a copy of that flow, it displaced them by 12 mm (HPWL +1%) and the new global route
-# converged with setup -165.3 ps and hold -47.3 ps (runs/top_route_6.rst). TOP_GRT_REPAIR=0 skips it.
-TOP_GRT_REPAIR ?= 1
+# converged with setup -165.3 ps and hold -47.3 ps (runs/top_route_6.rst). On top_route_7's flow, with the fanout limit
+# gone and the clock gates clocked later, it did not: the legalization moved 718 cells by diamond search but displaced
+# cells by 927 mm in all (HPWL +40%), and the run was routed from its first global route (runs/top_route_7.rst). Off
+# by default until that is traced.
+TOP_GRT_REPAIR ?= 0
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl
 endif
@@ -119,12 +122,10 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 
 # Filler, after an optional ECO on the routed top
 # With TOP_ECO=1, flow/pcu/eco.tcl repairs slews, loads, setup and hold with the routed top's extracted parasitics,
-# routes the changed nets again and fills. TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. It is
-# off by default. On the routed tops of top_route_4 and top_route_5, without the repair after global route, it added
-# about 4,000 cells and its incremental global route of about 20,000 touched nets was still in its rounds against
-# congestion after an hour (runs/top_route_5.rst). On the copy repaired after global route its repair needs far less,
-# but the detailed router, started on the routed top with the changed nets' wires taken out, read millions of
-# violations in its first pass and broke unchanged nets (runs/top_route_6.rst).
+# legalizes the new and resized cells, routes the whole top again from a new global route and fills.
+# TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. Routing only the changed nets on the routed top
+# broke it in four forms tried (runs/top_route_6.rst); routing it all again costs a global and a detailed route, about
+# 80 minutes at 12 threads, so the stage is off by default (runs/top_route_7.rst).
 TOP_ECO ?= 0
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256

@@ -19,10 +19,7 @@ set block [ord::get_db_block]
 utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
 
 # Cells and their places before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [record_cells]
 report_worst {Before the ECO}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_before.rpt
 
@@ -32,50 +29,9 @@ utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
 global_connect
 report_worst {After the repair, new nets on placement parasitics}
 
-# Registers and clock gates keep their width: with every unchanged cell locked, a flop of the east band that the
-# repair had made wider found no site (DPL-0017 on the fourth routed top). A change of threshold voltage keeps the
-# width and stays. They cannot be kept out of the repair as untouchable cells, since the resizer then cannot buffer
-# a net that reaches them (RSZ-3006).
-set reverted 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { continue }
-    set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 1]]
-    set master [$inst getMaster]
-    if {$master eq $old_master || [$master getWidth] == [$old_master getWidth]} { continue }
-    set kind [$master getName]
-    if {![string match {SDF*} $kind] && ![string match {ICG*} $kind] && ![string match {D*L*x*} $kind]} {
-        continue
-    }
-    $inst swapMaster $old_master
-    incr reverted
-}
-utl::info FLW 933 "eco: $reverted registers and clock gates back to their width"
+utl::info FLW 933 "eco: [restore_register_widths $before] registers and clock gates back to their width"
 report_worst {After the registers' widths are restored}
-
-# Only new cells and cells of a new width move: every other cell is locked while they are legalized. Incremental
-# legalization with nothing locked moved 11,904 cells of the fourth routed top up to 72 um, and 2,500 to 3,100 cells of
-# the copy of top_route_5 repaired after global route; the router's first pass over that ECO then read 755,559
-# violations at a fifth of the die (runs/top_route_6.rst).
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { continue }
-    lassign [dict get $before $name] location old_name
-    set old_width [[[ord::get_db] findMaster $old_name] getWidth]
-    if {$location ne [$inst getLocation] || $old_width != [[$inst getMaster] getWidth]} {
-        continue
-    }
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-utl::info FLW 932 "eco: [llength $locked] unchanged cells locked for legalization"
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-foreach inst $locked { $inst setPlacementStatus PLACED }
-utl::info FLW 933 "eco: [match_row_orientations] cells turned to their row's orientation"
-check_placement -verbose
+legalize_changed_cells $before
 
 # The whole top is routed again from a new global route. Routing only the nets of new, moved or resized cells and
 # the nets whose pins changed, on the routed top with every other net's wires kept, failed on the copy of

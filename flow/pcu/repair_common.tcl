@@ -124,3 +124,63 @@ proc ::match_row_orientations {} {
     }
     return $flipped
 }
+
+# Each cell's place and master before a repair: name -> {location master}
+proc ::record_cells {} {
+    set before [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    return $before
+}
+
+# Registers and clock gates keep their width: with every unchanged cell locked, a flop of the east band that the
+# repair had made wider found no site (DPL-0017 on the fourth routed top). A change of threshold voltage keeps the
+# width and stays. They cannot be kept out of the repair as untouchable cells, since the resizer then cannot buffer
+# a net that reaches them (RSZ-3006).
+proc ::restore_register_widths {before} {
+    set reverted 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} { continue }
+        set old_master [[ord::get_db] findMaster [lindex [dict get $before $name] 1]]
+        set master [$inst getMaster]
+        if {$master eq $old_master || [$master getWidth] == [$old_master getWidth]} { continue }
+        set kind [$master getName]
+        if {![string match {SDF*} $kind] && ![string match {ICG*} $kind] && ![string match {D*L*x*} $kind]} {
+            continue
+        }
+        $inst swapMaster $old_master
+        incr reverted
+    }
+    return $reverted
+}
+
+# Only new cells and cells of a new width move: every other cell is locked while they are legalized, then the
+# cells are turned to their rows' orientation. Incremental legalization with nothing locked moved 11,904 cells of the
+# fourth routed top up to 72 um (runs/top_route_5.rst), and after the repair after global route of top_route_7 it
+# moved 19,178 cells that the repair had not touched, most of them in the south and east bands, by 927 mm in all
+# (HPWL +40%, runs/top_route_7.rst). The repair after global route does not use it yet: on top_route_7's database,
+# with the unchanged cells locked, legalization stopped with DPL-0017 on a locked flop of u_sout0, with and without
+# -incremental, and the cause was not found.
+proc ::legalize_changed_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]} { continue }
+        lassign [dict get $before $name] location old_name
+        set old_width [[[ord::get_db] findMaster $old_name] getWidth]
+        if {$location ne [$inst getLocation] || $old_width != [[$inst getMaster] getWidth]} {
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    utl::info FLW 952 "legalization: [llength $locked] unchanged cells locked"
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    utl::info FLW 953 "legalization: [match_row_orientations] cells turned to their row's orientation"
+    check_placement -verbose
+}
