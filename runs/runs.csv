@@ -45,3 +45,7 @@ top_grt_11,2026-12-26,259bcb2,pcu,global route,-413.7,,-106.9,0,,,,fanout limit 
 top_route_6,2026-12-26,df107ec,pcu,route,-512.6,-287000,-147.5,0,0,6828.1,42855,same routed from the first global route without the repair (build/top_r): router 22649 to 0 in nine passes (64:55); whole sign-off 26 passed; routing DRC LVS IR pass; clock slew 63.1 ps TT on 1 pin; port skew 135.9 ps; 1789 slew and 29 load pins
 top_grt_12,2026-12-26,62fe853,pcu,global route,-256.2,,-104.9,0,,,,balance heads split to 40 um without the fanout limit (build/top_u; constraints.tcl edited in a checkout; not committed): GRT 0 overflow in 21:40; 3941 slew or load pins; 1826 balance buffers; 6854 hold cells; not routed
 top_grt_13,2026-12-26,62fe853,pcu,global route,-165.3,,-47.3,0,,,,same as top_grt_12 then the repair after global route without the fanout limit (build/top_u): 2254 buffers and 181 hold cells; legalization HPWL +1%; new global route 0 overflow in 17:55; 451 slow or loaded pins; not routed
+top_grt_14,2026-12-26,daa79da,pcu,global route,-260.9,-21483,-101.0,0,,,,no fanout limit and clock gates clocked later by 179 buffers (build/top_v): GRT 0 overflow in 28:39; 4197 slew or load pins; 883 leaf balance buffers (1826 without the gates' change)
+top_grt_15,2026-12-26,daa79da,pcu,global route,,,,,,,,repair after global route on top_grt_14 (build/top_v): 2493 buffers and 78 hold cells; +1.6 ps and +15.0 ps estimated; legalization displaced cells by 927075 um (HPWL +40%); stopped in its new global route
+top_eco_1,2026-12-26,e5d4186,pcu,route,-91.9,-2933,-21.8,0,0,7610.1,,ECO stage routing the whole top again on a copy of build/top_p's routed top (build/top_w): router 22618 to 0 in seven passes (61 min); sign-off 22 passed; routing DRC LVS grid IR pass; 308 slew pins; port skew 69.3 ps; no synthesised netlist in the copy (gatesim size equiv not run)
+top_route_7,2026-12-26,587a442,pcu,route,-278.6,-34480,-93.0,0,0,6747.9,,top_grt_14 routed from its first global route (build/top_v): router 23324 to 0 in nine passes (64:35); whole sign-off 26 passed; routing DRC LVS IR pass; port skew 78.2 ps; clock slew 76.2 ps TT on 2 pins; 2540 slew and 15 load pins; the ECO stage stopped with DPL-0017

@@ -159,8 +159,8 @@ proc ::restore_register_widths {before} {
 # Only new cells and cells of a new width move: every other cell is locked while they are legalized, then the
 # cells are turned to their rows' orientation. Incremental legalization with nothing locked moved 11,904 cells of the
 # fourth routed top up to 72 um (runs/top_route_5.rst), and after the repair after global route of top_route_7 it
-# moved 19,178 cells that the repair had not touched, most of them in the south and east bands, by 927 mm in all
-# (HPWL +40%, runs/top_route_7.rst). The repair after global route does not use it yet: on top_route_7's database,
+# displaced cells by 927 mm in all (HPWL +40%); after the slew repair alone it moved 19,178 cells that the repair had
+# not touched, most of them in the south and east bands (runs/top_route_7.rst). The repair after global route does not use it yet: on top_route_7's database,
 # with the unchanged cells locked, legalization stopped with DPL-0017 on a locked flop of u_sout0, with and without
 # -incremental, and the cause was not found.
 proc ::legalize_changed_cells {before} {
