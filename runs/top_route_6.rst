@@ -62,7 +62,7 @@ The run
 
   The worst path runs from ``u_tile0/out_valid`` (tile clock pin at 704 ps) through a hold cell, three wire buffers
   and an AND4x1 that drives 32 fF into the enable of ``u_sout1``'s entry clock gate, clocked at 444 ps: the known
-  path of the clock gates high in the tree (Closure issue class 5, first item).
+  path of the clock gates high in the tree.
 - Repair after global route (``flow/pcu/grt_repair.tcl``): 2,446 buffers in 1,257 nets (10:01), setup repair of 992
   endpoints (1:25), 470 hold cells (25:11), 2 buffers in the second slew repair; setup -30.7 ps and hold +9.0 ps
   after it. Legalization then moved 929 cells, but the total displacement was 241,174 um (average 4.2 um, largest

@@ -1,5 +1,5 @@
-top_route_7: no fanout limit, the repair after global route on, clock gates clocked later
-=========================================================================================
+top_route_7: no fanout limit and clock gates clocked later; the repair after global route failed again
+=======================================================================================================
 
 Changes, in this run
 --------------------
@@ -7,14 +7,16 @@ Changes, in this run
 - No fanout limit for the repairs (``flow/pcu/constraints.tcl``, ``flow/pcu/repair_common.tcl``). On
   ``top_route_6`` it cost most of the setup loss at global route (-413.7 ps against -256.2 ps on a copy without it)
   and made the legalization after the repair after global route diverge (``runs/top_route_6.rst``).
-- The repair after global route is on by default (``TOP_GRT_REPAIR ?= 1`` in ``mk/top.mk``).
+- The repair after global route on by default (``TOP_GRT_REPAIR ?= 1`` in ``mk/top.mk``); its legalization failed on
+  this run (below), and it is off by default again from 587a442.
 - Cells turned to their row's orientation after that repair's incremental legalization
   (``match_row_orientations`` in ``flow/pcu/repair_common.tcl``, also in the ECO stage). The legalization left new
   buffers in the resizer's R0 where their spot was already legal, also in MX rows, so their VSS pin lay on the row's
   VDD rail. ``row_orientation_misses`` found 89 such cells in the copy of ``top_route_6`` repaired after global route
-  (``build/top_u``) and 100 in the copy of ``top_route_5`` (``build/top_p``), whose whole sign-off had found 200 supply
-  pins cut off from each rail, a VDD-to-VSS short on V1 at (57.474, 130.950) um and two in LVS (``wire15099``, an R0
-  BUFx6f in the MX row ``ROW_487_3``). After the turn, ``check_placement`` passes and none is left.
+  (``build/top_u``), and the ECO stage turned 100 in its copy of ``build/top_p`` (``top_route_5``'s flow with that
+  repair), whose whole sign-off had found 200 supply pins cut off from each rail, a VDD-to-VSS short on V1 at
+  (57.474, 130.950) um and two in LVS (``wire15099``, an R0 BUFx6f in the MX row ``ROW_487_3``). After the turn,
+  ``check_placement`` passes and none is left.
 - Clock gates clocked later (``flow/pcu/clock_balance.tcl``; Flensburg-PCU floorplan, Top clock tree): before the
   leaf balance, buffers go in front of each clock gate while every leaf net below it stays 50 ps or more before the
   target.
@@ -32,7 +34,8 @@ the default from 587a442, from the first global route. The flow at 587a442 gives
 ``make top-final``.
 
 - Placement: the repair put 3,977 buffers in 1,954 nets and resized 1,189 cells (``top_route_6``, with the fanout
-  limit: 4,279 buffers); setup +55.7 ps and hold -14.3 ps with placement parasitics.
+  limit: 4,279 buffers); setup +55.7 ps and hold -14.3 ps with placement parasitics and ideal clocks
+  (``3_6_paths.log``).
 - Clock tree: 179 buffers in front of 87 of the 110 clock gates, then 883 balance buffers in front of leaf nets
   (1,826 on the same placed top without the gates' change, in the first tree step of this run); balance target
   658.0 ps; 29 buffers at the axi_clk root; 6,697 hold cells. The gates' mean clock arrival went from 501.4 to
@@ -101,9 +104,9 @@ it)::
 - slack: setup -278.6 ps at SS, ``u_tile0/out_valid`` to ``u_sout1/gen_entry[9].entry_gate`` (637 endpoints;
   ``top_route_6``: -512.6 ps, 2,031). The gate is now clocked at 538.2 ps, behind its two new buffers (403.5 ps on
   ``top_route_6``); the tile's pin at 642.8 ps. The path loses most in three wire buffers from the tile (303 ps) and
-  the AND4x1 that drives 44.8 fF into the gate's enable (280 ps with the wire); hold -83.0 ps at SS, -91.6 ps at TT and -93.0 ps at FF (883 endpoints at FF;
-  ``top_route_6``: -146.6 ps, 1,773), the worst from ``scan_in[2]`` to ``u_tile1/scan_in[0]``; output hold -36.8 ps
-  at ``scan_out[10]`` at FF and -0.6 ps at TT.
+  the AND4x1 that drives 44.8 fF into the gate's enable (280 ps with the wire). Hold -83.0 ps at SS, -91.6 ps at TT
+  and -93.0 ps at FF (883 endpoints at FF; ``top_route_6``: -146.6 ps, 1,773), the worst from ``scan_in[2]`` to
+  ``u_tile1/scan_in[0]``; output hold -36.8 ps at ``scan_out[10]`` at FF and -0.6 ps at TT.
 - clocks: port skew 78.2 ps at SS (15 of 2,020 port registers over 58.8 ps, the latest ``u_vin1/read_pointer[2]``;
   ``top_route_6``: 135.9 ps, 17), 70.1 ps at TT and FF; clock slew 76.2 ps at TT on 2 of 6,657 pins
   (``u_sout1/read_pointer[4]``; ``top_route_6``: 63.1 ps on 1).
@@ -167,7 +170,7 @@ down M7 again: the spine's horizontal tracks on M4 and M6, to which the clock ne
 A probe for routing the clock nets first: with every other signal net marked special, the global router routes only
 the 2,026 clock nets (2 s, 35,072 um). Handing that route on to the incremental mode for the rest (nets unmarked,
 one pin each reconnected) crashed the router (signal 11 in ``GlobalRouter::addDirtyNet``), since it had never seen
-those nets. Routing the clock nets first stays open (Closure issue class 3).
+those nets. Routing the clock nets first stays open.
 
 The ECO stage on the copy repaired after global route
 -----------------------------------------------------
@@ -207,3 +210,30 @@ the copy (not recorded)::
 These are the best slack figures of any routed top so far, on a copy of an older flow. The stage costs about 80
 minutes, and the new global route gives back part of what the repair made (estimated +0.1 ps, -116.5 ps at global
 route, -91.9 ps routed), since every net is routed anew.
+
+The ECO stage on this run
+-------------------------
+
+``flow/pcu/eco.tcl`` on ``top_route_7``'s routed database (a copy, ``build/top_e``, 12 threads): setup -278.6 ps and
+hold -80.7 ps with the extracted parasitics before the repair; 974 buffers in 1,376 nets and 132 cells resized by the
+slew repair, 28 cells resized by the setup repair (402 endpoints), 158 hold cells (2,825 endpoints; ``RSZ-0064``, not
+all repaired within the margin); +1.7 ps and -0.8 ps after it, new nets estimated. No register changed its width.
+With 41,464 unchanged cells locked, the legalization stopped with ``DPL-0017`` on
+``u_sout0/gen_entry[10].stored[14]``, a locked flop of the east band, as in the probe on the first global route. Not
+routed.
+
+Two more probes on the first global route's database after the slew repair: legalization without ``-incremental``
+and without locks moved 20,849 cells, 19,250 of them unchanged ones in the same bands (HPWL +38%); with every cell
+taken out of its band's group first, the legalization had not ended after 25 minutes and was stopped.
+
+What is left
+------------
+
+- The legalization after a repair: find why it rebuilds the south and east bands, and why a locked flop there cannot
+  be placed. Until then neither the repair after global route nor the ECO stage can run on this flow.
+- The clock gate path: the gates are now clocked later, but the enable logic in ``u_sout0`` and ``u_sout1`` drives a
+  long wire to each gate, and the tile outputs reach it through three buffers.
+- Port skew: route the clock tree's upper nets before the signal nets (the probe above) or give them room in the
+  spine.
+- Slow pins: 2,540 without the fanout limit and without a repair after the tree.
+
