@@ -70,7 +70,9 @@ Read on the first global route's database (``5_1_0_grt.odb``):
 - Legalizing it incrementally without any repair moves no cell (HPWL unchanged): the placement is legal.
 - The slew repair alone, then the same legalization, moved 20,771 cells; 19,178 of them were there before the
   repair (9,880 in the south band, 8,670 in the east band, 385 in the west band, 198 in the north band), each
-  staying in its own band's group. So the legalization rebuilds the crowded bands, not only the new buffers' spots.
+  staying in its own band's group. So the legalization rebuilds whole bands, not only the new buffers' spots. The
+  bands are not full: before the repair the south band's cells fill 9.8% of its region and the east band's 46.5%
+  (``top_u``: 10.0% and 47.5%).
 - With every unchanged cell locked (as the ECO stage does), the legalization stopped with ``DPL-0017`` on
   ``u_sout0/gen_entry[7].stored[15]``, a locked flop of the east band that overlaps no cell, lies inside its band's
   region and stands in its row's orientation; with ``-incremental`` the same. Not traced further.
