@@ -88,14 +88,15 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # The flow's own repair after global route is skipped: on the top it put 2,949 slew buffers on routes over the tiles,
 # the legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended
 # after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1, flow/pcu/grt_repair.tcl repairs with the global route's
-# parasitics instead, legalizes incrementally and routes the whole top again. On a copy of top_route_5's flow this cut
+# parasitics instead, legalizes and routes the whole top again. On a copy of top_route_5's flow this cut
 # the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (runs/top_route_5.rst). With
 # the fanout limit of top_route_6 its legalization displaced cells by 241 mm in all and the new global route did not
 # converge; without the limit, on a copy of that flow, it displaced them by 12 mm (HPWL +1%) and the new global route
 # converged with setup -165.3 ps and hold -47.3 ps (runs/top_route_6.rst). On top_route_7's flow, with the fanout limit
 # gone and the clock gates clocked later, it did not: the legalization moved 718 cells by diamond search but displaced
-# cells by 927 mm in all (HPWL +40%), and the run was routed from its first global route (runs/top_route_7.rst). Off
-# by default until that is traced.
+# cells by 927 mm in all (HPWL +40%), and the run was routed from its first global route (runs/top_route_7.rst). The
+# cause was the new cells joining the bands' groups; the stage now legalizes without that, which a probe on that
+# database passed (HPWL +0.4%), but it has not run end to end since, so it stays off by default.
 TOP_GRT_REPAIR ?= 0
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl

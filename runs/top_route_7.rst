@@ -228,11 +228,32 @@ Two more probes on the first global route's database after the slew repair: lega
 and without locks moved 20,849 cells, 19,250 of them unchanged ones in the same bands (HPWL +38%); with every cell
 taken out of its band's group first, the legalization had not ended after 25 minutes and was stopped.
 
+The cause: new cells joining the bands
+--------------------------------------
+
+Before each legalization the flow hands every free cell that lies in a band to that band's group
+(``flow/pcu/legalize.tcl``), so that a buffer dropped into a band may stay there. On the first global route's
+database after the slew repair alone (2,493 new buffers):
+
+- new buffers joined, incremental, nothing locked: 20,771 cells moved, 19,178 of them unchanged (above);
+- new buffers joined, unchanged cells locked: ``DPL-0017``;
+- new buffers left out of the groups, incremental, nothing locked: 2,329 cells moved, 45 of them unchanged (36 in the
+  west band), HPWL +0.4%;
+- new buffers left out, unchanged cells (same place and width) locked: the 2,329 new and 26 resized cells moved,
+  none other, HPWL +0.4%, ``check_placement`` clean, no cell in a row of the other orientation. The new buffers moved
+  35 um on average (82,792 um in all, the largest 113.9 um): those that lay inside a band had to leave it.
+
+So the legalizer rebuilds a band's whole group once new cells join it. ``legalize_changed_cells``
+(``flow/pcu/repair_common.tcl``) now locks the unchanged cells and legalizes without handing new cells to the bands,
+and the repair after global route uses it as the ECO stage does. Neither stage ran end to end with it this session,
+so both stay off by default; the ECO probe above ran with the earlier form (new cells joined, unchanged cells
+locked), which worked on that copy.
+
 What is left
 ------------
 
-- The legalization after a repair: find why it rebuilds the south and east bands, and why a locked flop there cannot
-  be placed. Until then neither the repair after global route nor the ECO stage can run on this flow.
+- Run the repair after global route and the ECO stage with the new legalization, judge the first at global route
+  (the new buffers leave the bands, 35 um on average), and route both.
 - The clock gate path: the gates are now clocked later, but the enable logic in ``u_sout0`` and ``u_sout1`` drives a
   long wire to each gate, and the tile outputs reach it through three buffers.
 - Port skew: route the clock tree's upper nets before the signal nets (the probe above) or give them room in the

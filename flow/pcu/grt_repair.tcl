@@ -1,5 +1,5 @@
-# Repair after global route: slews, loads, setup and hold with the global route's parasitics, incremental
-# legalization, and a new global route of the whole top
+# Repair after global route: slews, loads, setup and hold with the global route's parasitics, legalization of the
+# new and resized cells, and a new global route of the whole top
 # The flow's own repair after global route routes the changed nets incrementally, and on this top that ran for over an
 # hour (runs/top_grt_3.rst); the ECO stage's incremental route of about 20,000 touched nets also ran for over 40
 # minutes in its rounds against congestion (runs/top_route_5.rst). A whole global route of the top takes about 25.
@@ -12,6 +12,7 @@ estimate_parasitics -global_routing
 repair_cells
 
 utl::info FLW 940 "grt repair: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
+set before [record_cells]
 
 report_worst {Before the repair, global route parasitics}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_1_grt_repair_before.rpt
@@ -21,9 +22,9 @@ utl::info FLW 941 "grt repair: [release_clock_buffers] kept cells released"
 global_connect
 report_worst {After the repair}
 
-detailed_placement -incremental
-utl::info FLW 942 "grt repair: [match_row_orientations] cells turned to their row's orientation"
-check_placement -verbose
+utl::info FLW 942 "grt repair: [restore_register_widths $before] registers and clock gates back to their width"
+report_worst {After the registers' widths are restored}
+legalize_changed_cells $before
 
 # The whole top is routed again, with the stage's own settings
 set access_args {}

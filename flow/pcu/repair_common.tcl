@@ -157,12 +157,13 @@ proc ::restore_register_widths {before} {
 }
 
 # Only new cells and cells of a new width move: every other cell is locked while they are legalized, then the
-# cells are turned to their rows' orientation. Incremental legalization with nothing locked moved 11,904 cells of the
-# fourth routed top up to 72 um (runs/top_route_5.rst), and after the repair after global route of top_route_7 it
-# displaced cells by 927 mm in all (HPWL +40%); after the slew repair alone it moved 19,178 cells that the repair had
-# not touched, most of them in the south and east bands (runs/top_route_7.rst). The repair after global route does not use it yet: on top_route_7's database,
-# with the unchanged cells locked, legalization stopped with DPL-0017 on a locked flop of u_sout0, with and without
-# -incremental, and the cause was not found.
+# cells are turned to their rows' orientation. New cells do not join the bands' groups first (flow/pcu/legalize.tcl):
+# after the repair after global route of top_route_7, with them joined, incremental legalization displaced cells by
+# 927 mm in all (HPWL +40%), and after the slew repair alone it moved 19,178 cells that the repair had not touched,
+# rebuilding the south and east bands; with the unchanged cells locked it stopped with DPL-0017 on a locked flop.
+# Left out of the groups, with the unchanged cells locked, the same legalization moved the 2,493 new buffers and 26
+# resized cells, HPWL +0.4%, and check_placement passed; new buffers that lay inside a band had to leave it, 35 um on
+# average (runs/top_route_7.rst).
 proc ::legalize_changed_cells {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -179,7 +180,11 @@ proc ::legalize_changed_cells {before} {
         }
     }
     utl::info FLW 952 "legalization: [llength $locked] unchanged cells locked"
-    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+    if {[info commands ::flow_detailed_placement] eq ""} {
+        utl::error FLW 954 "legalization: flow/pcu/legalize.tcl is not loaded"
+    }
+    set limit $::env(TOP_MAX_DISPLACEMENT)
+    ::flow_detailed_placement -max_displacement [list $limit $limit] {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
     foreach inst $locked { $inst setPlacementStatus PLACED }
     utl::info FLW 953 "legalization: [match_row_orientations] cells turned to their row's orientation"
     check_placement -verbose
