@@ -369,6 +369,11 @@ clock gates outside the units and the top's reset register stay free and may use
 legalized inside a band, so before each legalization a repair or tree buffer that lies in a band joins that band's
 group, and the flow's own legalization after the clock tree and global route gets the same 150 um displacement limit as
 detailed placement. Without that, the first clock tree stopped with DPL-0036 on tree buffers over the tiles.
+The repairs after global route and on the routed top legalize without it: once new cells joined a band, the legalizer
+rebuilt that band's whole group, and after the repair after global route of run top_route_7 it displaced cells by
+927 mm in all (HPWL +40%); with the unchanged cells locked it stopped with DPL-0017. They lock every unchanged cell and
+legalize the new and resized ones alone, and a new buffer that lies inside a band leaves it (35 um on average in a
+probe on that run's database, HPWL +0.4%).
 
 Top pins
 --------
