@@ -95,8 +95,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # converged with setup -165.3 ps and hold -47.3 ps (runs/top_route_6.rst). On top_route_7's flow, with the fanout limit
 # gone and the clock gates clocked later, it did not: the legalization moved 718 cells by diamond search but displaced
 # cells by 927 mm in all (HPWL +40%), and the run was routed from its first global route (runs/top_route_7.rst). The
-# cause was the new cells joining the bands' groups; the stage now legalizes without that, which a probe on that
-# database passed (HPWL +0.4%), but it has not run end to end since, so it stays off by default.
+# cause was the new cells joining the bands' groups; the stage now legalizes without that (HPWL +0.4% after the slew
+# repair alone, +19% after the whole repair), but it has not run end to end since, so it stays off by default.
 TOP_GRT_REPAIR ?= 0
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl

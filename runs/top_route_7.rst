@@ -243,6 +243,13 @@ database after the slew repair alone (2,493 new buffers):
   none other, HPWL +0.4%, ``check_placement`` clean, no cell in a row of the other orientation. The new buffers moved
   35 um on average (82,792 um in all, the largest 113.9 um): those that lay inside a band had to leave it.
 
+The repair after global route itself, with this legalization, ran on a copy of the first global route
+(``build/top_x``) at the end of the session: the same 2,493 buffers, setup repair, 78 hold cells, +1.6 ps and +15.0 ps
+after it; 41,531 unchanged cells locked; the legalization then moved 4,614 cells by 196,112 um in all (largest
+122.9 um), HPWL +19%, and turned none. That is half the +40% of the stage's first form but far from the probe's +0.4%;
+why the setup and hold repairs make that difference was not traced, and the new global route that followed was
+stopped unfinished at the session's end.
+
 So the legalizer rebuilds a band's whole group once new cells join it. ``legalize_changed_cells``
 (``flow/pcu/repair_common.tcl``) now locks the unchanged cells and legalizes without handing new cells to the bands,
 and the repair after global route uses it as the ECO stage does. Neither stage ran end to end with it this session,
@@ -252,8 +259,9 @@ locked), which worked on that copy.
 What is left
 ------------
 
-- Run the repair after global route and the ECO stage with the new legalization, judge the first at global route
-  (the new buffers leave the bands, 35 um on average), and route both.
+- The repair after global route with the new legalization still grew HPWL by 19% (the slew repair alone: +0.4%):
+  trace which cells move after the setup and hold repairs, then judge it at global route and route it; run the ECO
+  stage with it.
 - The clock gate path: the gates are now clocked later, but the enable logic in ``u_sout0`` and ``u_sout1`` drives a
   long wire to each gate, and the tile outputs reach it through three buffers.
 - Port skew: route the clock tree's upper nets before the signal nets (the probe above) or give them room in the
