@@ -371,9 +371,14 @@ group, and the flow's own legalization after the clock tree and global route get
 detailed placement. Without that, the first clock tree stopped with DPL-0036 on tree buffers over the tiles.
 The repairs after global route and on the routed top legalize without it: once new cells joined a band, the legalizer
 rebuilt that band's whole group, and after the repair after global route of run top_route_7 it displaced cells by
-927 mm in all (HPWL +40%); with the unchanged cells locked it stopped with DPL-0017. They lock every unchanged cell and
-legalize the new and resized ones alone, and a new buffer that lies inside a band leaves it (35 um on average in a
-probe on that run's database, HPWL +0.4%).
+927 mm in all (HPWL +40%); with the unchanged cells locked it stopped with DPL-0017. Locked, with the new cells left
+out of the groups, each new cell that lay inside a band had to leave it, since the legalizer keeps a region's rows
+for its group: cheap after the slew repair alone (HPWL +0.4%), but the hold repair's cells stand beside the flops in
+the bands, and after the whole repair the legalization displaced cells by 196 mm (HPWL +19%). The repairs therefore
+lock every unchanged cell, take the bands' groups and regions out of the design, legalize the new and resized cells,
+and put the bands back, each new cell that lies wholly in a band joining it (``flow/pcu/repair_common.tcl``). After
+the whole repair after global route of run top_route_8 that moved 4,684 cells by 4.1 mm in all, none more than
+6.9 um (HPWL +0.3%).
 
 Top pins
 --------

@@ -24,6 +24,11 @@ report_worst {After the repair}
 
 utl::info FLW 942 "grt repair: [restore_register_widths $before] registers and clock gates back to their width"
 report_worst {After the registers' widths are restored}
+# The repaired top before legalization, saved so that the legalization can be studied without the repair's 40 minutes
+orfs_write_db $::env(RESULTS_DIR)/5_1_1_grt_repaired.odb
+set fp [open $::env(RESULTS_DIR)/5_1_1_grt_repaired.cells w]
+puts $fp $before
+close $fp
 legalize_changed_cells $before
 
 # The whole top is routed again, with the stage's own settings

@@ -156,14 +156,86 @@ proc ::restore_register_widths {before} {
     return $reverted
 }
 
+# The bands' groups and regions, saved and taken out of the design: a list of {name boxes members}
+proc ::take_bands {} {
+    set block [ord::get_db_block]
+    set saved {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        set boxes {}
+        if {$region ne "NULL"} {
+            foreach box [$region getBoundaries] {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        lappend saved [list [$group getName] $boxes [$group getInsts]]
+    }
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+    }
+    if {[llength [$block getGroups]] > 0 || [llength [$block getRegions]] > 0} {
+        utl::error FLW 955 "bands: [llength [$block getGroups]] groups and [llength [$block getRegions]] regions left"
+    }
+    return $saved
+}
+
+# The saved bands again, with their members; then each free cell that lies wholly in a band joins it. A cell across a
+# band's edge stays free: joined by its centre, as flow/pcu/bands.tcl does before legalization, two buffers of the
+# slew repair failed the legalizer's region check (DPL-0008) on top_route_7's repair after global route.
+proc ::put_back_bands {saved} {
+    set block [ord::get_db_block]
+    set members 0
+    set boxes {}
+    foreach band $saved {
+        lassign $band name band_boxes insts
+        set region [odb::dbRegion_create $block $name]
+        foreach box $band_boxes { odb::dbBox_create $region {*}$box }
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $insts {
+            $group addInst $inst
+            incr members
+        }
+        foreach box $band_boxes { lappend boxes [list $group {*}$box] }
+    }
+    set joined 0
+    set across 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} { continue }
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} { continue }
+        set box [$inst getBBox]
+        foreach band $boxes {
+            lassign $band group x0 y0 x1 y1
+            if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} { continue }
+            if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+                $group addInst $inst
+                incr joined
+            } else {
+                incr across
+            }
+            break
+        }
+    }
+    utl::info FLW 956 "bands: [llength $saved] bands put back with $members members; $joined free cells joined the\
+        band they lie in, $across lie across a band's edge and stay free"
+}
+
 # Only new cells and cells of a new width move: every other cell is locked while they are legalized, then the
-# cells are turned to their rows' orientation. New cells do not join the bands' groups first (flow/pcu/legalize.tcl):
-# after the repair after global route of top_route_7, with them joined, incremental legalization displaced cells by
-# 927 mm in all (HPWL +40%), and after the slew repair alone it moved 19,178 cells that the repair had not touched,
-# rebuilding the south and east bands; with the unchanged cells locked it stopped with DPL-0017 on a locked flop.
-# Left out of the groups, with the unchanged cells locked, the same legalization moved the 2,493 new buffers and 26
-# resized cells, HPWL +0.4%, and check_placement passed; new buffers that lay inside a band had to leave it, 35 um on
-# average (runs/top_route_7.rst).
+# cells are turned to their rows' orientation. The bands' groups and regions are taken out of the design while the
+# legalizer runs, and put back after it, with each new cell that then lies in a band joining it.
+# - With the new cells joined to the bands' groups first (flow/pcu/legalize.tcl), incremental legalization after the
+#   repair after global route of top_route_7 displaced cells by 927 mm in all (HPWL +40%): after the slew repair
+#   alone it moved 19,178 cells that the repair had not touched, rebuilding the south and east bands, and with the
+#   unchanged cells locked it stopped with DPL-0017 on a locked flop.
+# - Left out of the groups, with the unchanged cells locked, each new cell that lay in a band had to leave it, since
+#   the legalizer keeps a region's rows for its group's members. After the slew repair alone that cost little
+#   (HPWL +0.4%), but after the whole repair, whose hold buffers stand beside the flops in the bands, it displaced
+#   4,614 cells by 196 mm in all (HPWL +19%, runs/top_route_7.rst).
+# - With the bands out of the design while the legalizer runs, the same legalization after the whole repair moved
+#   4,684 cells by 4.1 mm in all, none more than 6.9 um (HPWL +0.3%), and check_placement passed
+#   (runs/top_route_8.rst).
 proc ::legalize_changed_cells {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -183,9 +255,11 @@ proc ::legalize_changed_cells {before} {
     if {[info commands ::flow_detailed_placement] eq ""} {
         utl::error FLW 954 "legalization: flow/pcu/legalize.tcl is not loaded"
     }
+    set bands [take_bands]
     set limit $::env(TOP_MAX_DISPLACEMENT)
     ::flow_detailed_placement -max_displacement [list $limit $limit] {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
     foreach inst $locked { $inst setPlacementStatus PLACED }
+    put_back_bands $bands
     utl::info FLW 953 "legalization: [match_row_orientations] cells turned to their row's orientation"
     check_placement -verbose
 }
