@@ -14,7 +14,7 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_CORES ?= 12
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	WORK_HOME=$(abspath $(TOP_WORK)) TILE_ABSTRACT=$(abspath $(TILE_ABSTRACT)) NUM_CORES=$(TOP_CORES) \
-	DONT_USE_CELLS='$(TOP_DONT_USE)'
+	DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_CLOCK_FIRST=$(TOP_CLOCK_FIRST)
 
 # Views for the pictures
 TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -89,17 +89,19 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # the legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended
 # after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1, flow/pcu/grt_repair.tcl repairs with the global route's
 # parasitics instead, legalizes and routes the whole top again. On a copy of top_route_5's flow this cut
-# the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (runs/top_route_5.rst). With
-# the fanout limit of top_route_6 its legalization displaced cells by 241 mm in all and the new global route did not
-# converge; without the limit, on a copy of that flow, it displaced them by 12 mm (HPWL +1%) and the new global route
-# converged with setup -165.3 ps and hold -47.3 ps (runs/top_route_6.rst). On top_route_7's flow, with the fanout limit
-# gone and the clock gates clocked later, it did not: the legalization moved 718 cells by diamond search but displaced
-# cells by 927 mm in all (HPWL +40%), and the run was routed from its first global route (runs/top_route_7.rst). The
-# cause was the new cells joining the bands' groups; the stage now legalizes without that (HPWL +0.4% after the slew
-# repair alone, +19% after the whole repair), but it has not run end to end since, so it stays off by default.
-TOP_GRT_REPAIR ?= 0
+# the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (runs/top_route_5.rst). On
+# top_route_7's flow its legalization displaced cells by 927 mm in all (HPWL +40%) while the new cells joined the
+# bands' groups, and by 196 mm (HPWL +19%) with them left out (runs/top_route_7.rst); with the bands taken out of the
+# design while the legalizer runs, by 4.1 mm (HPWL +0.3%, runs/top_route_8.rst).
+TOP_GRT_REPAIR ?= 1
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl
+endif
+# With TOP_CLOCK_FIRST=1 every whole global route routes the clock nets first and keeps a share of their runs' tracks
+# for them (flow/pcu/clock_first.tcl).
+TOP_CLOCK_FIRST ?= 0
+ifeq ($(TOP_CLOCK_FIRST),1)
+TOP_GRT_INPUTS += flow/pcu/clock_first.tcl
 endif
 $(TOP_STAMPS)/grt.sha256: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.sha256
@@ -131,7 +133,11 @@ TOP_ECO ?= 0
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)
-TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
+TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl \
+	flow/pcu/global_route.tcl
+endif
+ifeq ($(TOP_ECO)$(TOP_CLOCK_FIRST),11)
+TOP_ECO_INPUTS += flow/pcu/clock_first.tcl
 endif
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256

@@ -14,3 +14,9 @@ set_global_routing_layer_adjustment M6-M7 0.1
 set_routing_layers -clock M4-M7
 
 source [file join [file dirname [info script]] legalize.tcl]
+
+
+# Clock nets first, with TOP_CLOCK_FIRST=1 (flow/pcu/clock_first.tcl)
+if {[info exists ::env(TOP_CLOCK_FIRST)] && $::env(TOP_CLOCK_FIRST)} {
+    source [file join [file dirname [info script]] clock_first.tcl]
+}
