@@ -572,6 +572,20 @@ longer than 100 um before the leaf balance, and gives every tile's clock pin a b
 global route parasitics the flops then spread over 138 ps instead of 273 ps, and the tiles' registers come 54 ps after
 the top's flops instead of 115 ps (run top_route_4).
 
+The splits did not end the detours. Each global route gives the spine's full M4 and M6 tracks to whichever nets its
+rip-up order favours, and each new global route detoured other upper nets of the tree: on run top_route_7 the tile
+pin net of tiles 0, 1, 6 and 7 ran 378 um for 100 um of half-perimeter, and those tiles were clocked about 150 ps
+after tiles 2 to 5, in the global route's parasitics as in the routed top, while the tree's own estimate had the eight
+within 13 ps. The repair after global route cannot hold against that: on run top_route_8 it left +1.6 ps setup and
++15.0 ps hold, and the global route after it, which detoured other tree nets, read -362.6 ps and -90.5 ps. With
+``TOP_CLOCK_FIRST=1`` every whole global route therefore routes the clock nets first, alone, then the other nets
+without them, and hands the clock nets' own routes to the detailed router (``flow/pcu/clock_first.tcl``). The
+clock nets then take the direct tracks and the signal nets share what is left, which the global route still resolves
+without overflow. On run top_route_9 the tiles' clock pins lay within 9 ps of each other at SS with the parasitics of
+both global routes, one clock net of more than 20 um ran over 1.6 times its half-perimeter (11 on
+top_route_8), and the repair after global route held: -5.2 ps setup and +13.1 ps hold after the new global route.
+Keeping a share of the tracks for the clock nets in the second route overflowed (``runs/top_route_9.rst``).
+
 The tree that the floorplan needs is much shallower than the tree builder's. The clock pin stands in the middle of the
 south edge, and the tiles' clock pins in the middle of each tile's spine edge, at most 277 um from it (153 um along the
 spine and 124 um up to it). A trunk repeated every 100 um on M5 and M6 costs about 37 ps per 100 um at SS (a BUFx12f

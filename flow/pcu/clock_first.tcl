@@ -6,11 +6,11 @@
 # 13 ps. Each global route therefore first routes the clock nets alone, then routes the other nets with the clock
 # nets left out (the global router leaves special nets alone), and then gives the clock nets back their own routes
 # as guides for the detailed router. On top_route_7's tree the tiles' clock pins then lay within 9 ps of each other at
-# SS with the global route's parasitics, and no upper tree net ran over 1.6 times its half-perimeter
-# (runs/top_route_8.rst).
+# SS with the global route's parasitics, and one clock net of more than 20 um ran over 1.6 times its half-perimeter
+# (11 before, runs/top_route_9.rst).
 # CLOCK_FIRST_RESERVE is a share of a layer's tracks that each long run of an upper tree net keeps from the other
 # nets. It is 0: with 10% kept on every clock net's runs the global route still overflowed after 25 rounds, and with
-# 10% on the upper tree's runs alone it needed more rounds than with none (runs/top_route_8.rst).
+# 10% on the upper tree's runs alone it still overflowed after its 30th (GRT-0116, runs/top_route_9.rst).
 set ::clock_first_reserve [expr {[info exists ::env(CLOCK_FIRST_RESERVE)] ? $::env(CLOCK_FIRST_RESERVE) : 0}]
 
 proc ::route_clock_nets_first {args} {
