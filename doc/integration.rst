@@ -10,9 +10,9 @@ from the neighbour to the north passes through the block to the neighbour to the
 The ports, their latencies and the outcome of every request are defined in Flensburg-PCU interface, and the design
 behind them in Flensburg-PCU specification. Figures name the run that measured them (a record under ``runs/``). The
 top is routed but not closed yet. Most of its figures below come from ``top_route_2``, whose west band was redesigned
-since, and the latest routed top is ``top_route_7`` (clean route, DRC and LVS; IR 1.27% on VDD and 1.11% on VSS;
-setup -278.6 ps at SS, hold -93.0 ps at FF; port skew 78.2 ps at SS; clock slew 76.2 ps at TT). All of them will
-change with the run that closes the top. The lane tile ``pcu_tile`` is signed off (``tile_route_2``).
+since, and the latest routed top is ``top_route_9`` (clean route, DRC and LVS; IR 1.27% on VDD and 1.11% on VSS;
+setup -83.6 ps at SS, hold -22.3 ps at FF; port skew 63.6 ps at SS; clock slew 83.8 ps at TT on two pins). All of
+them will change with the run that closes the top. The lane tile ``pcu_tile`` is signed off (``tile_route_2``).
 
 Pins
 ----

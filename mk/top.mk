@@ -97,9 +97,11 @@ TOP_GRT_REPAIR ?= 1
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl
 endif
-# With TOP_CLOCK_FIRST=1 every whole global route routes the clock nets first and keeps a share of their runs' tracks
-# for them (flow/pcu/clock_first.tcl).
-TOP_CLOCK_FIRST ?= 0
+# With TOP_CLOCK_FIRST=1 every whole global route routes the clock nets first, alone, and then the other nets without
+# them (flow/pcu/clock_first.tcl). Without it the repair after global route's +1.6 ps setup and +15.0 ps hold became
+# -362.6 ps and -90.5 ps after the new global route, which detoured other upper nets of the tree (top_route_8); with
+# it, -5.2 ps and +13.1 ps (top_route_9).
+TOP_CLOCK_FIRST ?= 1
 ifeq ($(TOP_CLOCK_FIRST),1)
 TOP_GRT_INPUTS += flow/pcu/clock_first.tcl
 endif

@@ -46,6 +46,11 @@ top_route_6,2026-12-26,df107ec,pcu,route,-512.6,-287000,-147.5,0,0,6828.1,42855,
 top_grt_12,2026-12-26,62fe853,pcu,global route,-256.2,,-104.9,0,,,,balance heads split to 40 um without the fanout limit (build/top_u; constraints.tcl edited in a checkout; not committed): GRT 0 overflow in 21:40; 3941 slew or load pins; 1826 balance buffers; 6854 hold cells; not routed
 top_grt_13,2026-12-26,62fe853,pcu,global route,-165.3,,-47.3,0,,,,same as top_grt_12 then the repair after global route without the fanout limit (build/top_u): 2254 buffers and 181 hold cells; legalization HPWL +1%; new global route 0 overflow in 17:55; 451 slow or loaded pins; not routed
 top_grt_14,2026-12-26,daa79da,pcu,global route,-260.9,-21483,-101.0,0,,,,no fanout limit and clock gates clocked later by 179 buffers (build/top_v): GRT 0 overflow in 28:39; 4197 slew or load pins; 883 leaf balance buffers (1826 without the gates' change)
-top_grt_15,2026-12-26,daa79da,pcu,global route,,,,,,,,repair after global route on top_grt_14 (build/top_v): 2493 buffers and 78 hold cells; +1.6 ps and +15.0 ps estimated; legalization displaced cells by 927075 um (HPWL +40%); stopped in its new global route
+top_grt_15,2026-12-26,daa79da,pcu,global route,,,,,,,,repair after global route on top_grt_14 (build/top_v): 2493 buffers and 2114 hold cells (RSZ-0032 counted 78; its last pass only; counted on top_route_8's copy); +1.6 ps and +15.0 ps estimated; legalization displaced cells by 927075 um (HPWL +40%); stopped in its new global route
 top_eco_1,2026-12-26,e5d4186,pcu,route,-91.9,-2933,-21.8,0,0,7610.1,,ECO stage routing the whole top again on a copy of build/top_p's routed top (build/top_w): router 22618 to 0 in seven passes (61 min); sign-off 22 passed; routing DRC LVS grid IR pass; 308 slew pins; port skew 69.3 ps; no synthesised netlist in the copy (gatesim size equiv not run)
 top_route_7,2026-12-26,587a442,pcu,route,-278.6,-34480,-93.0,0,0,6747.9,,top_grt_14 routed from its first global route (build/top_v): router 23324 to 0 in nine passes (64:35); whole sign-off 26 passed; routing DRC LVS IR pass; port skew 78.2 ps; clock slew 76.2 ps TT on 2 pins; 2540 slew and 15 load pins; the ECO stage stopped with DPL-0017
+top_grt_16,2026-12-26,6d82034,pcu,global route,-362.6,-4501,-90.5,0,,,,repair after global route on top_grt_14 with the bands taken out of the legalization (build/top_x): 2500 buffers and 2114 hold cells; +1.6 ps and +15.0 ps estimated; legalization 4104 um (HPWL +0.3%); new GRT 0 overflow in 20:14 detoured other clock nets: tile pins 139 ps apart; 344 slew or load pins
+top_route_8,2026-12-26,6d82034,pcu,route,-303.8,-17640,-85.8,0,0,7411.2,,top_grt_16 routed (build/top_x): router 21731 to 0 in nine passes (59:12); sign-off 25 passed (record fails by design; not recorded); routing DRC LVS IR pass; 465 slew and 0 load pins; port skew 85.5 ps on 308 registers; clock slew 70.1 ps TT on 2 pins
+top_grt_17,2026-12-26,f991247,pcu,global route,-132.2,-2084,-22.1,0,,,,clock nets routed first on top_route_7's tree (build/top_v probe): 0 overflow in 25:49; tile clock pins 457.5 to 466.6 ps at SS; 1 clock net over 1.6x its half-perimeter (11 before); keeping 10% of the tracks for all clock runs or the upper tree's runs overflowed
+top_grt_18,2026-12-26,f991247,pcu,global route,-5.2,-14,13.1,0,,,,repair after global route on top_grt_17 then a clock-first global route (build/top_y): 2379 buffers and 353 hold cells; legalization 2342 um (HPWL +0.2%); 0 overflow in 10:51; tile pins within 9 ps; 264 slew or load pins
+top_route_9,2026-12-26,f991247,pcu,route,-83.6,-3642,-22.3,0,0,7215.2,,top_grt_18 routed (build/top_y): router 26361 to 0 in eight passes (1:29:15 beside another sign-off); whole sign-off 26 passed; routing DRC LVS IR pass; 396 slew and 0 load pins; port skew 63.6 ps on 2 registers; clock slew 83.8 ps TT on 2 pins; clock-tree-top and exit-criteria pass; flat-timing fails 2 rows
