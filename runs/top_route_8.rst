@@ -36,7 +36,7 @@ The run
 ``build/top_x``: ``top_route_7``'s databases up to its first global route (same synthesis, placement, tree and first
 global route, ``top_grt_14``), then the repair after global route at 6d82034's scripts, run as the flow's stage
 (``flow/pcu/grt_repair.tcl``, 12 threads), then ``make top-route`` with ``build/pcu`` linked to the copy. The flow at
-f991247 with ``TOP_CLOCK_FIRST=0`` gives the same stages with ``make top-final``.
+f991247, or at a3a69b9 with ``TOP_CLOCK_FIRST=0``, gives the same stages with ``make top-final``.
 
 - Repair (``5_1_grt_repair.log``): 2,493 buffers in 1,279 nets and 65 cells resized (14:08), setup 1 buffer and 25
   resized (16 s), 2,114 hold cells (26:41), 1 buffer; +1.6 ps setup and +15.0 ps hold with the first global route's

@@ -61,10 +61,12 @@ The run
 
 ``build/top_y``: ``top_route_7``'s databases up to the clock tree, then the clock-first global route of the probe
 above as the first global route (``5_1_0_grt.odb``; the probe's script called ``pin_access`` and ``global_route``
-with the flow's arguments and ``flow/pcu/clock_first.tcl`` with nothing kept, as the stage does), then the repair
+with the flow's arguments, through the probe's copy of the procedure in ``flow/pcu/clock_first.tcl`` with nothing
+kept, as the stage does), then the repair
 after global route at f991247's scripts with ``TOP_CLOCK_FIRST=1`` (``flow/pcu/grt_repair.tcl``, 12 threads), then
-the detailed route and the final stages. The flow at f991247 gives the same stages with
-``make top-final TOP_CLOCK_FIRST=1``.
+the detailed route and the final stages. The flow at a3a69b9, where ``TOP_CLOCK_FIRST`` is 1 by default, gives the
+same stages with ``make top-final``, except that the probe routed the first global route at 2 threads where the
+flow uses 12; whether the global router gives the same route at 12 threads was not checked.
 
 - Repair (``5_1_grt_repair.log``): 2,377 buffers in 1,223 nets and 57 cells resized (12:15), setup 1 buffer and 6
   resized (14 s), 351 hold cells (3:24; ``top_route_8``: 2,114 in 26:41), 3 buffers; +5.3 ps setup and +15.0 ps hold
