@@ -16,7 +16,7 @@ Why
 
 On ``top_route_7`` and ``top_route_8`` the tree's estimate after the clock tree step and the global route's
 parasitics disagreed by up to 200 ps, and each new global route detoured other upper nets of the tree: the tree is
-routed among 44,000 signal nets in a spine whose M4 and M6 tracks are full, and the global router gives those tracks
+routed among about 42,000 other nets in a spine whose M4 and M6 tracks are full, and the global router gives those tracks
 to whichever nets its rip-up order favours. Traced on ``top_route_7`` (``build/top_v``) at SS from the clock port to
 each tile's clock pin, with the tree's placement estimate (``4_cts.odb``), with the first global route's parasitics,
 and with the routed top's SPEF::
@@ -33,8 +33,9 @@ and with the routed top's SPEF::
 
 Tiles 0, 1, 6 and 7 hang from ``clknet_leaf_5_clk``, a BUFx24 at (137.4, 129.9) um in the spine that drives the four
 tile pin buffers at x = 90 and 182 um: 100 um of half-perimeter, 378 um of guides, which climb M7 over tile 7 to
-y = 217 um, cross the north band on M6 and come down M7 over tile 6. That net alone costs 170 ps. The global route
-already gives the routed figure within 40 ps, so the detours are the global route's, and the detailed router
+y = 217 um, cross the north band on M6 and come down M7 over tile 6. From that buffer's input to the tile pin
+buffers' inputs takes 171 ps with the global route's parasitics, against 37 ps in the tree's estimate. The global
+route already gives the routed figure within 45 ps, so the detours are the global route's, and the detailed router
 follows them.
 
 Probes on ``top_route_7``'s tree (``4_cts.odb`` of ``build/top_v``), each a whole global route with the flow's
@@ -43,7 +44,8 @@ settings:
 - The clock nets alone: 2 s, 35,207 um; ``clknet_leaf_5_clk`` takes 107 um, and the eight tile pins lie between 457.5
   and 466.6 ps at SS with those parasitics.
 - Clock first, each run of a clock net longer than two routing cells keeping 10% of its layer's tracks (7,019 runs):
-  still overflowing after 25 rounds (6,200 congested cells reported at round 25), stopped.
+  still overflowing after 25 rounds, stopped (its congestion report held 6,200 lines at round 25, against 108 at
+  round 15 of ``top_route_7``'s first global route).
 - Clock first, 10% kept on the 2,058 runs of the upper tree alone (nets that clock no sequential cell): overflow
   left after the 30th round (``GRT-0116``).
 - Clock first, nothing kept (``top_grt_17``): 0 overflow, 25:49 at 2 threads. With its parasitics::
