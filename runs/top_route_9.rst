@@ -67,8 +67,9 @@ with the flow's arguments, through the probe's copy of the procedure in ``flow/p
 kept, as the stage does), then the repair
 after global route at f991247's scripts with ``TOP_CLOCK_FIRST=1`` (``flow/pcu/grt_repair.tcl``, 12 threads), then
 the detailed route and the final stages. The flow at a3a69b9, where ``TOP_CLOCK_FIRST`` is 1 by default, gives the
-same stages with ``make top-final``, except that the probe routed the first global route at 2 threads where the
-flow uses 12; whether the global router gives the same route at 12 threads was not checked.
+same stages with ``make top-final``. The probe routed the first global route at 2 threads; the flow's code at
+f991247 (``flow/pcu/global_route.tcl`` with ``TOP_CLOCK_FIRST=1``) at 12 threads on the same tree gave the same
+641,837 guides, box for box (the list of every net's guides compared by checksum).
 
 - Repair (``5_1_grt_repair.log``): 2,377 buffers in 1,223 nets and 57 cells resized (12:15), setup 1 buffer and 6
   resized (14 s), 351 hold cells (3:24; ``top_route_8``: 2,114 in 26:41), 3 buffers; +5.3 ps setup and +15.0 ps hold
