@@ -173,7 +173,7 @@ What is left
 - Port skew on 2 registers (``u_passthrough/pt_in_credit`` 63.6 ps), clock slew on 2 pins. Traced with the probe
   script on the routed top's SPEF: ``u_passthrough/pt_in_credit`` hangs at the end of the register tree's longest
   branch, four wire buffers (nets of 101, 82, 147 and 2 um) between ``clkbuf_2_3_0_clk_regs`` and its leaf buffer,
-  then a BUFx12 driving 93 um to five pins. Every net's guides match its half-perimeter, so it is the tree's shape,
+  then a BUFx12 that drives 93 um to four sinks. Every net's guides match its half-perimeter, so it is the tree's shape,
   not a detour.
 - 396 slow pins at SS, the worst on the pass-through's stage 2.
 - The ECO stage on the routed top (off, not run on this flow) is the stage meant for the last of these; it routes the
