@@ -169,7 +169,7 @@ What is left
 
 - Setup: 118 endpoints at SS, the worst through the configuration unit's gated clock into the counter chain, and the
   tile-to-entry-gate enables of ``u_sout0``/``u_sout1`` in flat timing.
-- Hold at TT and FF on 33 endpoints, mostly scan inputs of the scalar FIFOs, and ``scan_out[10]``.
+- Hold at TT and FF on 33 endpoints, the worst a scan input of a scalar FIFO, and ``scan_out[10]``.
 - Port skew on 2 registers (``u_passthrough/pt_in_credit`` 63.6 ps), clock slew on 2 pins. Traced with the probe
   script on the routed top's SPEF: ``u_passthrough/pt_in_credit`` hangs at the end of the register tree's longest
   branch, four wire buffers (nets of 101, 82, 147 and 2 um) between ``clkbuf_2_3_0_clk_regs`` and its leaf buffer,
