@@ -16,11 +16,42 @@ if {[string match 6_* $::env(ABSTRACT_DATABASE)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(TILE_FLOW_SDC)
+
+# The extraction reaches the timer only through a SPEF read back. Extracted alone, it left 31,078 drivers without
+# wires, and every clock-to-output arc of the view came out 52 to 109 ps fast (runs/top_route_10.rst).
 if {[string match 6_* $::env(ABSTRACT_DATABASE)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(ABSTRACT_DIR)/pcu_tile_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
+
+# Drivers without wires, except the clock tree's dummy loads, which drive no net
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set counts 0
+set unannotated {}
+foreach line [split $report \n] {
+  if {[regexp {^Found \d+ } $line]} {
+    incr counts
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    set pin [sta::find_pin $driver]
+    if {$pin eq "NULL" || [$pin net] ne "NULL"} {
+      lappend unannotated $driver
+    }
+  }
+}
+if {$counts != 2 || [llength $unannotated] > 0} {
+  puts $report
+  error "tile abstract: [llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]"
+}
+
+# The top applies the derates, so the view's arcs carry none
+unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name pcu_tile_$corner $::env(ABSTRACT_DIR)/pcu_tile_$corner.lib
