@@ -133,6 +133,7 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # 80 minutes at 12 threads, so the stage is off by default (runs/top_route_7.rst).
 TOP_ECO ?= 0
 TOP_ECO_DRT_END_ITERATION ?= 9
+TOP_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)
 TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl \
@@ -145,7 +146,7 @@ $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
 ifeq ($(TOP_ECO),1)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
-	  ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION)
+	  ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
 else
 	$(TOP_ORFS) do-5_3_fillcell
 endif

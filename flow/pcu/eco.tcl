@@ -6,6 +6,108 @@ source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] repair_common.tcl]
 repair_constraints
 
+set block [ord::get_db_block]
+
+# Far clock sinks
+# A register more than 60 um from its leaf driver moves to the nearest leaf of the same clock within 20 um. The
+# tree step clustered two u_sout1 read pointers with the north passthrough registers 90 um away, so their clock
+# slew reached 84 ps at TT and the extra wire made u_passthrough/pt_in_credit the latest port register
+# (runs/top_route_10.rst).
+proc ::clock_source {net} {
+    set inverted 0
+    while 1 {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return [list [$net getName] $inverted] }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return [list [$net getName] $inverted]
+        }
+        if {[string match INV* $master]} { set inverted [expr {!$inverted}] }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input $iterm }
+        }
+        set net [$input getNet]
+    }
+}
+
+proc ::is_clock_leaf_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$iterm isOutputSignal] && [$master getType] eq "CORE"
+        && ![string match BUF* [$master getName]] && ![string match INV* [$master getName]]
+        && ![string match ICG* [$master getName]]}]
+}
+
+proc ::distance_um {iterm location} {
+    set box [$iterm getBBox]
+    return [expr {(abs([$box xMin] - [lindex $location 0]) + abs([$box yMin] - [lindex $location 1])) / 1000.0}]
+}
+
+# A leaf here is a net from a buffer to registers alone. A net that also feeds the tree's balance buffers lies
+# earlier in the tree: the first form of this step moved a read pointer onto one 170 ps earlier than its neighbours.
+set clock_leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set driver ""
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[is_clock_leaf_sink $iterm]} {
+            incr registers
+        } else {
+            incr others
+        }
+    }
+    if {$driver eq "" || $registers == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
+    lappend clock_leaves [list $net [[$driver getInst] getLocation] [clock_source $net] [expr {$others == 0}]]
+}
+
+set moved 0
+set rewired [dict create]
+foreach leaf $clock_leaves {
+    lassign $leaf net location source
+    foreach iterm [$net getITerms] {
+        if {![is_clock_leaf_sink $iterm] || [distance_um $iterm $location] <= 60} { continue }
+        set nearest ""
+        set nearest_distance 20
+        foreach other $clock_leaves {
+            lassign $other other_net other_location other_source final
+            if {$other_net eq $net || $other_source ne $source || !$final} { continue }
+            set distance [distance_um $iterm $other_location]
+            if {$distance < $nearest_distance} {
+                set nearest $other_net
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            utl::warn FLW 936 "eco: no leaf of the same clock within 20 um of [[$iterm getInst] getName]"
+            continue
+        }
+        utl::info FLW 937 [format "eco: %s moved from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+            [$net getName] [distance_um $iterm $location] [$nearest getName] $nearest_distance]
+        $iterm disconnect
+        $iterm connect $nearest
+        dict set rewired $net 1
+        dict set rewired $nearest 1
+        incr moved
+    }
+}
+utl::info FLW 938 "eco: $moved far clock sinks moved to a nearer leaf"
+
+# The rewired nets lose their wires, so they keep the placement estimate below while the rest read the extraction.
+# Rewired with their wires and the extraction loaded, the estimator stopped the repair (EST-0104).
+dict for {net unused} $rewired {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 # Parasitics of the routed top, extracted as the final stage does. Nets that the repair makes or changes get the
 # placement estimate.
 estimate_parasitics -placement
@@ -15,7 +117,6 @@ write_spef $::env(RESULTS_DIR)/5_3_eco_in.spef
 read_spef $::env(RESULTS_DIR)/5_3_eco_in.spef
 repair_cells
 
-set block [ord::get_db_block]
 utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
 
 # Cells and their places before the repair
@@ -23,6 +124,8 @@ set before [record_cells]
 report_worst {Before the ECO}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_before.rpt
 
+# Setup is repaired with a margin, because the whole top is routed again afterwards
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 remove_fillers
 repair_all
 utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
