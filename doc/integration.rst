@@ -375,6 +375,8 @@ without supply pins, the flow's SPEF, SDC for ``func`` and ``shift``, and Libert
 level's netlist, SDC and SPEF back against its own Liberty and LEF in both modes at both corners, and fails on any
 object that one view names and another lacks. ``build/handoff/views.csv`` names every view, the database it was written
 from and the run. The Liberty views are written with the level's clock tree propagated, so every arc from or to a clock
-includes the block's own insertion, and without input drivers, so the chip's driver adds its own delay. Until the top is
+includes the block's own insertion, without input drivers, so the chip's driver adds its own delay, and without the
+block's 5% derates, which the chip's own constraints apply once. The tile's views for the top are written the same way,
+from its extracted parasitics read back into the timer. Until the top is
 signed off its views come from the best routed top (today ``top_route_2``), and the tile's from the signed-off tile
 (``tile_route_2``). None of the views is kept in the repository.

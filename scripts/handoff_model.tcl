@@ -12,6 +12,9 @@ proc set_driving_cell {args} {}
 # Arcs carry the block's own clock tree, and its insertion is also the view's clock tree path
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
+
+# The user of the view applies the derates, so its arcs carry none
+unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)
