@@ -25,29 +25,30 @@ if {[string match 6_* $::env(ABSTRACT_DATABASE)]} {
   write_spef $spef
   read_spef $spef
   file delete $spef
-} else {
-  estimate_parasitics -placement
-}
 
-# Drivers without wires, except the clock tree's dummy loads, which drive no net
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set report [sta::redirect_string_end]
-set counts 0
-set unannotated {}
-foreach line [split $report \n] {
-  if {[regexp {^Found \d+ } $line]} {
-    incr counts
-  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
-    set pin [sta::find_pin $driver]
-    if {$pin eq "NULL" || [$pin net] ne "NULL"} {
-      lappend unannotated $driver
+  # Drivers without wires, except the clock tree's dummy loads, which drive no net
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set report [sta::redirect_string_end]
+  set counts 0
+  set unannotated {}
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ } $line]} {
+      incr counts
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+      set pin [sta::find_pin $driver]
+      if {$pin eq "NULL" || [$pin net] ne "NULL"} {
+        lappend unannotated $driver
+      }
     }
   }
-}
-if {$counts != 2 || [llength $unannotated] > 0} {
-  puts $report
-  error "tile abstract: [llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]"
+  if {$counts != 2 || [llength $unannotated] > 0} {
+    puts $report
+    error "tile abstract: [llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]"
+  }
+} else {
+  # Ideal clocks, so the clock nets get no estimate
+  estimate_parasitics -placement
 }
 
 # The top applies the derates, so the view's arcs carry none
