@@ -130,10 +130,12 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # legalizes the new and resized cells, routes the whole top again from a new global route and fills.
 # TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. Routing only the changed nets on the routed top
 # broke it in four forms tried (runs/top_route_6.rst); routing it all again costs a global and a detailed route, about
-# 80 minutes at 12 threads, so the stage is off by default (runs/top_route_7.rst).
+# 80 minutes at 12 threads, so the stage is off by default (runs/top_route_7.rst). With TOP_ECO_PASSES above 1, each
+# pass starts from the routed top of the one before.
 TOP_ECO ?= 0
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_PASSES ?= 1
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)
 TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl \
@@ -145,8 +147,13 @@ endif
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
 ifeq ($(TOP_ECO),1)
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco \
-	  ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN)
+	for pass in $$(seq $(TOP_ECO_PASSES)); do \
+	  input=$$([ $$pass = 1 ] && echo 5_2_route.odb || echo 5_3_eco_$$((pass - 1)).odb); \
+	  output=$$([ $$pass = $(TOP_ECO_PASSES) ] && echo 5_3_fillcell.odb || echo 5_3_eco_$$pass.odb); \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco$$([ $$pass = 1 ] || echo _$$pass) \
+	    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION) \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) || exit 1; \
+	done
 else
 	$(TOP_ORFS) do-5_3_fillcell
 endif

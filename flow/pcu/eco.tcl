@@ -1,7 +1,9 @@
 # ECO on the routed top: repair slews, loads, setup and hold with the extracted parasitics, legalize the new and
 # resized cells, and route the top again
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route.odb"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_fillcell.odb"}]
+load_design $eco_input 5_1_grt.sdc
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] repair_common.tcl]
 repair_constraints
@@ -193,4 +195,4 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+orfs_write_db $::env(RESULTS_DIR)/$eco_output
