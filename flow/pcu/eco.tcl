@@ -4,6 +4,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route.odb"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_fillcell.odb"}]
 load_design $eco_input 5_1_grt.sdc
+
+# A later pass starts from a filled top. Fillers taken out once the extraction is loaded stopped the repair (EST-0104).
+remove_fillers
 source [file join [file dirname [info script]] legalize.tcl]
 source [file join [file dirname [info script]] repair_common.tcl]
 repair_constraints
@@ -126,9 +129,10 @@ set before [record_cells]
 report_worst {Before the ECO}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_eco_before.rpt
 
-# Setup is repaired with a margin, because the whole top is routed again afterwards
+# Setup and slews are repaired with a margin, because the whole top is routed again afterwards. On top_route_10 the
+# new route left 206 pins over the slew limit at SS, the worst at 599 ps.
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
-remove_fillers
+set ::env(SLEW_MARGIN) 20
 repair_all
 utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
 global_connect
@@ -176,6 +180,7 @@ append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 log_cmd pin_access {*}$access_args
 source [file join [file dirname [info script]] global_route.tcl]
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb
 estimate_parasitics -global_routing
 report_worst {After the new global route}
 

@@ -13,6 +13,13 @@ set_global_routing_layer_adjustment M6-M7 0.1
 # parasitics against 564 ps (runs/top_route_2.rst), so the layers are not what spreads the routed tree.
 set_routing_layers -clock M4-M7
 
+# Timing-driven: the worst 10% of the nets by slack get the tracks first in the congestion rounds. Long nets across
+# the spine otherwise took whichever detour the rip-up order left them. On top_route_10 the ECO repaired
+# u_tile0/out_valid to a u_sout1 entry gate to +20 ps on the extracted top, and the new route put it at -145.8 ps.
+if {[string first -critical_nets_percentage $::env(GLOBAL_ROUTE_ARGS)] < 0} {
+    append ::env(GLOBAL_ROUTE_ARGS) " -critical_nets_percentage 10"
+}
+
 source [file join [file dirname [info script]] legalize.tcl]
 
 
