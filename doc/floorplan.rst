@@ -586,6 +586,14 @@ both global routes, one clock net of more than 20 um ran over 1.6 times its half
 top_route_8), and the repair after global route held: -5.2 ps setup and +13.1 ps hold after the new global route.
 Keeping a share of the tracks for the clock nets in the second route overflowed (``runs/top_route_9.rst``).
 
+The tree builder clusters sinks by its own cost, and one of its leaf nets on run top_route_9 held two
+``u_sout1`` read pointers 86 and 93 um from its driver together with two north passthrough port registers 16 um from
+it. The read pointers' clock transition reached 84 ps at TT, and the long wire made ``u_passthrough/pt_in_credit`` the
+latest port register. The ECO on the routed top therefore moves every register more than 60 um from its leaf driver
+to the nearest leaf of the same clock within 20 um that drives registers alone (``flow/pcu/eco.tcl``). On run
+top_route_10 it moved exactly those two, the worst clock transition fell to 32 ps at TT and the port skew to 52 ps at
+FF (limit 58.8 ps).
+
 The tree that the floorplan needs is much shallower than the tree builder's. The clock pin stands in the middle of the
 south edge, and the tiles' clock pins in the middle of each tile's spine edge, at most 277 um from it (153 um along the
 spine and 124 um up to it). A trunk repeated every 100 um on M5 and M6 costs about 37 ps per 100 um at SS (a BUFx12f

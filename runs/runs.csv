@@ -54,3 +54,6 @@ top_route_8,2026-12-26,6d82034,pcu,route,-303.8,-17640,-85.8,0,0,7411.2,,top_grt
 top_grt_17,2026-12-26,f991247,pcu,global route,-132.2,-2084,-22.1,0,,,,clock nets routed first on top_route_7's tree (build/top_v probe): 0 overflow in 25:49; tile clock pins 457.5 to 466.6 ps at SS; 1 clock net over 1.6x its half-perimeter (11 before); keeping 10% of the tracks for all clock runs or the upper tree's runs overflowed
 top_grt_18,2026-12-26,f991247,pcu,global route,-5.2,-14,13.1,0,,,,repair after global route on top_grt_17 then a clock-first global route (build/top_y): 2379 buffers and 353 hold cells; legalization 2342 um (HPWL +0.2%); 0 overflow in 10:51; tile pins within 9 ps; 264 slew or load pins
 top_route_9,2026-12-26,f991247,pcu,route,-83.6,-3642,-22.3,0,0,7215.2,,top_grt_18 routed (build/top_y): router 26361 to 0 in eight passes (1:29:15 beside another sign-off); whole sign-off 26 passed; routing DRC LVS IR pass; 396 slew and 0 load pins; port skew 63.6 ps on 2 registers; clock slew 83.8 ps TT on 2 pins; clock-tree-top and exit-criteria pass; flat-timing fails 2 rows
+top_grt_19,2026-12-26,151935f,pcu,global route,-78.4,-1695,13.7,0,,,,the flow from synthesis with the tile's corrected views (build/top_a): repair after global route then a clock-first global route; its detailed route was stopped after 18 minutes to free memory for the ECO runs
+top_route_10,2026-12-26,151935f,pcu,route,-145.8,-1911,11.0,0,0,7322.7,,ECO on top_route_9 with the tile's corrected views (build/top_z): 2 far clock sinks moved; repaired to +20.5 ps and +15.0 ps; router 27245 to 0 in eight passes (69 min); sign-off 25 passed (clocks fail only on their pending row; not recorded); port skew 52.4 ps FF; clock slew 32.3 ps TT; hold met; 206 slew pins; clock-tree-top and exit-criteria pass; flat-timing fails 1 row (-151.1 ps)
+top_grt_20,2026-12-26,a404b4e,pcu,global route,-10.6,-85,14.5,0,,,,second ECO pass on top_route_10 (build/top_z2): timing-driven global route (worst 10% of nets first) and a 20% slew margin; 301 buffers and 3 hold cells; 518 cells changed; repaired to +21.8 ps and +15.0 ps; 0 overflow in 11:11
