@@ -57,3 +57,4 @@ top_route_9,2026-12-26,f991247,pcu,route,-83.6,-3642,-22.3,0,0,7215.2,,top_grt_1
 top_grt_19,2026-12-26,151935f,pcu,global route,-78.4,-1695,13.7,0,,,,the flow from synthesis with the tile's corrected views (build/top_a): repair after global route then a clock-first global route; its detailed route was stopped after 18 minutes to free memory for the ECO runs
 top_route_10,2026-12-26,151935f,pcu,route,-145.8,-1911,11.0,0,0,7322.7,,ECO on top_route_9 with the tile's corrected views (build/top_z): 2 far clock sinks moved; repaired to +20.5 ps and +15.0 ps; router 27245 to 0 in eight passes (69 min); sign-off 25 passed (clocks fail only on their pending row; not recorded); port skew 52.4 ps FF; clock slew 32.3 ps TT; hold met; 206 slew pins; clock-tree-top and exit-criteria pass; flat-timing fails 1 row (-151.1 ps)
 top_grt_20,2026-12-26,a404b4e,pcu,global route,-10.6,-85,14.5,0,,,,second ECO pass on top_route_10 (build/top_z2): timing-driven global route (worst 10% of nets first) and a 20% slew margin; 301 buffers and 3 hold cells; 518 cells changed; repaired to +21.8 ps and +15.0 ps; 0 overflow in 11:11
+top_route_11,2026-12-26,a404b4e,pcu,route,-48.7,-68,12.6,0,0,7398.4,,second ECO pass on top_route_10 routed (build/top_z2): router 27020 to 0 in nine passes (73 min); whole sign-off recorded: SIGNOFF OPEN 26 passed; clocks pass (port skew 51.4 ps FF; clock slew 31.2 ps TT); hold met; setup misses on 2 endpoints; 143/118/152 slew pins; all own checks but flat-timing (-54.1 ps) pass; handoff 18 views

@@ -4,18 +4,18 @@ pcu,bench_cycles,3403
 pcu,bench_vectors_per_kcycle,1000
 pcu,bench_window_end_ns,1581
 pcu,bench_window_start_ns,405
-pcu,cell_area_um2,7215.16
+pcu,cell_area_um2,7398.39
 pcu,core_area_um2,94112.6
 pcu,die_area_um2,94756.5
 pcu,excepted_endpoints,0
 pcu,exceptions,2
-pcu,hold_slack_ns,-0.022258
+pcu,hold_slack_ns,0.012617
 pcu,period_ns,1.176
-pcu,power_mw,171.863
-pcu,setup_slack_ns,-0.083582
+pcu,power_mw,174.121
+pcu,setup_slack_ns,-0.048723
 pcu,synth_cells,25936
 pcu,timed_endpoints,40850
-pcu,wire_length_um,1.293e+06
+pcu,wire_length_um,1.29567e+06
 pcu_tile,bench_credit_latency_cycles,3
 pcu_tile,bench_cycles,3403
 pcu_tile,bench_vectors_per_kcycle,1000
