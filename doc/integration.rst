@@ -9,10 +9,10 @@ from the neighbour to the north passes through the block to the neighbour to the
 
 The ports, their latencies and the outcome of every request are defined in Flensburg-PCU interface, and the design
 behind them in Flensburg-PCU specification. Figures name the run that measured them (a record under ``runs/``). The
-top is routed but not closed yet. Most of its figures below come from ``top_route_2``, whose west band was redesigned
-since, and the latest routed top is ``top_route_9`` (clean route, DRC and LVS; IR 1.27% on VDD and 1.11% on VSS;
-setup -83.6 ps at SS, hold -22.3 ps at FF; port skew 63.6 ps at SS; clock slew 83.8 ps at TT on two pins). All of
-them will change with the run that closes the top. The lane tile ``pcu_tile`` is signed off (``tile_route_2``).
+top is routed but not closed yet. The latest routed top is ``top_route_11`` (clean route, DRC and LVS; IR 1.27% on VDD
+and 1.19% on VSS; setup -48.7 ps at SS on two endpoints, hold met at every corner; port skew 51.4 ps at FF; clock
+slew 31.2 ps at TT), and the figures below come from it unless they name another run. They will change with the run
+that closes the top. The lane tile ``pcu_tile`` is signed off (``tile_route_2``).
 
 Pins
 ----
@@ -125,9 +125,8 @@ receiver's pin-to-register time fits the driver's output budget. Our own sign-of
 timing with both blocks' Liberty views is where the two meet. ``scan_en`` must be held low in functional use. Our
 functional sign-off holds it at 0, and the implementation flow gives it 5,000 ps to a register, as in ``shift``.
 
-The routed top does not meet its budgets yet (``top_route_2``, whole sign-off run). Its latest port register sees
-``clk`` 156.8 ps after the mean at SS, where the sign-off allows 58.8 ps, and two scan outputs miss their functional
-budgets (``scan_out[14]`` by 58.0 ps of setup at SS, ``scan_out[10]`` by 64.3 ps of hold at FF).
+On the routed top the latest port register sees ``clk`` 46.4 ps after the mean at SS and 51.4 ps at FF, where the
+sign-off allows 58.8 ps, and every port path meets its budget (``top_route_11``, whole sign-off run).
 
 Clocks
 ------
@@ -144,17 +143,17 @@ Clocks
      - ``clk``
      - 1.176 ns
      - 10.0 ns
-     - 708.3 / 557.0 / 472.0
+     - 613.2 / 472.7 / 393.2
    * - ``s_axi_aclk``
      - ``axi_clk``
      - 2.352 ns
      - 10.0 ns
-     - 603.0 / 438.3 / 341.0
+     - 585.9 / 425.2 / 330.4
 
 The arrivals are the block's insertion from each clock pin to its port registers, as the sign-off's clock check
-measured them on the routed top (``top_route_2``, whole sign-off run). They will change when the top is closed. At SS
-the ``clk`` registers spread from 373.7 to 869.4 ps, and the FIFO macro clock pins and the tile registers arrive at a
-mean of 804.0 and 723.6 ps (``make clock-tree-top``, ``top_route_2``). Both clock ports assume a ``BUFx2_ASAP7_75t_R``
+measured them on the routed top (``top_route_11``, whole sign-off run). They will change when the top is closed. At
+SS the ``clk`` registers and clock gates spread from 422.4 to 660.4 ps with a mean of 611.4 ps, and the FIFO macro
+clock pins and the tile registers arrive at a mean of 608.1 and 608.6 ps (``make clock-tree-top``, ``top_route_11``). Both clock ports assume a ``BUFx2_ASAP7_75t_R``
 driver, like every other input.
 
 ``s_axi_aclk`` must be made by the chip's clock generator from the same source as ``clk``, at exactly half its
@@ -163,8 +162,8 @@ system: every path between them is a plain register-to-register path with no syn
 that the two periods give (2.352 ns is written as exactly twice 1.176 ns, because 425 MHz would round to 2.353 ns). Any
 skew between the two clocks at our pins therefore comes straight out of the paths that cross. The block balances its
 own ``axi_clk`` flops to its ``clk`` flops with a buffer chain at the ``axi_clk`` root. On the routed top they arrive
-102.8 ps before the ``clk`` registers at SS, against a target of 30 ps (``top_route_2``), and this is one of the open
-items. The AXI4-Lite master must run on the same ``axi_clk``, since the AXI4-Lite ports are budgeted against it.
+25.4 ps before the ``clk`` registers at SS, against a target of 30 ps (``top_route_11``). Balancing them by the tree
+instead of the chain is still open. The AXI4-Lite master must run on the same ``axi_clk``, since the AXI4-Lite ports are budgeted against it.
 
 In ``shift`` both clocks come from the tester at 100 MHz, with their rising edges aligned.
 
@@ -274,18 +273,18 @@ data unchanged and a chain of odd length inverted.
    * - Top chain 0
      - 1,990
      - Unchanged
-     - ``top_route_2``
+     - ``top_route_11``
    * - Top chain 10
      - 2,091
      - Inverted
-     - ``top_route_2``
+     - ``top_route_11``
    * - Other top chains
      - 1,990 to 1,992
      - By length
-     - ``top_route_2``
+     - ``top_route_11``
 
 All 16 chains, 31,960 scan flops, shifted correctly in ``make scan-shift-top`` on the final netlist of
-``top_route_2``. To shift, the tester holds ``scan_en`` high and drives ``clk`` and ``s_axi_aclk`` together at 100 MHz
+``top_route_11``. To shift, the tester holds ``scan_en`` high and drives ``clk`` and ``s_axi_aclk`` together at 100 MHz
 with aligned rising edges, because chain 10 spans both clocks. The scan ports have 5,000 ps of the 10 ns cycle on each
 side, in the shift constraints (``constraints/pcu_shift.sdc``). The chain order and lengths come from the flow's scan
 script and change when the top is rebuilt, so patterns must be generated from the delivered netlist.
@@ -317,9 +316,9 @@ down to our pins is not part of it.
      - Run
    * - Top, from the M9 pins to the tiles and macros
      - 1.5%
+     - 1.27%
      - 1.19%
-     - 1.53% (open)
-     - ``top_route_2``, whole sign-off run
+     - ``top_route_11``, whole sign-off run
    * - Tile, fed at the top's via stack landings
      - 0.5%
      - 0.43%
@@ -331,7 +330,7 @@ down to our pins is not part of it.
      - 0.52%
      - ``tile_route_2``
 
-The top's worst ``VSS`` point is a clock buffer in the west band. The block routes its own signals on M1 to M7 and
+The top's worst ``VDD`` point is a ``vin1`` FIFO macro and its worst ``VSS`` point a repeater at (310.7, 75.1) um. The block routes its own signals on M1 to M7 and
 uses M8 and M9 for its supply over its whole area, so the chip can't route across it.
 
 FIFO macros
@@ -348,9 +347,8 @@ reads one cycle after the address and writes under a bit mask. The following fig
 are estimates:
 
 - every timing figure on a path into or out of a macro, at every corner, with the macro's own delays derated by 10%
-  (its clock-to-output of 218 ps taken as 240 ps). Today's worst hold path, -234.1 ps at FF into a macro's write
-  address (``top_route_2``), is one of them.
-- the macros' clock pin arrival against the ``clk`` registers, +98.2 ps at SS (``top_route_2``), since the macros'
+  (its clock-to-output of 218 ps taken as 240 ps).
+- the macros' clock pin arrival against the ``clk`` registers, -3.3 ps at SS (``top_route_11``), since the macros'
   load on the tree comes from the typical view.
 - power and IR drop, in which a macro counts only with what its typical view states and with 2.0 mW for IR (the
   specification's figure).
@@ -377,6 +375,5 @@ object that one view names and another lacks. ``build/handoff/views.csv`` names 
 from and the run. The Liberty views are written with the level's clock tree propagated, so every arc from or to a clock
 includes the block's own insertion, without input drivers, so the chip's driver adds its own delay, and without the
 block's 5% derates, which the chip's own constraints apply once. The tile's views for the top are written the same way,
-from its extracted parasitics read back into the timer. Until the top is
-signed off its views come from the best routed top (today ``top_route_2``), and the tile's from the signed-off tile
-(``tile_route_2``). None of the views is kept in the repository.
+from its extracted parasitics read back into the timer. Until the top is signed off its views come from the best
+routed top (today ``top_route_11``), and the tile's from the signed-off tile (``tile_route_2``). None of the views is kept in the repository.
