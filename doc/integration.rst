@@ -292,10 +292,10 @@ script and change when the top is rebuilt, so patterns must be generated from th
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are the block's M9 stripes. Each net has 41 stripes, 1.6 um wide and 10 um apart,
-running north to south over the whole die, with ``VSS`` centred at x = 5.432 + 10\ *k* um and ``VDD`` 5 um east of it
-(``top_route_2`` database). The chip's grid must connect to every one of them, because our IR figures take an ideal
-supply on all 41 pin shapes of each net.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 stripes, 1.6 um wide and 10 um apart, running north to south
+over the whole die. ``VSS`` has 41, centred at x = 5.432 + 10\ *k* um, and ``VDD`` 42, 5 um east of each ``VSS``
+stripe and one more at the west edge, centred at x = 1.316 um (``top_route_11`` database). The chip's grid must connect
+to every one of them, because our IR figures take an ideal supply on all of these pin shapes.
 
 Below M9 the top has M8 stripes, 1.0 um wide, running east to west over the whole die. Over each tile row every net has
 five of them, 17.46 um apart, with the first one 3 um (``VDD``) or 6 um (``VSS``) from the row's edge at the centre line
