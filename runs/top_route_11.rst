@@ -96,9 +96,17 @@ What is left
 
 - Setup on the two ``u_sout1`` entry gate enables, -48.7 ps at SS: a buffer or a larger driver on the enable net, or
   the AND gate placed beside the gate.
-- 143 to 152 slow pins at each corner, most at the inputs of the repair's own repeaters on long nets; the last slew
-  repair of each pass finds them and changes nothing (``RSZ-0034`` with no buffer inserted), which was not traced to
-  its end in this session.
+- 143 to 152 slow pins at each corner, most at the inputs of the repair's own repeaters on long nets. A probe on
+  ``top_route_10``'s routed top traced why the last slew repair of each pass finds them and changes nothing: the
+  resizer finds the violations on the extraction but plans its buffers on its own Steiner tree with the M6/M7 wire
+  values of ``flow/pcu/layer_rc.tcl``, while the routed nets run 1.5 to 3 times longer, mostly on M2 to M5 round the
+  tiles, so its model puts them under 320 ps (one net: 589 ps routed, 130 ps in its model). With global route
+  parasitics only, no detailed route: ``global_route -resistance_aware`` alone left 300 slow pins against 698, and with
+  a per-net repair that scales each net's wire R and C to its extraction, 187. Neither is in the flow yet.
+- The repair's own check also counts the tiles' input pins (485 of them over 320 ps on ``top_route_10``, up to
+  695 ps at ``u_tile0/xlane_in3[2]``), which the sign-off does not, because the tile's view gives its inputs no
+  transition limit and its arcs do not depend on the input transition. Those transitions are timed nowhere; not
+  resolved.
 - Each ECO pass costs a whole global and detailed route, about 90 minutes; a third pass was not run.
 - The flow from synthesis with the corrected tile views (``top_grt_19``, ``build/top_a``) reached its detailed route
   and was stopped to free memory; at its global route after the repair it read -78.4 ps setup and +13.7 ps hold.
