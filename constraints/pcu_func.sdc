@@ -22,6 +22,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Transition limit on every pin, the cells' own 320 ps. The tile's timing view gives its input pins none, so without
+# this no check times the transitions that the top delivers to the tiles; the tile was closed with a BUFx2 at each
+# input, and each input pin feeds cells of the same 320 ps limit.
+set_max_transition 320 [current_design]
+
 # Derates
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
