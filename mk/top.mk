@@ -131,10 +131,14 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. Routing only the changed nets on the routed top
 # broke it in four forms tried (runs/top_route_6.rst); routing it all again costs a global and a detailed route, about
 # 80 minutes at 12 threads, so the stage is off by default (runs/top_route_7.rst). With TOP_ECO_PASSES above 1, each
-# pass starts from the routed top of the one before.
+# pass starts from the routed top of the one before. The setup margin covers what the new route costs: on
+# top_route_11 the worst path lost 70 ps from the repair's +21.8 ps on the extraction to the routed -48.7 ps.
+# TOP_ECO_SLEW_ROUNDS is the number of global routes in a pass, each but the last followed by a slew repair on its
+# parasitics.
 TOP_ECO ?= 0
 TOP_ECO_DRT_END_ITERATION ?= 9
-TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_SETUP_MARGIN ?= 50
+TOP_ECO_SLEW_ROUNDS ?= 2
 TOP_ECO_PASSES ?= 1
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)
@@ -152,7 +156,7 @@ ifeq ($(TOP_ECO),1)
 	  output=$$([ $$pass = $(TOP_ECO_PASSES) ] && echo 5_3_fillcell.odb || echo 5_3_eco_$$pass.odb); \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco$$([ $$pass = 1 ] || echo _$$pass) \
 	    ECO_INPUT=$$input ECO_OUTPUT=$$output ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION) \
-	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) || exit 1; \
+	    ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_SLEW_ROUNDS=$(TOP_ECO_SLEW_ROUNDS) || exit 1; \
 	done
 else
 	$(TOP_ORFS) do-5_3_fillcell

@@ -134,6 +134,10 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5
 set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 set ::env(SLEW_MARGIN) 20
 repair_all
+# The pins that repair_design left over the limit, sized and buffered on their own nets' loaded wire values
+utl::info FLW 939 "eco: [llength [slew_violators]] pins over the slew limit after the repair"
+repair_long_wires $::env(SLEW_MARGIN) 0
+report_worst {After the long wires' repair}
 utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
 global_connect
 report_worst {After the repair, new nets on placement parasitics}
@@ -177,12 +181,32 @@ set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$access_args
 source [file join [file dirname [info script]] global_route.tcl]
-log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+# The new global route, and slews again on its parasitics. Repaired on the extraction, nets still come out over the
+# limit where the new route runs longer than the old one. ECO_SLEW_ROUNDS global routes at most (default 2): after
+# each but the last, the pins over the limit on its parasitics get the long wires' repair and the new cells are
+# legalized. Only slews are repaired here: after the clock-first global route, this session's parasitics miss the
+# clock nets, so its setup and hold figures are not the routed top's (the saved 5_3_eco_grt.odb, read afresh by
+# flow/pcu/report_grt.tcl, gives them).
+set slew_rounds [expr {[info exists ::env(ECO_SLEW_ROUNDS)] ? $::env(ECO_SLEW_ROUNDS) : 2}]
+for {set round 1} {1} {incr round} {
+    log_cmd pin_access {*}$access_args
+    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt \
+        {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+    set slow [slew_violators]
+    utl::info FLW 962 "eco: global route $round, [llength $slow] pins over the slew limit on its parasitics"
+    report_worst "After global route $round (clock nets without parasitics)"
+    if {$round >= $slew_rounds || [llength $slow] == 0} { break }
+    keep_clock_buffers
+    set before_round [record_cells]
+    repair_long_wires $::env(SLEW_MARGIN) 1
+    utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
+    global_connect
+    legalize_changed_cells $before_round
+}
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb
-estimate_parasitics -global_routing
-report_worst {After the new global route}
 
 # The router's settings are the route stage's
 set router_args {}

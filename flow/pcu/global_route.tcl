@@ -20,6 +20,14 @@ if {[string first -critical_nets_percentage $::env(GLOBAL_ROUTE_ARGS)] < 0} {
     append ::env(GLOBAL_ROUTE_ARGS) " -critical_nets_percentage 10"
 }
 
+# Resistance-aware: long nets get the upper layers. On top_route_10's routed top the repair's repeaters sat on nets
+# that the router had taken round the tiles on M2 to M5 at 1.5 to 3 times the resistance that the repair planned
+# with, and a probe of a new global route with this option alone left 300 pins over the slew limit against 698
+# with the global route's parasitics (runs/top_route_11.rst).
+if {[string first -resistance_aware $::env(GLOBAL_ROUTE_ARGS)] < 0} {
+    append ::env(GLOBAL_ROUTE_ARGS) " -resistance_aware"
+}
+
 source [file join [file dirname [info script]] legalize.tcl]
 
 

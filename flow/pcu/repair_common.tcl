@@ -263,3 +263,124 @@ proc ::legalize_changed_cells {before} {
     utl::info FLW 953 "legalization: [match_row_orientations] cells turned to their row's orientation"
     check_placement -verbose
 }
+
+# Pins over the transition limit on the parasitics loaded now, as report_check_types lists them
+proc ::slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        } elseif {[regexp {VIOLATED} $line]} {
+            utl::error FLW 957 "slew violators: line not understood: $line"
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# Half-perimeter of a net's pins, in m
+proc ::half_perimeter {db_net} {
+    set xs {}
+    set ys {}
+    foreach term [$db_net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach term [$db_net getBTerms] {
+        lassign [$term getFirstPinLocation] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} { return 0 }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {($width + $height) / double($dbu) * 1e-6}]
+}
+
+# Slews that repair_design cannot see
+# repair_design finds the pins over the limit on the loaded parasitics (the extraction, or the global route), but it
+# sizes drivers and plans buffers on its own Steiner tree of each net, with the M6 and M7 wire of
+# flow/pcu/layer_rc.tcl. The router takes a long net round the tiles on M2 to M5, at 1.5 to 3 times that length and
+# resistance, so the resizer's model puts the net under the limit and it changes nothing: on top_route_10's routed
+# top one net read 589 ps extracted and 130 ps in its model, and each ECO pass ended with 118 to 152 pins over the
+# limit (runs/top_route_11.rst). Here:
+# - a logic driver whose own output is over the limit is sized to its actual load (rsz::resize_to_target_slew);
+#   registers and clock gates keep their width (restore_register_widths), and kept clock buffers are untouchable;
+# - each net with a pin over the limit is repaired on its own, with the wire model scaled to the net's loaded
+#   resistance and capacitance over its half-perimeter (rsz::repair_net_cmd, the per-net entry of repair_design).
+# Both entries are the resizer's own procedures and are not documented commands. On top_route_10's routed top with
+# the global route's parasitics, a probe of the second step took the pins over the limit from 698 to 464, and with
+# the resistance-aware global route of flow/pcu/global_route.tcl to 187 (runs/top_route_11.rst).
+proc ::repair_long_wires {slew_margin after_global_route} {
+    set scene [sta::cmd_scene]
+    set resistance [est::wire_signal_resistance $scene]
+    set capacitance [est::wire_signal_capacitance $scene]
+    set max_length [rsz::find_max_wire_length]
+
+    set resized 0
+    set nets [dict create]
+    foreach pin_name [slew_violators] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            # A port of the top
+            set port [get_ports -quiet $pin_name]
+            if {$port eq ""} { utl::error FLW 958 "long wires: no pin or port $pin_name" }
+            set net [sta::sta_to_db_net [get_nets -of_objects $port]]
+        } else {
+            set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+            set net [$iterm getNet]
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {!$after_global_route && [$iterm isOutputSignal] && ![$master isBlock] && ![$master isSequential]
+                && ![$inst isDoNotTouch] && ![string match ICG* [$master getName]]} {
+                set old [$master getName]
+                rsz::resize_to_target_slew $pin
+                if {[[$inst getMaster] getName] ne $old} { incr resized }
+            }
+        }
+        if {$net ne "NULL"} { dict set nets [$net getName] 1 }
+    }
+
+    # Each net's wire values, scaled to its loaded parasitics
+    set plans {}
+    foreach name [dict keys $nets] {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} { continue }
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net getSigType] eq "CLOCK"} { continue }
+        set length [half_perimeter $db_net]
+        if {$length <= 0} { continue }
+        set r_scale [expr {max(1.0, [rsz::sum_parasitic_network_resist $net] / ($resistance * $length))}]
+        set c_scale [expr {max(1.0, [sta::Net_wire_capacitance $net $scene max] / ($capacitance * $length))}]
+        lappend plans [list $name $r_scale $c_scale]
+    }
+
+    # After a global route, the estimator would route each changed net again through the global router's incremental
+    # mode, which the clock-first route leaves unusable: the first form of this step stopped in it with a
+    # segmentation fault (grt::GlobalRouter::addDirtyNet, from repairNet). The nets are therefore repaired on the
+    # placement estimate, with each net's own scaled wire values; the next global route routes them again. The
+    # drivers' sizing needs the loaded parasitics, so it runs on the extraction only.
+    if {$after_global_route} {
+        estimate_parasitics -placement
+    }
+    set repaired 0
+    foreach plan $plans {
+        lassign $plan name r_scale c_scale
+        set_wire_rc -signal -resistance [expr {$resistance * 1e-9 * $r_scale}] \
+            -capacitance [expr {$capacitance * 1e9 * $c_scale}]
+        rsz::repair_net_cmd [get_nets $name] $max_length $slew_margin 0
+        incr repaired
+    }
+    # The estimate of every other step again (resistance in kohm/um and capacitance in fF/um, the kit's units)
+    set_wire_rc -signal -resistance [expr {$resistance * 1e-9}] -capacitance [expr {$capacitance * 1e9}]
+    utl::info FLW 959 "long wires: $resized drivers sized to their load, $repaired nets repaired with their own wire model"
+    return [list $resized $repaired]
+}
