@@ -142,7 +142,7 @@ TOP_ECO_SLEW_ROUNDS ?= 2
 TOP_ECO_PASSES ?= 1
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)
-TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl \
+TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/eco_route.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl \
 	flow/pcu/global_route.tcl
 endif
 ifeq ($(TOP_ECO)$(TOP_CLOCK_FIRST),11)

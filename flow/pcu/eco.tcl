@@ -208,20 +208,11 @@ for {set round 1} {1} {incr round} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb
 
-# The router's settings are the route stage's
-set router_args {}
-append_env_var router_args dbProcessNode -db_process_node 1
-append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var router_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
-    {*}$router_args -verbose 1
-if {![design_is_routed]} {
-    error "eco: the top has unrouted nets after the ECO's detailed route"
+# ECO_STOP_AFTER_GLOBAL_ROUTE=1 ends the pass here, so that it can be judged at global route; flow/pcu/eco_route.tcl
+# then routes it from the saved 5_3_eco_grt.odb
+if {[info exists ::env(ECO_STOP_AFTER_GLOBAL_ROUTE)] && $::env(ECO_STOP_AFTER_GLOBAL_ROUTE)} {
+    utl::info FLW 963 "eco: stopped after the global route (5_3_eco_grt.odb)"
+} else {
+    set ::eco_in_session 1
+    source [file join [file dirname [info script]] eco_route.tcl]
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-orfs_write_db $::env(RESULTS_DIR)/$eco_output

@@ -366,8 +366,9 @@ proc ::repair_long_wires {slew_margin after_global_route} {
     # After a global route, the estimator would route each changed net again through the global router's incremental
     # mode, which the clock-first route leaves unusable: the first form of this step stopped in it with a
     # segmentation fault (grt::GlobalRouter::addDirtyNet, from repairNet). The nets are therefore repaired on the
-    # placement estimate, with each net's own scaled wire values; the next global route routes them again. The
-    # drivers' sizing needs the loaded parasitics, so it runs on the extraction only.
+    # placement estimate, each net estimated again with its own scaled wire values (est::estimate_parasitic_net, not
+    # a documented command); the next global route routes them again. Without that new estimate the second form found
+    # 1 violation in the 141 nets. The drivers' sizing needs the loaded parasitics, so it runs on the extraction only.
     if {$after_global_route} {
         estimate_parasitics -placement
     }
@@ -376,7 +377,11 @@ proc ::repair_long_wires {slew_margin after_global_route} {
         lassign $plan name r_scale c_scale
         set_wire_rc -signal -resistance [expr {$resistance * 1e-9 * $r_scale}] \
             -capacitance [expr {$capacitance * 1e9 * $c_scale}]
-        rsz::repair_net_cmd [get_nets $name] $max_length $slew_margin 0
+        set net [get_nets $name]
+        if {$after_global_route} {
+            est::estimate_parasitic_net $net
+        }
+        rsz::repair_net_cmd $net $max_length $slew_margin 0
         incr repaired
     }
     # The estimate of every other step again (resistance in kohm/um and capacitance in fF/um, the kit's units)

@@ -1,0 +1,25 @@
+# Detailed route, fill and the database of an ECO pass (flow/pcu/eco.tcl), in its session or from its saved global
+# route (5_3_eco_grt.odb) in a session of its own
+if {![info exists ::eco_in_session]} {
+    source $::env(SCRIPTS_DIR)/load.tcl
+    set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_fillcell.odb"}]
+    load_design 5_3_eco_grt.odb 5_1_grt.sdc
+}
+
+# The router's settings are the route stage's
+set router_args {}
+append_env_var router_args dbProcessNode -db_process_node 1
+append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var router_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
+    {*}$router_args -verbose 1
+if {![design_is_routed]} {
+    error "eco: the top has unrouted nets after the ECO's detailed route"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/$eco_output
