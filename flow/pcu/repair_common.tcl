@@ -349,7 +349,21 @@ proc ::repair_long_wires {slew_margin after_global_route} {
         if {$net ne "NULL"} { dict set nets [$net getName] 1 }
     }
 
-    # Each net's wire values, scaled to its loaded parasitics
+    # Each net's wire values, scaled to its loaded capacitance and to the resistance of its global route
+    # The capacitance comes from the loaded parasitics. The resistance does not: rsz::sum_parasitic_network_resist read
+    # 0 on the global route's parasitics of top_route_12's nets (a BUFx16f driving four tile inputs over 143 um of
+    # half-perimeter at 806 ps), so that form scaled the capacitance alone and kept the M6/M7 resistance, a third to a
+    # quarter of M2's and M3's. The resistance is summed over the net's route guides instead, each guide's length along
+    # its layer at that layer's resistance; a net without guides takes the capacitance's scale times 2.5, the mean of
+    # M2 to M5 over M6 and M7.
+    set layer_resistance [dict create]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1} {
+            dict set layer_resistance [$layer getName] [est::layer_resistance $layer $scene]
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set from_guides 0
     set plans {}
     foreach name [dict keys $nets] {
         set net [get_nets -quiet $name]
@@ -358,8 +372,23 @@ proc ::repair_long_wires {slew_margin after_global_route} {
         if {[$db_net getSigType] eq "CLOCK"} { continue }
         set length [half_perimeter $db_net]
         if {$length <= 0} { continue }
-        set r_scale [expr {max(1.0, [rsz::sum_parasitic_network_resist $net] / ($resistance * $length))}]
         set c_scale [expr {max(1.0, [sta::Net_wire_capacitance $net $scene max] / ($capacitance * $length))}]
+        set guide_resistance 0.0
+        foreach guide [$db_net getGuides] {
+            set layer [$guide getLayer]
+            set box [$guide getBox]
+            set along [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box dx] : [$box dy]}]
+            set across [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box dy] : [$box dx]}]
+            # A guide's box spans its gcells; its wire runs along the layer, less one gcell
+            set run [expr {max(0, $along - $across) / double($dbu) * 1e-6}]
+            set guide_resistance [expr {$guide_resistance + $run * [dict get $layer_resistance [$layer getName]]}]
+        }
+        if {$guide_resistance > 0} {
+            set r_scale [expr {max(1.0, $guide_resistance / ($resistance * $length))}]
+            incr from_guides
+        } else {
+            set r_scale [expr {2.5 * $c_scale}]
+        }
         lappend plans [list $name $r_scale $c_scale]
     }
 
@@ -386,6 +415,7 @@ proc ::repair_long_wires {slew_margin after_global_route} {
     }
     # The estimate of every other step again (resistance in kohm/um and capacitance in fF/um, the kit's units)
     set_wire_rc -signal -resistance [expr {$resistance * 1e-9}] -capacitance [expr {$capacitance * 1e9}]
-    utl::info FLW 959 "long wires: $resized drivers sized to their load, $repaired nets repaired with their own wire model"
+    utl::info FLW 959 "long wires: $resized drivers sized to their load, $repaired nets repaired with their own wire model\
+        ($from_guides with the resistance of their route guides)"
     return [list $resized $repaired]
 }

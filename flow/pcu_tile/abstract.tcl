@@ -57,3 +57,43 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name pcu_tile_$corner $::env(ABSTRACT_DIR)/pcu_tile_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/pcu_tile.lef
+
+# Each input pin gets the cells' transition limit. write_timing_model gives the view's inputs none, so neither the top's
+# repair nor its sign-off saw the transitions that the top's long nets deliver to the tiles: up to 753 ps on
+# top_route_11, and the repair of each ECO pass left them all (runs/top_route_12.rst). The tile is closed with a BUFx2
+# at each input (constraints/pcu_tile_ports.sdc), and each input pin feeds cells whose own limit is 320 ps.
+proc ::limit_input_transitions {lib_file limit expected supplies} {
+    set file [open $lib_file]
+    set lines [split [read $file] \n]
+    close $file
+    set out {}
+    set limited 0
+    set previous ""
+    foreach line $lines {
+        lappend out $line
+        if {[regexp {^(\s*)direction : input;$} $line -> indent] && [regexp {^\s*pin\("([^"]+)"\)} $previous -> pin]
+            && $pin ni $supplies} {
+            lappend out "${indent}max_transition : $limit;"
+            incr limited
+        }
+        if {[string trim $line] ne ""} { set previous $line }
+    }
+    if {$limited != $expected} {
+        error "tile abstract: $limited input pins given a transition limit in $lib_file, the tile has $expected"
+    }
+    set file [open $lib_file w]
+    puts -nonewline $file [join $out \n]
+    close $file
+    return $limited
+}
+set inputs 0
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supplies [$bterm getName]
+    } elseif {[$bterm getIoType] eq "INPUT"} {
+        incr inputs
+    }
+}
+utl::info FLW 964 "tile abstract: [limit_input_transitions $::env(ABSTRACT_DIR)/pcu_tile_$corner.lib 320 $inputs $supplies]\
+    input pins limited to 320 ps"
