@@ -58,3 +58,6 @@ top_grt_19,2026-12-26,151935f,pcu,global route,-78.4,-1695,13.7,0,,,,the flow fr
 top_route_10,2026-12-26,151935f,pcu,route,-145.8,-1911,11.0,0,0,7322.7,,ECO on top_route_9 with the tile's corrected views (build/top_z): 2 far clock sinks moved; repaired to +20.5 ps and +15.0 ps; router 27245 to 0 in eight passes (69 min); sign-off 25 passed (clocks fail only on their pending row; not recorded); port skew 52.4 ps FF; clock slew 32.3 ps TT; hold met; 206 slew pins; clock-tree-top and exit-criteria pass; flat-timing fails 1 row (-151.1 ps)
 top_grt_20,2026-12-26,a404b4e,pcu,global route,-10.6,-85,14.5,0,,,,second ECO pass on top_route_10 (build/top_z2): timing-driven global route (worst 10% of nets first) and a 20% slew margin; 301 buffers and 3 hold cells; 518 cells changed; repaired to +21.8 ps and +15.0 ps; 0 overflow in 11:11
 top_route_11,2026-12-26,a404b4e,pcu,route,-48.7,-68,12.6,0,0,7398.4,,second ECO pass on top_route_10 routed (build/top_z2): router 27020 to 0 in nine passes (73 min); whole sign-off recorded: SIGNOFF OPEN 26 passed; clocks pass (port skew 51.4 ps FF; clock slew 31.2 ps TT); hold met; setup misses on 2 endpoints; 143/118/152 slew pins; all own checks but flat-timing (-54.1 ps) pass; handoff 18 views
+top_grt_21,2026-12-27,80f3921,pcu,global route,13.1,0,8.6,0,,,,third ECO pass on top_route_11 routed (build/top_z3): tile inputs limited by the SDC; per-net slew repair on the extraction (277 nets; 288 buffers); setup margin 50 ps; resistance-aware global route (0 overflow in 19:49); second round found 1 violation (each net not estimated again); 183 slew pins (140 tile inputs) on the second global route read afresh
+top_route_12,2026-12-27,80f3921,pcu,route,34.3,0,5.5,0,7,7522.0,,third ECO pass (build/top_z3): router 21130 to 10 in ten passes (107 min); whole sign-off recorded: SIGNOFF FAIL 25 passed; slack met at every corner (failed only on its stale pending row); routing fails on 7 router markers at u_sout1; clocks pass (port skew 43.8 ps; clock slew 32.1 ps TT); 135/114/113 slew pins with tile inputs; every own check passes including flat-timing (+5.9 ps); handoff 18 views
+top_grt_22,2026-12-27,ee620e7,pcu,global route,27.8,0,8.6,0,,,,third ECO pass again on top_route_11 routed with the tile views' inputs limited and the per-net repair's resistance from route guides (build/top_z5): second round 133 buffers in 129 nets; 170 then 158 slew pins (128 tile inputs) on the global route read afresh; its detailed route was stopped unfinished for want of time
