@@ -9,10 +9,10 @@ from the neighbour to the north passes through the block to the neighbour to the
 
 The ports, their latencies and the outcome of every request are defined in Flensburg-PCU interface, and the design
 behind them in Flensburg-PCU specification. Figures name the run that measured them (a record under ``runs/``). The
-top is routed but not closed yet. The latest routed top is ``top_route_11`` (clean route, DRC and LVS; IR 1.27% on VDD
-and 1.19% on VSS; setup -48.7 ps at SS on two endpoints, hold met at every corner; port skew 51.4 ps at FF; clock
-slew 31.2 ps at TT), and the figures below come from it unless they name another run. They will change with the run
-that closes the top. The lane tile ``pcu_tile`` is signed off (``tile_route_2``).
+top is routed but not closed yet. The latest routed top is ``top_route_12`` (DRC and LVS pass, 7 router markers
+left; IR 1.27%; setup +34.3 ps at SS and hold +5.5 ps at FF, met at every corner; port skew 43.8 ps; clock slew
+32.1 ps at TT; 135 pins over the 320 ps transition limit at SS, most at the tiles' inputs). The figures below come
+from ``top_route_11`` unless they name another run; they will change with the run that closes the top. The lane tile ``pcu_tile`` is signed off (``tile_route_2``).
 
 Pins
 ----
