@@ -39,18 +39,8 @@ dict for {name net} $nets {
 }
 utl::info FLW 968 "reroute: the wires of [dict size $nets] nets taken out: [dict keys $nets]"
 
-set router_args {}
-append_env_var router_args dbProcessNode -db_process_node 1
-append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var router_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_reroute_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
-    {*}$router_args -verbose 1
-if {![design_is_routed]} {
-    error "reroute: the top has unrouted nets after the detailed route"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+# Detailed route, fill and the database as the ECO's own route does them
+set ::eco_in_session 1
+set ::eco_drc_report 5_3_reroute_drc.rpt
+set eco_output $::env(ECO_OUTPUT)
+source [file join [file dirname [info script]] eco_route.tcl]

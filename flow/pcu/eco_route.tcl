@@ -5,6 +5,10 @@ if {![info exists ::eco_in_session]} {
     set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_fillcell.odb"}]
     load_design 5_3_eco_grt.odb 5_1_grt.sdc
 }
+# The router's report of its last pass; flow/pcu/eco_reroute.tcl names its own
+if {![info exists ::eco_drc_report]} {
+    set ::eco_drc_report 5_3_eco_drc.rpt
+}
 
 # The router's settings are the route stage's
 set router_args {}
@@ -13,7 +17,7 @@ append_env_var router_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var router_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var router_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var router_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/$::eco_drc_report -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
     {*}$router_args -verbose 1
 if {![design_is_routed]} {
     error "eco: the top has unrouted nets after the ECO's detailed route"
