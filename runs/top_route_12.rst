@@ -103,8 +103,11 @@ Run in the same worktree beside the sign-off, each with ``TOP_FLOORPLAN_DATABASE
 What is left
 ------------
 
-- The router's 7 markers: ``flow/pcu/eco_reroute.tcl`` (9bbd26d) takes the six nets' wires out and routes them again
-  (``top_route_13``).
+- The router's 7 markers, listed in ``signoff/pending``. ``flow/pcu/eco_reroute.tcl`` (9bbd26d) took the six nets'
+  wires out of a copy (``build/top_z6``) and ran the detailed router again with every other wire kept. Its first pass
+  took 18 minutes and 3 hours 16 minutes of processor time, as much as a first pass on the unrouted top, and ended
+  with 863 violations; the run was stopped in its second pass for want of time in the session, so the stage has not
+  yet been seen to end.
 - The slews at the tile inputs. The nets are long and resistive: ``u_tile3/in_scalar[127]`` is driven by a BUFx16f in
   the spine and reaches four tiles over 143 um of half-perimeter with 69 fF of wire, 806 ps at the far pins on the
   global route. The per-net repair read the nets' resistance as 0 on the global route's parasitics
