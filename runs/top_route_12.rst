@@ -74,6 +74,12 @@ Sign-off
 - IR 1.27%, power 173.67 mW, cell area 7,522.0 um\ :sup:`2`, wire 1,242,854 um. Gate-level simulation, equivalence,
   mutants, coverage, bench, crossings, grid, macros and the rest pass.
 
+The same sign-off again, at 9a03160 with the pending rows brought up to date (``pcu:slack`` removed, ``pcu:routing``
+added), recorded in ``runs/signoff.csv``::
+
+   SIGNOFF OPEN pcu (not signed off): 26 passed; open: routing, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, faults, record
+
 Against ``top_route_11``, both read with the tile inputs limited:
 
 ==========================  ==================  ==================
