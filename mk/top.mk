@@ -3,6 +3,7 @@
 TOP_WORK := $(BUILD)/pcu
 TOP_CONFIG := flow/pcu/config.mk
 TOP_RESULTS := $(TOP_WORK)/results/asap7/pcu/base
+TOP_REPORTS := $(TOP_WORK)/reports/asap7/pcu/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TILE_ABSTRACT ?= $(BUILD)/pcu_tile/abstract
 
@@ -135,7 +136,13 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # top_route_11 the worst path lost 70 ps from the repair's +21.8 ps on the extraction to the routed -48.7 ps.
 # TOP_ECO_SLEW_ROUNDS is the number of global routes in a pass, each but the last followed by a slew repair on its
 # parasitics.
+# With TOP_SLEW_ECO=1, flow/pcu/eco_slew.tcl follows on the routed, filled top: a buffer on the routed path of each
+# net with a pin over TOP_SLEW_ECO_TARGET ps, where a cell can stand, a hold repair, an incremental global route of
+# the changed nets and of the nets that the last router report names, and a detailed route with every other wire
+# kept (runs/top_route_13.rst).
 TOP_ECO ?= 0
+TOP_SLEW_ECO ?= 0
+TOP_SLEW_ECO_TARGET ?= 275
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_SETUP_MARGIN ?= 50
 TOP_ECO_SLEW_ROUNDS ?= 2
@@ -147,6 +154,10 @@ TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/eco_route.tcl flow/pcu/repair_common
 endif
 ifeq ($(TOP_ECO)$(TOP_CLOCK_FIRST),11)
 TOP_ECO_INPUTS += flow/pcu/clock_first.tcl
+endif
+ifeq ($(TOP_SLEW_ECO),1)
+TOP_ECO_INPUTS += flow/pcu/eco_slew.tcl flow/pcu/route_repeaters.tcl flow/pcu/eco_route.tcl flow/pcu/repair_common.tcl \
+	flow/pcu/legalize.tcl flow/pcu/bands.tcl
 endif
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.sha256
@@ -160,6 +171,13 @@ ifeq ($(TOP_ECO),1)
 	done
 else
 	$(TOP_ORFS) do-5_3_fillcell
+endif
+ifeq ($(TOP_SLEW_ECO),1)
+	mv $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_routed.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco_slew.tcl) RUN_LOG_NAME_STEM=5_3_slew \
+	  ECO_INPUT=5_3_routed.odb ECO_OUTPUT=5_3_fillcell.odb ECO_SLEW_TARGET=$(TOP_SLEW_ECO_TARGET) \
+	  ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION) \
+	  ECO_DRC_REPORT=$(abspath $(TOP_REPORTS))/$(if $(filter 1,$(TOP_ECO)),5_3_eco_drc.rpt,5_route_drc.rpt)
 endif
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 

@@ -6,30 +6,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 remove_fillers
+source [file join [file dirname [info script]] repair_common.tcl]
 
-set block [ord::get_db_block]
 set nets [dict create]
-set report [open $::env(ECO_DRC_REPORT)]
-while {[gets $report line] >= 0} {
-    if {![regexp {^\s*srcs:} $line]} { continue }
-    foreach source [regexp -all -inline {net:\S+} $line] {
-        # The report escapes the name's / and brackets as the database may store them
-        set name [string range $source 4 end]
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set name [string map {\\ {}} $name]
-            set net [$block findNet $name]
-        }
-        if {$net eq "NULL"} {
-            utl::error FLW 965 "reroute: net $name of the router's report not found"
-        }
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
-        dict set nets $name $net
-    }
-}
-close $report
-if {[dict size $nets] == 0} {
-    utl::error FLW 966 "reroute: no signal net in $::env(ECO_DRC_REPORT)"
+foreach net [router_report_nets $::env(ECO_DRC_REPORT)] {
+    dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
     if {[llength [$net getGuides]] == 0} {

@@ -419,3 +419,33 @@ proc ::repair_long_wires {slew_margin after_global_route} {
         ($from_guides with the resistance of their route guides)"
     return [list $resized $repaired]
 }
+
+# The signal nets that a detailed router's report (detailed_route -output_drc) names as the sources of its
+# violations; it fails when a name is not found, and when no signal net is named unless allow_clean is set
+proc ::router_report_nets {report_file {allow_clean 0}} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    set report [open $report_file]
+    while {[gets $report line] >= 0} {
+        if {![regexp {^\s*srcs:} $line]} { continue }
+        foreach source [regexp -all -inline {net:\S+} $line] {
+            # The report escapes the name's / and brackets as the database may store them
+            set name [string range $source 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set name [string map {\\ {}} $name]
+                set net [$block findNet $name]
+            }
+            if {$net eq "NULL"} {
+                utl::error FLW 965 "router report: net $name of $report_file not found"
+            }
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+            dict set nets $name $net
+        }
+    }
+    close $report
+    if {[dict size $nets] == 0 && !$allow_clean} {
+        utl::error FLW 966 "router report: no signal net in $report_file"
+    }
+    return [dict values $nets]
+}

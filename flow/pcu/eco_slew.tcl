@@ -1,0 +1,204 @@
+# Slew ECO on the routed top
+# Every other net keeps its wires. ECO_SLEW_TARGET (ps, default 275) selects the pins. The nets of ECO_DRC_REPORT, a
+# router report, are routed again too. ECO_STOP_AFTER_GLOBAL_ROUTE=1 stops after the global route, for
+# flow/pcu/eco_route.tcl.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set eco_output $::env(ECO_OUTPUT)
+remove_fillers
+source [file join [file dirname [info script]] legalize.tcl]
+source [file join [file dirname [info script]] repair_common.tcl]
+source [file join [file dirname [info script]] route_repeaters.tcl]
+repair_constraints
+repair_cells
+
+# The global route's capacities as flow/pcu/global_route.tcl sets them (the routing layers are the database's)
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.1
+set_routing_layers -clock M4-M7
+
+# The global router follows the edits from here, so that only the nets that they change are routed again
+log_cmd global_route -start_incremental
+
+# Parasitics of the routed top, extracted as the final stage does
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_3_slew_in.spef
+read_spef $::env(RESULTS_DIR)/5_3_slew_in.spef
+report_worst {Before the slew ECO}
+
+set block [ord::get_db_block]
+set scene [sta::cmd_scene]
+set target [expr {[info exists ::env(ECO_SLEW_TARGET)] ? $::env(ECO_SLEW_TARGET) : 275}]
+set limit_count [llength [slew_violators]]
+set_max_transition $target [current_design]
+set slow [slew_violators]
+set_max_transition 320 [current_design]
+utl::info FLW 973 "slew eco: [llength $slow] pins over $target ps, $limit_count over the 320 ps limit"
+
+# The slow input pins, grouped by net, slowest first; an output pin over the limit is a driver's load, which a
+# buffer beyond it also cuts
+set by_net [dict create]
+foreach name $slow {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        utl::error FLW 974 "slew eco: $name is not a pin of a cell"
+    }
+    set iterm [lindex [sta::sta_to_db_pin $pin] 0]
+    if {[$iterm isOutputSignal]} {
+        utl::warn FLW 975 "slew eco: $name is an output; its net's loads are not over the target"
+        continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+        utl::warn FLW 976 "slew eco: $name is on clock net [$net getName], left to the tree"
+        continue
+    }
+    dict lappend by_net [$net getName] [list [get_property $pin slew_max] $iterm $pin]
+}
+
+set layer_rc [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1} {
+        dict set layer_rc [$layer getName] \
+            [list [est::layer_resistance $layer $scene] [est::layer_capacitance $layer $scene]]
+    }
+}
+set buffer_cell BUFx12f_ASAP7_75t_R
+# The liberty's capacitance unit is the femtofarad
+set buffer_input [expr {[get_property [lindex [get_lib_pins */$buffer_cell/A] 0] capacitance] * 1e-15}]
+if {$buffer_input <= 0 || $buffer_input > 1e-14} {
+    utl::error FLW 982 "slew eco: input capacitance of $buffer_cell read as $buffer_input F"
+}
+set blocked [blocked_boxes 1.0]
+set core_box [$block getCoreArea]
+set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+
+set before [record_cells]
+set touched [dict create]
+set added 0
+dict for {name items} $by_net {
+    set net [$block findNet $name]
+    set iterms {}
+    foreach item [lsort -real -decreasing -index 0 $items] { lappend iterms [lindex $item 1] }
+    set plan [plan_route_repeaters $net $iterms $blocked $core $layer_rc $buffer_input]
+    if {[llength $plan] == 0} { continue }
+    # The net's pins as the timer names them
+    set sta_pin [dict create]
+    foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $items 0 2]]] {
+        dict set sta_pin [lindex [sta::sta_to_db_pin $pin] 0] $pin
+    }
+    foreach step $plan {
+        lassign $step x y loads rc_before rc_after
+        set pins {}
+        foreach load $loads { lappend pins [dict get $sta_pin $load] }
+        insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+            -buffer_name route_repeater -net_name route_repeater_net
+        incr added
+        utl::info FLW 977 [format "slew eco: %s, buffer at (%.1f, %.1f) for %d loads, path RC %.1f -> %.1f ps" \
+            $name $x $y [llength $loads] [expr {$rc_before * 1e12}] [expr {$rc_after * 1e12}]]
+    }
+    dict set touched $name 1
+}
+utl::info FLW 978 "slew eco: $added buffers on [dict size $touched] nets"
+if {$added == 0} {
+    utl::error FLW 979 "slew eco: no buffer planned"
+}
+
+legalize_changed_cells $before
+global_connect
+
+# Nets whose pins were added or moved lose their wires: every net of a new, moved or resized cell
+proc ::take_out_changed_wires {before touched} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    set unrouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    utl::info FLW 980 "slew eco: the wires of $unrouted nets taken out, [dict size $touched] nets to route again"
+}
+
+# Parasitics for the timer between the global and the detailed route: the nets that kept their wires extracted, the
+# others on their global route. The placement estimate stays the estimator's source, so that a repair here estimates
+# the nets it changes without the global router: with the global route's parasitics the resizer routes each changed
+# net through the global router's incremental mode, which stopped an earlier ECO with a segmentation fault.
+proc ::read_mixed_parasitics {name} {
+    estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/${name}_estimate.spef
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${name}_extracted.spef
+    estimate_parasitics -placement
+    # The estimate is written for each corner, as NAME_estimate_CORNER.spef
+    set files [glob -nocomplain $::env(RESULTS_DIR)/${name}_estimate_*.spef]
+    if {[llength $files] == 0} {
+        utl::error FLW 984 "slew eco: no estimate written for $name"
+    }
+    foreach file $files {
+        regexp {_estimate_([^_]+)\.spef$} $file -> corner
+        read_spef -corner $corner $file
+    }
+    read_spef $::env(RESULTS_DIR)/${name}_extracted.spef
+}
+
+proc ::report_slews {target title} {
+    set_max_transition $target [current_design]
+    set near [llength [slew_violators]]
+    set_max_transition 320 [current_design]
+    set over [slew_violators]
+    utl::info FLW 981 "slew eco: $title, [llength $over] pins over the limit, $near over $target ps"
+    foreach name [lrange $over 0 19] {
+        utl::info FLW 983 [format "slew eco: %s at %.1f ps" $name [get_property [get_pins $name] slew_max]]
+    }
+    report_worst "$title"
+}
+
+if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
+    foreach net [router_report_nets $::env(ECO_DRC_REPORT) 1] {
+        dict set touched [$net getName] 1
+    }
+}
+take_out_changed_wires $before $touched
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
+read_mixed_parasitics 5_3_slew_grt
+report_slews $target {After the new buffers, rerouted nets on their global route}
+
+# Hold after the new buffers. A sharper edge at a tile's input raises the tile's hold time there, and the wire's delay
+# is gone: the first form of this stage on top_route_12 left scan_in[13] to u_tile6/scan_in[1] at -20.1 ps at FF
+# with the new nets on their global route. ECO_HOLD_MARGIN is in ps (default 5).
+log_cmd global_route -start_incremental
+set before_hold [record_cells]
+utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
+set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_timing_helper -hold -max_buffer_percent 1
+utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
+legalize_changed_cells $before_hold
+global_connect
+take_out_changed_wires $before_hold [dict create]
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_hold.rpt
+read_mixed_parasitics 5_3_slew_hold
+report_slews $target {After the hold repair, rerouted nets on their global route}
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_slew_grt_violators.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb
+
+if {[info exists ::env(ECO_STOP_AFTER_GLOBAL_ROUTE)] && $::env(ECO_STOP_AFTER_GLOBAL_ROUTE)} {
+    utl::info FLW 963 "eco: stopped after the global route (5_3_eco_grt.odb)"
+} else {
+    set ::eco_in_session 1
+    set ::eco_drc_report 5_3_slew_drc.rpt
+    source [file join [file dirname [info script]] eco_route.tcl]
+}
