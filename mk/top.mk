@@ -38,7 +38,7 @@ TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 flow/pcu/final.tcl $(TILE_GDS)
 TILE_GDS ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.gds
 
-.PHONY: top-synth top-floorplan top-place top-trial-grt top-cts top-grt top-route top-final top-clean FORCE
+.PHONY: top-synth top-floorplan top-place top-trial-grt top-cts top-grt top-route top-eco top-slew-report top-final top-clean FORCE
 FORCE:
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -156,7 +156,8 @@ ifeq ($(TOP_ECO)$(TOP_CLOCK_FIRST),11)
 TOP_ECO_INPUTS += flow/pcu/clock_first.tcl
 endif
 ifeq ($(TOP_SLEW_ECO),1)
-TOP_ECO_INPUTS += flow/pcu/eco_slew.tcl flow/pcu/route_repeaters.tcl flow/pcu/eco_route.tcl flow/pcu/repair_common.tcl \
+TOP_ECO_INPUTS += flow/pcu/extract.tcl flow/pcu/eco_slew.tcl flow/pcu/route_repeaters.tcl flow/pcu/eco_route.tcl \
+	flow/pcu/repair_common.tcl \
 	flow/pcu/legalize.tcl flow/pcu/bands.tcl
 endif
 $(TOP_STAMPS)/eco.sha256: $(TOP_RESULTS)/5_2_route.odb
@@ -174,12 +175,20 @@ else
 endif
 ifeq ($(TOP_SLEW_ECO),1)
 	mv $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_routed.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/extract.tcl) RUN_LOG_NAME_STEM=5_3_extract \
+	  ECO_INPUT=5_3_routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/5_3_routed.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco_slew.tcl) RUN_LOG_NAME_STEM=5_3_slew \
-	  ECO_INPUT=5_3_routed.odb ECO_OUTPUT=5_3_fillcell.odb ECO_SLEW_TARGET=$(TOP_SLEW_ECO_TARGET) \
+	  ECO_INPUT=5_3_routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/5_3_routed.spef \
+	  ECO_OUTPUT=5_3_fillcell.odb ECO_SLEW_TARGET=$(TOP_SLEW_ECO_TARGET) \
 	  ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION) \
 	  ECO_DRC_REPORT=$(abspath $(TOP_REPORTS))/$(if $(filter 1,$(TOP_ECO)),5_3_eco_drc.rpt,5_route_drc.rpt)
 endif
 	$(TOP_ORFS) do-5_route do-5_route.sdc
+
+# The slew ECO's global route judged before its detailed route: kept wires as extracted, the rest on their guides
+top-slew-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/report_slew_eco.tcl) RUN_LOG_NAME_STEM=5_3_slew_report \
+	  ECO_SPEF=$(abspath $(TOP_RESULTS))/5_3_routed.spef
 
 # Final database, netlist, parasitics and GDS with the tile's layout merged
 $(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb

@@ -152,6 +152,9 @@ legalize_changed_cells $before
 # broke 6,994 nets, unchanged ones among them (checkConnectivity), in four forms of the stage, while a probe without
 # the repair (83 nets' wires taken out) read 770 at half of its first pass. The cause was not found
 # (runs/top_route_6.rst), so no routed wire is kept: the stage costs a global and a detailed route of the whole top.
+# The likely cause, found later, is this session's extraction: extract_parasitics encodes every wire again, and the
+# slew ECO's first form, which kept the wires after one, read 0.7 million violations at a fifth of the router's first
+# pass (runs/top_route_13.rst). flow/pcu/eco_slew.tcl reads an extraction made in a session of its own.
 proc ::cell_kind {master_name} {
     regsub {_ASAP7_75t_[A-Z]+$} $master_name {} kind
     return $kind

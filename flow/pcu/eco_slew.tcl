@@ -1,7 +1,7 @@
 # Slew ECO on the routed top
-# Every other net keeps its wires. ECO_SLEW_TARGET (ps, default 275) selects the pins. The nets of ECO_DRC_REPORT, a
-# router report, are routed again too. ECO_STOP_AFTER_GLOBAL_ROUTE=1 stops after the global route, for
-# flow/pcu/eco_route.tcl.
+# Every other net keeps its wires. ECO_SPEF is the input's extraction. ECO_SLEW_TARGET (ps, default 275) selects the
+# pins. The nets of ECO_DRC_REPORT, a router report, are routed again too. ECO_STOP_AFTER_GLOBAL_ROUTE=1 stops after
+# the global route, for flow/pcu/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set eco_output $::env(ECO_OUTPUT)
@@ -20,12 +20,9 @@ set_routing_layers -clock M4-M7
 # The global router follows the edits from here, so that only the nets that they change are routed again
 log_cmd global_route -start_incremental
 
-# Parasitics of the routed top, extracted as the final stage does
+# Parasitics of the routed top, extracted by flow/pcu/extract.tcl in a session of its own
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_slew_in.spef
-read_spef $::env(RESULTS_DIR)/5_3_slew_in.spef
+read_spef $::env(ECO_SPEF)
 report_worst {Before the slew ECO}
 
 set block [ord::get_db_block]
@@ -106,93 +103,63 @@ if {$added == 0} {
     utl::error FLW 979 "slew eco: no buffer planned"
 }
 
+# Hold after the new buffers. A sharper edge at a tile's input raises the tile's hold time there, and the wire's delay
+# is gone: the first form of this stage on top_route_12 left scan_in[13] to u_tile6/scan_in[1] at -20.1 ps at FF.
+# The changed nets get the placement estimate, shorter than their routes, so the repair sees them early.
+# ECO_HOLD_MARGIN is in ps (default 5).
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} { continue }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction != internal"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ni {POWER GROUND}} {
+            est::estimate_parasitic_net $net
+        }
+    }
+}
+report_worst {After the new buffers, changed nets on the placement estimate}
+utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
+set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_timing_helper -hold -max_buffer_percent 1
+utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
+report_worst {After the hold repair}
+set_max_transition $target [current_design]
+utl::info FLW 981 "slew eco: [llength [slew_violators]] pins over $target ps with the changed nets on the placement estimate"
+set_max_transition 320 [current_design]
+
 legalize_changed_cells $before
 global_connect
 
 # Nets whose pins were added or moved lose their wires: every net of a new, moved or resized cell
-proc ::take_out_changed_wires {before touched} {
-    set block [ord::get_db_block]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [$inst getLocation] [[$inst getMaster] getName]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] 1
-            }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} { continue }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] 1
         }
     }
-    set unrouted 0
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr unrouted
-        }
-    }
-    utl::info FLW 980 "slew eco: the wires of $unrouted nets taken out, [dict size $touched] nets to route again"
 }
-
-# Parasitics for the timer between the global and the detailed route: the nets that kept their wires extracted, the
-# others on their global route. The placement estimate stays the estimator's source, so that a repair here estimates
-# the nets it changes without the global router: with the global route's parasitics the resizer routes each changed
-# net through the global router's incremental mode, which stopped an earlier ECO with a segmentation fault.
-proc ::read_mixed_parasitics {name} {
-    estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/${name}_estimate.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/${name}_extracted.spef
-    estimate_parasitics -placement
-    # The estimate is written for each corner, as NAME_estimate_CORNER.spef
-    set files [glob -nocomplain $::env(RESULTS_DIR)/${name}_estimate_*.spef]
-    if {[llength $files] == 0} {
-        utl::error FLW 984 "slew eco: no estimate written for $name"
-    }
-    foreach file $files {
-        regexp {_estimate_([^_]+)\.spef$} $file -> corner
-        read_spef -corner $corner $file
-    }
-    read_spef $::env(RESULTS_DIR)/${name}_extracted.spef
-}
-
-proc ::report_slews {target title} {
-    set_max_transition $target [current_design]
-    set near [llength [slew_violators]]
-    set_max_transition 320 [current_design]
-    set over [slew_violators]
-    utl::info FLW 981 "slew eco: $title, [llength $over] pins over the limit, $near over $target ps"
-    foreach name [lrange $over 0 19] {
-        utl::info FLW 983 [format "slew eco: %s at %.1f ps" $name [get_property [get_pins $name] slew_max]]
-    }
-    report_worst "$title"
-}
-
 if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
     foreach net [router_report_nets $::env(ECO_DRC_REPORT) 1] {
         dict set touched [$net getName] 1
     }
 }
-take_out_changed_wires $before $touched
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
-read_mixed_parasitics 5_3_slew_grt
-report_slews $target {After the new buffers, rerouted nets on their global route}
+set unrouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+}
+utl::info FLW 980 "slew eco: the wires of $unrouted nets taken out, [dict size $touched] nets to route again"
 
-# Hold after the new buffers. A sharper edge at a tile's input raises the tile's hold time there, and the wire's delay
-# is gone: the first form of this stage on top_route_12 left scan_in[13] to u_tile6/scan_in[1] at -20.1 ps at FF
-# with the new nets on their global route. ECO_HOLD_MARGIN is in ps (default 5).
-log_cmd global_route -start_incremental
-set before_hold [record_cells]
-utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
-set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-repair_timing_helper -hold -max_buffer_percent 1
-utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
-legalize_changed_cells $before_hold
-global_connect
-take_out_changed_wires $before_hold [dict create]
-log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_hold.rpt
-read_mixed_parasitics 5_3_slew_hold
-report_slews $target {After the hold repair, rerouted nets on their global route}
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_3_slew_grt_violators.rpt
+# The global route's parasitics are not read in this session: after its incremental route the timer lost the clock
+# nets' parasitics (setup +98.2 ps, hold -131.2 ps on top_route_12's copy). flow/pcu/report_slew_eco.tcl judges the
+# saved global route in a session of its own.
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_grt.odb
 
 if {[info exists ::env(ECO_STOP_AFTER_GLOBAL_ROUTE)] && $::env(ECO_STOP_AFTER_GLOBAL_ROUTE)} {
