@@ -137,12 +137,15 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # TOP_ECO_SLEW_ROUNDS is the number of global routes in a pass, each but the last followed by a slew repair on its
 # parasitics.
 # With TOP_SLEW_ECO=1, flow/pcu/eco_slew.tcl follows on the routed, filled top: a buffer on the routed path of each
-# net with a pin over TOP_SLEW_ECO_TARGET ps, where a cell can stand, a hold repair, an incremental global route of
-# the changed nets and of the nets that the last router report names, and a detailed route with every other wire
-# kept (runs/top_route_13.rst).
+# net with a pin over TOP_SLEW_ECO_TARGET ps, where a cell can stand, a hold repair, and an incremental global route
+# of the changed nets and of the nets that the last router report names. With every other wire kept, the detailed
+# router stopped twice with DRT-1231 on scan pins of unchanged registers, so by default
+# (TOP_SLEW_ECO_REROUTE_ALL=1) it routes every net again along the kept guides (runs/top_route_13.rst).
 TOP_ECO ?= 0
 TOP_SLEW_ECO ?= 0
 TOP_SLEW_ECO_TARGET ?= 275
+TOP_SLEW_ECO_REROUTE_ALL ?= 1
+TOP_SLEW_ECO_DRT_END_ITERATION ?= 20
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_SETUP_MARGIN ?= 50
 TOP_ECO_SLEW_ROUNDS ?= 2
@@ -179,8 +182,8 @@ ifeq ($(TOP_SLEW_ECO),1)
 	  ECO_INPUT=5_3_routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/5_3_routed.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco_slew.tcl) RUN_LOG_NAME_STEM=5_3_slew \
 	  ECO_INPUT=5_3_routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/5_3_routed.spef \
-	  ECO_OUTPUT=5_3_fillcell.odb ECO_SLEW_TARGET=$(TOP_SLEW_ECO_TARGET) \
-	  ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION) \
+	  ECO_OUTPUT=5_3_fillcell.odb ECO_SLEW_TARGET=$(TOP_SLEW_ECO_TARGET) ECO_REROUTE_ALL=$(TOP_SLEW_ECO_REROUTE_ALL) \
+	  ECO_DRT_END_ITERATION=$(TOP_SLEW_ECO_DRT_END_ITERATION) \
 	  ECO_DRC_REPORT=$(abspath $(TOP_REPORTS))/$(if $(filter 1,$(TOP_ECO)),5_3_eco_drc.rpt,5_route_drc.rpt)
 endif
 	$(TOP_ORFS) do-5_route do-5_route.sdc

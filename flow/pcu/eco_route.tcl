@@ -10,6 +10,31 @@ if {![info exists ::eco_drc_report]} {
     set ::eco_drc_report 5_3_eco_drc.rpt
 }
 
+# ECO_REROUTE_NETS lose their wires too
+if {[info exists ::env(ECO_REROUTE_NETS)]} {
+    foreach name $::env(ECO_REROUTE_NETS) {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 988 "eco route: no net $name"
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    utl::info FLW 989 "eco route: the wires of [llength $::env(ECO_REROUTE_NETS)] more nets taken out"
+}
+
+# ECO_REROUTE_ALL=1 takes out every signal wire and keeps the guides. On top_route_13 the router with the other
+# wires kept stopped in its third pass twice with DRT-1231, each time on a scan pin of an unchanged register in a
+# band (u_passthrough/pt_out_data[6] SE, u_sout1/gen_entry[8].stored[25] SI).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+    utl::info FLW 990 "eco route: the wires of all $unrouted routed signal nets taken out"
+}
+
 # The router's settings are the route stage's
 set router_args {}
 append_env_var router_args dbProcessNode -db_process_node 1

@@ -1,5 +1,6 @@
 # Slew ECO on the routed top
-# Every other net keeps its wires. ECO_SPEF is the input's extraction. ECO_SLEW_TARGET (ps, default 275) selects the
+# Every other net keeps its wires up to the global route (flow/pcu/eco_route.tcl may take them out before the detailed
+# route, ECO_REROUTE_ALL). ECO_SPEF is the input's extraction. ECO_SLEW_TARGET (ps, default 275) selects the
 # pins. The nets of ECO_DRC_REPORT, a router report, are routed again too. ECO_STOP_AFTER_GLOBAL_ROUTE=1 stops after
 # the global route, for flow/pcu/eco_route.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
