@@ -530,6 +530,14 @@ M4 and M6 for horizontal wire and M5 and M7 for vertical wire, with which a buff
 the spine, and the spine's overflow grew (run top_grt_4). The estimate therefore stays on M6 and M7, and the slews
 that the routed parasitics show are left to a repair on the routed database.
 
+That repair could not work from a Steiner tree either. The nets that kept pins over the limit after three ECO passes
+(``top_route_12``) do not run where any tree of their pins would put them. They go round a tile on M2 and M3 through a
+band, or run up to 251 um of M7 over a tile row, 144 to 428 um of wire each. The slew ECO (``flow/pcu/eco_slew.tcl``)
+therefore reads each such net's routed wire from the database and puts a buffer on that path, at the point where the
+delays of the two parts are nearest and a cell can stand. On ``top_route_12`` it put 235 buffers on 224 nets (92 in
+the north band, 73 in the south band, 28 in the spine, 19 in the channels and 23 in the west and east bands), and the
+judge of its global route read no pin over 320 ps (``runs/top_route_13.rst``).
+
 Top clock tree
 --------------
 
