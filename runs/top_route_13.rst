@@ -77,10 +77,12 @@ pass   violations  minutes
 6      98          5.7
 7      46          29.8
 8      22          26.4
+9      22          25.5
 =====  ==========  ========
 
 ``top_route_12``'s route from the same kind of start went 21,130, 5,879, 4,530, 700, 199, 116, 48, 22, 10, 10. This
-one was stopped in its ninth pass (22 violations at 60%, two and a half hours in) for want of time in the session.
+one was stopped in its tenth pass, after its eighth and ninth had both ended at 22 violations, about three hours
+in, for want of time in the session.
 The late passes each spent most of their time on one region on one thread. The global route is saved
 (``build/top_z7``, ``5_3_eco_grt.odb``) for ``flow/pcu/eco_route.tcl``.
 
