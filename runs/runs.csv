@@ -17,7 +17,7 @@ top_place_3,2026-12-24,f75f210,pcu,place,-109.5,-10889,-17.6,,,,,RTL 0a2dc9f; ti
 tile_route_trial,2026-12-24,6241f7e,pcu_tile,signoff,0.5,0.0,10.3,0,0,3970.4,,route1 variant; whole sign-off: ir 0.62% and 13 slew pins fail
 top_place_4,2026-12-24,36bdc27,pcu,place,-54.0,-2146,-17.3,,,,,issue unit moved to the south band; tile view trial_s3; config to issue to counter chain carry
 tile_slew_margin,2026-12-24,9be0e22,pcu_tile,global route,,,,GRT-0116,,,,SLEW_MARGIN 20; incremental global route after repair failed on congestion; setting taken out
-tile_route_s3,2026-12-24,9be0e22,pcu_tile,signoff,3.4,0.0,11.8,0,0,3899.3,31130,make tile-final at HEAD flow; SIGNOFF OPEN: ir VSS 0.68%, 58 slow pins, scan_out[0] port buffer, record
+tile_route_s3,2026-12-24,9be0e22,pcu_tile,signoff,3.4,0.0,11.8,0,0,3899.3,31130,"make tile-final at HEAD flow; SIGNOFF OPEN: ir VSS 0.68%, 58 slow pins, scan_out[0] port buffer, record"
 tile_route_2,2026-12-25,51c8531,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,31388,SIGNOFF PASS; VSS straps to the east edge; repair at 290 ps; chain end buffers
 top_place_5,2026-12-25,ff7a206,pcu,place,0.0,0.0,-11.3,,,6298.5,43366,scan in; routed tile views; channels 11.95 um
 top_cts_1,2026-12-25,ff7a206,pcu,cts,8.2,,15.0,,,,,leaf and axi_clk balance; 2447 balance and 15512 hold buffers; placement parasitics
@@ -26,7 +26,7 @@ top_cts_2,2026-12-25,e6cf8d0,pcu,cts,8.2,,15.0,,,,,hold repair with HB4xp67 dela
 top_place_6,2026-12-25,90b322a,pcu,place,72.3,,,,,,,signal wires estimated on M6/M7: 3936 placement buffers in 1956 nets (was 6230); worst placed path +72.3 ps (ideal clocks)
 top_cts_3,2026-12-25,90b322a,pcu,cts,6.0,,15.0,,,,50946,1752 balance buffers; 31 axi_clk root buffers; 6820 hold cells (HB4xp67); placement parasitics
 top_grt_3,2026-12-25,90b322a,pcu,global route,-391.2,-133341.4,-212.3,0,,,,converged in iteration 22 (4738/809/127/8 at 5/10/15/20); no repair after global route; 4865 slew/cap violations; global route parasitics
-top_route_1,2026-12-25,d4d8155,pcu,route,-418.9,-176500,-220.3,0,13730,6733.3,,first detailed route: 2 passes; GDS; partial sign-off: setup SS, hold FF; 2950 slew pins; 659 LVS shorts
+top_route_1,2026-12-25,d4d8155,pcu,route,-418.9,-176500,-220.3,0,13730,6733.3,,"first detailed route: 2 passes; GDS; partial sign-off: setup SS, hold FF; 2950 slew pins; 659 LVS shorts"
 top_grt_4,2026-12-25,d9104c1,pcu,global route,45.5,,,1685,,,,trial stopped at iteration 10 (6795/1685 at 5/10; top_grt_3 4738/809); scalar FIFO regions; sout0 in south-east corner; M4-M7 estimate: 4903 placement buffers; clusters 12/25: 3551 balance buffers; 7822 hold cells
 top_cts_4,2026-12-25,303915f,pcu,global route,,,,20000,,,,trial: all scalar FIFOs below the macro columns; counter chain/config/issue drawn west; 3972 balance buffers (latest leaf 795.1 ps spans the north/east band corner); stopped at global route iteration 5 (10000 H + 10000 V listed)
 top_grt_5,2026-12-25,b7ebfd3,pcu,global route,-290.6,-66596.3,-220.2,0,,,,top_route_2's global route: 4908/968/128/2 at 5/10/15/20; no overflow after 21; 1343 balance buffers (99% target 677.7 ps); 6331 hold cells; 4745 slew/cap pins; global route parasitics
@@ -39,7 +39,7 @@ top_route_4,2026-12-25,03b7b27,pcu,route,-257.4,-42600,-126.0,0,0,6793.0,42157,t
 top_grt_9,2026-12-25,4ced16c,pcu,global route,-217.0,-22828,-77.6,0,,,,seven-row stacks in the bands and channels and an edge strap pair east of the macro columns (build/top_n): GRT 0 overflow in 25:04; 4040 slew or load pins
 top_route_5,2026-12-26,4ced16c,pcu,route,-290.0,,-98.6,0,0,6792.8,42155,same (build/top_n; filler and final in build/top_n0 without the ECO stage): router 21773 to 0 in eight passes (52:05); whole sign-off 25 passed; routing DRC LVS pass; IR 1.27% VDD 1.11% VSS passes; port skew 144.1 ps; clock slew 119.8 ps TT; 2353 slew pins
 top_grt_10,2026-12-26,371c65c,pcu,global route,-133.6,-4977,-15.7,0,,,,repair after global route and a second whole global route (build/top_p; grt_repair.tcl): before -268.7 / -88.0 and 4087 pins; after 505 pins; hold repair 32 min
-top_route_6_trial,2026-12-26,371c65c,pcu,route,-226.0,,-23.6,0,,,,repair after global route (build/top_p): router 22658 to 0 in six passes (55:48); sign-off only slack electrical clocks: 183 setup endpoints, 67 hold; port skew 60.9 ps; 530 slew pins; DRC LVS IR not run
+top_route_6_trial,2026-12-26,371c65c,pcu,route,-226.0,,-23.6,0,,,,"repair after global route (build/top_p): router 22658 to 0 in six passes (55:48); sign-off only slack electrical clocks: 183 setup endpoints, 67 hold; port skew 60.9 ps; 530 slew pins; DRC LVS IR not run"
 top_route_6_trial_signoff,2026-12-26,371c65c,pcu,route,-226.0,-8855,-23.6,0,0,7503.8,,whole sign-off of the copy repaired after global route (build/top_p): 21 passed; grid LVS routing IR fail on the kept clock buffers' 4956 supply pins on no net and 200 cut-off repair buffers per rail; power 172.35 mW
 top_grt_11,2026-12-26,259bcb2,pcu,global route,-413.7,,-106.9,0,,,,fanout limit 20 and balance heads split to 40 um (build/top_r): GRT 0 overflow in 28:24; 3572 slew or load pins; the repair after global route then displaced cells by 241174 um (HPWL +14%) and its new global route still had 14357 congested cells after ten rounds; stopped
 top_route_6,2026-12-26,df107ec,pcu,route,-512.6,-287000,-147.5,0,0,6828.1,42855,same routed from the first global route without the repair (build/top_r): router 22649 to 0 in nine passes (64:55); whole sign-off 26 passed; routing DRC LVS IR pass; clock slew 63.1 ps TT on 1 pin; port skew 135.9 ps; 1789 slew and 29 load pins
