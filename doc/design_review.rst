@@ -42,7 +42,7 @@ testbench at the commit that the README names.
        changes nothing.
      - ``+test=resets`` (each reset after an odd and an even number of writes, and in each core cycle of a write),
        four-state reset simulation
-     - Passes, with the four-state reset check (``runs/check_reset_x.rst``)
+     - Passes, with the four-state reset check (run ``check_reset_x``)
    * - DR-4
      - ``rst_n`` alone, with 40 vectors queued in ``vin0``, left the sender holding 88 credits for 64 entries. The
        output credit counters restarted at zero while the downstream unit sent no new burst, so nothing issued again.
@@ -80,7 +80,8 @@ testbench at the commit that the README names.
        signals pass over the inner one on M5 and M6.
      - Top floorplan run with the real halos, ``check_placement``, the power grid and an early sign-off run, with its
        record under ``runs/``
-     - Floorplan, placement and grid built (``runs/top_place_4.rst``). The early sign-off run passed on the synthesized top netlist, not yet on a placed one
+     - Met: floorplan, placement and grid built (run ``top_place_4``), and the macros, placement and grid checks pass in
+       the whole sign-off run of ``top_route_12``
    * - DR-9
      - The FU's second cycle held add (350 ps), normalize (330 ps), round (265 ps), special cases, select and write,
        about 1,150 ps against about 988 ps of logic at SS.
@@ -88,9 +89,9 @@ testbench at the commit that the README names.
      - The product stays in carry-save form, and the 3:2 merge, carry-propagate add and leading-zero anticipation move
        to the first cycle (about 850 ps). The second cycle keeps the rest (about 800 ps). If it still misses, every
        operation gets a third cycle.
-     - Tile trial synthesis and placement at SS with the worst path of each FU cycle, ``runs/tile_trial_synthesis.rst``
+     - Tile trial synthesis and placement at SS with the worst path of each FU cycle, run ``tile_trial_synthesis``
      - Met: on the routed tile with extracted parasitics the first cycle has 8.0 ps and the second 5.8 ps of slack at
-       SS (``runs/tile_route_2.rst``), and sign-off meets setup at +5.8 ps
+       SS (run ``tile_route_2``), and sign-off meets setup at +5.8 ps
    * - DR-10
      - The tile's IR run fed current over its whole M5 straps, and the top's run drew it at the via stacks, so neither
        saw the drop along a strap. At about 14 mA a tile on 0.12 um straps that drop is 0.18% at 19.5 um stripe spacing,
@@ -101,15 +102,15 @@ testbench at the commit that the README names.
      - The tile's sign-off IR run with those sources, compared with a flat analysis of one tile under the top grid, with
        its record under ``runs/``
      - Met: the tile's sign-off IR run fed at the 145 landings reads 0.43% (VDD) and 0.39% (VSS) against 0.5%, and
-       ``make flat-ir`` with the top's grid over one tile reads 0.55% and 0.52%, up to 0.59% over ``u_tile2``, against
-       the 2% that both levels share (``runs/tile_route_2.rst``)
+       ``make flat-ir`` with the top's grid over one tile reads 0.469% and 0.437% under the grid of run ``top_route_9``
+       (0.55% and 0.52% under the earlier grid of run ``tile_route_2``), against the 2% that both levels share
    * - DR-11
      - Configuration registers clocked only by their write strobe can't be cleared by a synchronous reset. A random
        power-up enable (``sout1``, say) then makes issue wait forever.
      - High
      - Every configuration register is cleared on ``rst_n``, with the configuration clock gates held open during reset.
      - ``+test=resets`` from a random start state, four-state reset simulation
-     - Passes from a random start, with the four-state reset check (``runs/check_reset_x.rst``)
+     - Passes from a random start, with the four-state reset check (run ``check_reset_x``)
    * - DR-12
      - The flush at the smallest normal number was ambiguous. FMA of BF16 0x1A00 times 0x9A00 plus 0x00800000 gives
        0x00800000 when rounded on the subnormal grid and 0x00000000 when rounded first and then flushed.
@@ -125,14 +126,14 @@ testbench at the commit that the README names.
      - Each net's M8 stripes are placed symmetrically about the spine's centre line, with a stripe within 10 um of each
        tile edge.
      - The top's power-grid script, which writes and compares the landing points of both rows
-     - Done: the grid script finds the same 135 landings in all eight tiles
+     - Done: the grid script finds the same 145 landings in all eight tiles (run ``top_route_12``)
 
 West band review
 ----------------
 
 The west band was redesigned after the second routed top (Flensburg-PCU floorplan, West band routing budget). The new
-arrangement was reviewed by a reviewer who saw only the requirements and the floorplan document. Each finding came with
-a failing case. The status is that of run top_route_3 (its second run, ``build/top_l``, unless it says otherwise).
+arrangement was reviewed from the requirements and the floorplan document alone, and each finding came with a failing
+case. The status is that of the run that each row names.
 
 .. list-table::
    :header-rows: 1
@@ -151,14 +152,17 @@ a failing case. The status is that of run top_route_3 (its second run, ``build/t
      - A tree branch of its own for the band's ends, or leaves later than the balance target left as they are.
      - Open. The leaf balance aims at 696.6 ps and leaves three leaf nets later, at 717.2, 750.0 and 791.7 ps (736.3 ps
        and two later leaf nets, of the scalar FIFOs, in the first run). With the tree's long nets split (run
-       top_route_4) it aims at 658.0 ps and leaves one leaf net later, at 704.8 ps. A tree designed from the floorplan, which needs
-       about 350 ps (Flensburg-PCU floorplan, Top clock tree), is still to come.
+       top_route_4) it aims at 658.0 ps and leaves one leaf net later, at 704.8 ps. On the routed top of run
+       ``top_route_12`` the tile registers arrive 8.7 ps and the macro clock pins 10.3 ps after the ``clk`` registers
+       at SS, within the 30 ps limit (``make clock-tree-top``). A tree designed from the floorplan, which needs about
+       350 ps (Flensburg-PCU floorplan, Top clock tree), is still to come.
    * - DR-15
      - The north scalar FIFOs' flags reach the issue unit in the south band over about 155 um instead of 85 um, about
        39 ps more on a path that starts the counter chain's carry.
      - Medium
      - Time the path, and register the FIFOs' occupancy in the issue unit if it misses.
-     - Open: the path was not read from the routed top's reports.
+     - Met without the register: on the routed top every setup path meets at SS, the worst at +34.3 ps (run
+       ``top_route_12``, sign-off).
    * - DR-16
      - Three rows of cuts in the via stacks from M5 to M8 give each stack about a fifth of its former cuts, and no IR
        figure for the new grid exists yet.
@@ -167,7 +171,7 @@ a failing case. The status is that of run top_route_3 (its second run, ``build/t
      - Confirmed, then fixed. The sign-off's IR run read 2.31% on VDD and 1.92% on VSS (1.19% and 1.53% before), and
        the mean drop on VDD rose from 0.67 to 1.07 mV, worst at a clock leaf buffer beside the inner column's halo.
        The top grid's own stacks now have seven rows (0.522 um pads), and the rows east of the columns got a strap
-       pair at their west end; the sign-off's IR check of ``top_route_5`` passes with 1.27% on VDD and 1.11% on VSS.
+       pair at their west end. The sign-off's IR check of ``top_route_5`` passes with 1.27% on VDD and 1.11% on VSS.
    * - DR-17
      - The die-wide M8 stripes and the spine pair cross the FIFO macros, whose own stripes of the other net lie every
        2 um, which would short VDD to VSS.

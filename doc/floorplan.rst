@@ -3,8 +3,7 @@ Flensburg-PCU floorplan
 
 The unit is a top level ``pcu`` with logic bands on its four sides around a 4 x 2 array of lane tiles ``pcu_tile``.
 Row 1 is mirrored about the x axis, so both rows present their own top edge to the spine, the 12 um channel between the
-rows that carries the shared issue fields and the configuration bus from the west band. The tile sections below are what
-the top builds on: the tile's outline, pins, power grid, scan chains and port budgets.
+rows that carries the shared issue fields and the configuration bus from the west band.
 
 Tile outline
 ------------
@@ -13,9 +12,9 @@ The tile holds logic only and routes on M2 to M5, which leaves M6 and M7 over it
 core from the synthesized cell area at 58% utilization and keeps a margin of 1.08 um (four rows) between core and die on
 every side. Nothing is placed in that margin, so the top's cells in the channels never abut tile cells.
 
-At *S* = 3 the synthesized tile is 3,410 um\ :sup:`2`, which gives a core of 76.68 um and an outline of 78.84 um
-square. Scan flops and port and repair buffers bring the utilization to 61.8% after placement, and the clock tree and
-hold buffers to 68% at global route. The floorplan check holds the placed utilization at 70% or less, to keep room for
+At *S* = 3 the synthesized tile is 3,410 um\ :sup:`2` (run ``tile_place_s3``), which gives a core of 76.68 um and an
+outline of 78.84 um square. Scan flops and port and repair buffers bring the utilization to 61.8% after placement
+(``tile_place_s3``), and the clock tree and hold buffers to 68% at global route (``tile_grt_s3``). The floorplan check holds the placed utilization at 70% or less, to keep room for
 the clock tree and hold buffers on four routing layers.
 
 Tile pins
@@ -76,7 +75,7 @@ In tile coordinates the VSS straps are centred at x = 1.62 + 5.4 *k* um (15 stra
 x = 4.32 + 5.4 *k* um (14 straps), from y = 1.07 to 77.77 um at *S* = 3. The core is 14.2 pitches wide, and this offset
 leaves no rail end more than 3.24 um from a strap of its net. The first layout put VSS at x = 2.28 + 5.4 *k* um, so the
 VSS rails ran 5.28 um from the core's east edge to their last strap, and the tile's VSS drop read 0.68% there
-(runs/tile_route_s3.rst).
+(run ``tile_route_s3``).
 
 The top's M8 stripes run east to west over the tiles, so each of them crosses every M5 strap, and the top's via stacks
 land where a stripe meets a strap of its own net. Each net's stripes are at most 20 um apart, with one within 10 um of
@@ -99,7 +98,7 @@ Neighbours in a chain then share a gate and see much less of the tree's skew on 
 logic. The groups are taken west to east by their centre, each in serpentine order through 5.4 um bands from north to
 south, and the sequence is cut into two equal chains from ``scan_in[k]`` to ``scan_out[k]``. ``SDFHx1`` has only a QN
 output, so each flop inverts what it passes on, and a value shifted in reaches flop *n* of a chain inverted *n* times.
-At *S* = 3 the chains are 1,581 and 1,582 flops long.
+At *S* = 3 the chains are 1,581 and 1,582 flops long (run ``tile_route_2``).
 
 Tile port budgets
 -----------------
@@ -214,14 +213,14 @@ With the planned tile of 77.76 um the die is 409.968 x 226.8 um (1.81:1). With t
 became 399.6 x 222.48 um. The routed tile is 78.84 um square, and with channels drawn at 11.95 um the die is
 413.856 x 228.96 um (94,757 um\ :sup:`2`, 1.81:1). ``make check-top-floorplan`` measures the channels at 11.928 to
 11.976 um. The tiles and macros take 51,599 um\ :sup:`2` of the 94,113 um\ :sup:`2` core and their halos 6,264
-um\ :sup:`2`, which leaves 36,250 um\ :sup:`2` for 6,299 um\ :sup:`2` of the top's placed cells (17.4%). The outline is
+um\ :sup:`2`, which leaves 36,250 um\ :sup:`2` for 6,299 um\ :sup:`2` of the top's placed cells (17.4%, run
+``top_place_5``). Routed, the top's cells fill 21.5% of that area (run ``top_route_12``). The outline is
 set by the bands and the tile array, not by the top's logic, which fills the bands to about a fifth.
 
 Row 0 (lanes 0 to 3, west to east) is the south row and is placed as drawn. Row 1 (lanes 7 to 4, west to east) is the
 north row and is mirrored about the x axis. Both rows then show the tile's north edge, with the issue, configuration and
 clock pins, to the spine, and lane *i* sits across the spine from lane 7 - *i*. The tiles are placed with
-``place_macro``, which puts the mirrored row on its own tracks. The channels come out at 12.0 um between columns and
-11.976 um across the spine.
+``place_macro``, which puts the mirrored row on its own tracks.
 
 FIFO macros
 -----------
@@ -369,12 +368,13 @@ clock gates outside the units and the top's reset register stay free and may use
 legalized inside a band, so before each legalization a repair or tree buffer that lies in a band joins that band's
 group, and the flow's own legalization after the clock tree and global route gets the same 150 um displacement limit as
 detailed placement. Without that, the first clock tree stopped with DPL-0036 on tree buffers over the tiles.
-The repairs after global route and on the routed top legalize without it: once new cells joined a band, the legalizer
+The repairs after global route and on the routed top legalize without it. Once new cells joined a band, the legalizer
 rebuilt that band's whole group, and after the repair after global route of run top_route_7 it displaced cells by
-927 mm in all (HPWL +40%); with the unchanged cells locked it stopped with DPL-0017. Locked, with the new cells left
-out of the groups, each new cell that lay inside a band had to leave it, since the legalizer keeps a region's rows
-for its group: cheap after the slew repair alone (HPWL +0.4%), but the hold repair's cells stand beside the flops in
-the bands, and after the whole repair the legalization displaced cells by 196 mm (HPWL +19%). The repairs therefore
+927 mm in all (HPWL +40%). With the unchanged cells locked it stopped with DPL-0017. With the unchanged cells locked
+and the new cells left out of the groups, each new cell that lay inside a band had to leave it, since the legalizer
+keeps a region's rows for its group. That was cheap after the slew repair alone (HPWL +0.4%), but the hold repair's
+cells stand beside the flops in the bands, and after the whole repair the legalization displaced cells by 196 mm
+(HPWL +19%), both on the same placed top of run top_route_7. The repairs therefore
 lock every unchanged cell, take the bands' groups and regions out of the design, legalize the new and resized cells,
 and put the bands back, each new cell that lies wholly in a band joining it (``flow/pcu/repair_common.tcl``). After
 the whole repair after global route of run top_route_8 that moved 4,684 cells by 4.1 mm in all, none more than
@@ -496,7 +496,7 @@ the M9 stripes above, and the M9 stripes are 10 um apart for each net, so that b
 carries no signals, and the M9 stripes land on the tiles' M8 stripes only, so the tiles' via stack landings are
 unchanged.
 
-The plan also had M6 straps in the bands. pdngen could not close its channel repair with them between the tiles
+The first grid also had M6 straps in the bands. pdngen could not close its channel repair with them between the tiles
 (PDN-0179), and the M8 stripes already spread the supply sideways every 20 um, so the top has none. M6 stays free for
 the west-edge inputs over the macros.
 
@@ -507,7 +507,7 @@ The top routes signals on M2 to M7. Over the tiles only M6 (horizontal) and M7 (
 under the M8 stripes. Up to the second routed top each stack blocked about 1 um of M6 at every strap it landed on,
 which took 176 of a row's 1,231 M6 tracks. With three rows of cuts a stack blocks 0.21 um, about four tracks, so the
 ten stripes over a row take about 40. The global route keeps 10% of M6 and M7 in reserve and 25% of the lower layers
-(``flow/pcu/global_route.tcl``). The plan expected about 770 wires across the
+(``flow/pcu/global_route.tcl``). The specification (Known risks) expected about 770 wires across the
 middle of a row (512 cross-lane, 128 FIFO slices, 128 result words). The first trial global route found at
 most 171, because the cross-lane links to neighbours meet in the channels and the issue word and result words do not
 cross the rows. The spine is the crowded part instead: it carries the issue word, the configuration bus and
@@ -520,11 +520,12 @@ since every long net of the top runs over the tiles on those layers. With the pl
 drive at 320 ps: the top after its clock tree had 5,223 repeaters in the channels and the spine, the 514 pass-through
 wires took two each, and the wires gathered at the channel mouths, where global route overflowed. With the M6 and M7
 estimate a buffer drives 301 um instead of 173, placement inserted 3,936 buffers instead of 6,230, and the pass-through
-wires take one repeater each, in the spine under their own column (``runs/top_grt_3.rst``).
+wires take one repeater each, in the spine under their own column (run ``top_grt_3``).
 The global route then converged with no overflow, but its parasitics showed the estimate too low for many nets,
 which the router puts on M2 to M5 in the spine and the channels: the repair after global route found 1,615 slew
-violations, and its buffers, dropped on routes over the tiles, had to be legalized up to 136 um away. The flow skips
-that repair for now, so the routed top keeps those slews (``runs/top_route_1.rst``). A trial estimate that averaged
+violations, and its buffers, dropped on routes over the tiles, had to be legalized up to 136 um away, so the first
+routed top was made without it (run ``top_route_1``). Since run top_route_8 the repair after global route runs by
+default, its new cells legalized as described under Unit regions. A trial estimate that averaged
 M4 and M6 for horizontal wire and M5 and M7 for vertical wire, with which a buffer drives 300 um (259 um on M4 and M5,
 356 um on M6 and M7, by ``rsz::find_max_wire_length`` at SS), placed 4,903 repeaters instead of 3,936, most of them in
 the spine, and the spine's overflow grew (run top_grt_4). The estimate therefore stays on M6 and M7, and the slews
@@ -536,7 +537,7 @@ band, or run up to 251 um of M7 over a tile row, 144 to 428 um of wire each. The
 therefore reads each such net's routed wire from the database and puts a buffer on that path, at the point where the
 delays of the two parts are nearest and a cell can stand. On ``top_route_12`` it put 235 buffers on 224 nets (92 in
 the north band, 73 in the south band, 28 in the spine, 19 in the channels and 23 in the west and east bands), and the
-judge of its global route read no pin over 320 ps (``runs/top_route_13.rst``).
+judge of its global route read no pin over 320 ps (run ``top_route_13``). That figure is from the global route only.
 
 Top clock tree
 --------------
@@ -548,7 +549,7 @@ tree the flow therefore measures every leaf net, the net that drives flops, macr
 and puts buffers in front of the sinks of each early leaf net, one a round at their centre, until each lies within
 20 ps of the latest (``flow/pcu/clock_balance.tcl``). A tile's pin counts with the tile's own insertion to its
 registers, 211 ps at SS, so the tile's registers line up with the top's. The first run put 2,447 buffers in front of
-leaf nets and brought every leaf to within 20 ps of 721 ps.
+leaf nets and brought every leaf to within 20 ps of 721 ps (run ``top_cts_1``).
 
 The first buffer that the balance puts on a leaf net is a BUFx12f in front of its sinks, and every later one goes in
 front of that buffer. When each new BUFx4 went in front of the sinks, the last one drove up to 45 flops, and the
@@ -560,11 +561,11 @@ splits a leaf net's sinks at the median of their longer extent until each part s
 part its own head (run top_route_6).
 
 The leaf balance puts all the delay that a gate's registers need between the gate and them, so the gate itself was
-clocked about 300 ps before its registers, and its enable's setup check lost as much: on top_route_6 the enable of a
+clocked about 300 ps before its registers, and its enable's setup check lost as much. On top_route_6 the enable of a
 ``u_sout1`` entry gate, reached from ``u_tile0/out_valid``, missed setup by 512.6 ps with the gate clocked at 403.5 ps
 and the tile's pin at 703.7 ps. Before the leaf balance, the flow therefore puts buffers in front of each clock gate,
 one a round, while every leaf net below the gate stays at least 50 ps before the target (a BUFx4's 25 ps and the
-balance's 20 ps tolerance); the leaf balance then adds the rest below the gate. In run top_route_7 this put 179
+balance's 20 ps tolerance). The leaf balance then adds the rest below the gate. In run top_route_7 this put 179
 buffers in front of 87 of the 110 gates and moved the gates' mean clock arrival from 501.4 to 545.7 ps; the worst
 enable setup after the tree step went from +84.5 to +157.0 ps with placement parasitics (the same placed top with and
 without the change). The leaf balance then needed 883 buffers instead of 1,826, since one chain in front of a gate
@@ -592,7 +593,7 @@ clock nets then take the direct tracks and the signal nets share what is left, w
 without overflow. On run top_route_9 the tiles' clock pins lay within 9 ps of each other at SS with the parasitics of
 both global routes, one clock net of more than 20 um ran over 1.6 times its half-perimeter (11 on
 top_route_8), and the repair after global route held: -5.2 ps setup and +13.1 ps hold after the new global route.
-Keeping a share of the tracks for the clock nets in the second route overflowed (``runs/top_route_9.rst``).
+Keeping a share of the tracks for the clock nets in the second route overflowed (run ``top_route_9``).
 
 The tree builder clusters sinks by its own cost, and one of its leaf nets on run top_route_9 held two
 ``u_sout1`` read pointers 86 and 93 um from its driver together with two north passthrough port registers 16 um from
@@ -613,8 +614,8 @@ leaf balance's target at 680 to 740 ps (runs top_route_2 and top_route_3), about
 its depth is what the 5% derates multiply. A trunk of our own from the clock pin up to the spine and along it, with
 taps for the tile pins, the macro columns and the bands, is not built yet.
 
-The ``axi_clk`` tree has about 100 flops and came out 491 ps before ``clk``. Buffers at its root, added one at a time,
-bring its flops' mean arrival within 25 ps of the ``clk`` flops' (32 buffers in the first run).
+The ``axi_clk`` tree has about 100 flops and came out 491 ps before ``clk`` (run ``top_cts_1``). Buffers at its root, added one at a time,
+bring its flops' mean arrival within 25 ps of the ``clk`` flops' (32 buffers in run ``top_cts_1``, 29 in the tree of run ``top_route_7``, which the later routed tops keep).
 
 The port budgets count from the mean arrival, and the sign-off derates the clock paths by 5% each way. An input's
 hold check therefore sets the early arrival at the reference register against the late arrival at the capturing flop,

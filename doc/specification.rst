@@ -426,14 +426,14 @@ Size
 All counts are estimates. The scalar output buffers and the in-flight count add about 1,700 flops to the top, which will
 come out above its estimate. The tile's count sets *S*. At trial synthesis we pick the *S* within 3 to 5 that comes
 nearest to 28,000 placed cells per tile. Trial synthesis gave 25,367 cells at *S* = 3, 32,608 at *S* = 4 and 40,384
-at *S* = 5, and *S* = 3 placed 26,014 cells, so *S* is 3 (``runs/tile_trial_synthesis.rst``). With the final function
-unit the tile places 28,346 cells (``runs/tile_place_s3.rst``). At *S* = 3 an eight-lane sum fits, but a dot product,
+at *S* = 5, and *S* = 3 placed 26,014 cells, so *S* is 3 (run ``tile_trial_synthesis``). With the final function
+unit the tile places 28,346 cells (run ``tile_place_s3``). At *S* = 3 an eight-lane sum fits, but a dot product,
 whose multiply needs a fourth stage, takes a second pass. The top's own logic came out at 26,090 cells after synthesis
-(``runs/top_synth_1.rst``), well above its 17,000 estimate. The counter chain (4,745 cells) and the two scalar output buffers
+(run ``top_synth_1``), well above its 17,000 estimate. The counter chain (4,745 cells) and the two scalar output buffers
 (about 3,760 each) are the largest parts, and every flop maps to a QN-only cell with an inverter beside it. The top's planned size of 34,000 cells in its sign-off limits still holds it.
 
-The RTL is frozen at commit 145b1d5, after the counter chain took its carries from registers (``runs/top_place_5.rst``).
-At freeze the top synthesizes to 25,952 cells, the routed tile holds 31,388 cells besides fill, and the top's outline is
+The RTL is frozen at commit 145b1d5, after the counter chain took its carries from registers (run ``top_place_5``).
+At freeze the sign-off's synthesis of the top gives 25,936 cells (run ``top_route_12``), the routed tile holds 31,388 cells besides fill, and the top's outline is
 413.856 x 228.96 um, derived in Flensburg-PCU floorplan, Top outline. Later RTL changes need a reason from a report, a
 review or a failing test.
 
@@ -451,7 +451,7 @@ Known risks
 
 - The bank's copy and delay registers are flop-to-flop paths with no logic between them, and the read ports load every
   bank flop. Hold repair at FF and congestion in the bank trade against each other.
-- Over the tile rows, M6 carries the cross-lane links, the FIFO slices and the result words, about 770 wires against
-  about 1,100 usable tracks. If global route overflows there, wires move into the spine and the bands before the tile
-  changes.
+- Over the tile rows, M6 was expected to carry the cross-lane links, the FIFO slices and the result words, about 770
+  wires against about 1,100 usable tracks. The first global route found at most 171 wires there (run ``top_grt_1``),
+  and the spine is the crowded part instead.
 - FIFO read data fans out to all eight tiles across the array.
