@@ -88,12 +88,12 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sha256
 # Global route, with an optional repair and global route again
 # The flow's own repair after global route is skipped: on the top it put 2,949 slew buffers on routes over the tiles,
 # the legalizer then moved them up to 136 um into the channels (HPWL +36%), and its incremental route had not ended
-# after an hour (runs/top_grt_3.rst). With TOP_GRT_REPAIR=1, flow/pcu/grt_repair.tcl repairs with the global route's
+# after an hour (run top_grt_3). With TOP_GRT_REPAIR=1, flow/pcu/grt_repair.tcl repairs with the global route's
 # parasitics instead, legalizes and routes the whole top again. On a copy of top_route_5's flow this cut
-# the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (runs/top_route_5.rst). On
+# the routed setup misses from 860 endpoints to 183 and the slow pins from 2,353 to 530 (run top_route_5). On
 # top_route_7's flow its legalization displaced cells by 927 mm in all (HPWL +40%) while the new cells joined the
-# bands' groups, and by 196 mm (HPWL +19%) with them left out (runs/top_route_7.rst); with the bands taken out of the
-# design while the legalizer runs, by 4.1 mm (HPWL +0.3%, runs/top_route_8.rst).
+# bands' groups, and by 196 mm (HPWL +19%) with them left out (run top_route_7); with the bands taken out of the
+# design while the legalizer runs, by 4.1 mm (HPWL +0.3%, run top_route_8).
 TOP_GRT_REPAIR ?= 1
 ifeq ($(TOP_GRT_REPAIR),1)
 TOP_GRT_INPUTS += flow/pcu/grt_repair.tcl flow/pcu/repair_common.tcl
@@ -120,7 +120,7 @@ endif
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb
 # TOP_DRT_END_ITERATION is the last pass the router makes, counted from 0; it stops earlier once it is clean. With the
 # redesigned west band the router went from 22,280 violations after its first pass to 2 after its sixth, in 58
-# minutes at 12 threads (runs/top_route_3.rst). The antenna repair after detailed route, which routes again, is
+# minutes at 12 threads (run top_route_3). The antenna repair after detailed route, which routes again, is
 # skipped: the kit has no antenna rules, as the sign-off's antenna check says.
 TOP_DRT_END_ITERATION ?= 9
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
@@ -130,8 +130,8 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # With TOP_ECO=1, flow/pcu/eco.tcl repairs slews, loads, setup and hold with the routed top's extracted parasitics,
 # legalizes the new and resized cells, routes the whole top again from a new global route and fills.
 # TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. Routing only the changed nets on the routed top
-# broke it in four forms tried (runs/top_route_6.rst); routing it all again costs a global and a detailed route, about
-# 80 minutes at 12 threads, so the stage is off by default (runs/top_route_7.rst). With TOP_ECO_PASSES above 1, each
+# broke it in four forms tried (run top_route_6); routing it all again costs a global and a detailed route, about
+# 80 minutes at 12 threads, so the stage is off by default (run top_route_7). With TOP_ECO_PASSES above 1, each
 # pass starts from the routed top of the one before. The setup margin covers what the new route costs: on
 # top_route_11 the worst path lost 70 ps from the repair's +21.8 ps on the extraction to the routed -48.7 ps.
 # TOP_ECO_SLEW_ROUNDS is the number of global routes in a pass, each but the last followed by a slew repair on its
@@ -140,7 +140,7 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # net with a pin over TOP_SLEW_ECO_TARGET ps, where a cell can stand, a hold repair, and an incremental global route
 # of the changed nets and of the nets that the last router report names. With every other wire kept, the detailed
 # router stopped twice with DRT-1231 on scan pins of unchanged registers, so by default
-# (TOP_SLEW_ECO_REROUTE_ALL=1) it routes every net again along the kept guides (runs/top_route_13.rst).
+# (TOP_SLEW_ECO_REROUTE_ALL=1) it routes every net again along the kept guides (run top_route_13).
 TOP_ECO ?= 0
 TOP_SLEW_ECO ?= 0
 TOP_SLEW_ECO_TARGET ?= 275

@@ -7,7 +7,7 @@ change: the estimate of signal wires before global route.
 Diagnosis
 ---------
 
-The flow's own global route of ``top_cts_1`` (``runs/top_grt_2.rst``) had 983 overflowed gcells at iteration 15,
+The flow's own global route of ``top_cts_1`` (run ``top_grt_2``) had 983 overflowed gcells at iteration 15,
 read from the router's own report (``congestion-15.rpt``). 358 of them were vertical and lay in three patches
 15 um wide, one at each channel mouth below the north band (y = 210.9 to 213.8 um; x = 124.8 to 139.7, 215.5 to 231.4
 and 304.4 to 323.8 um). Their nets were the pass-through's (1,864 mentions), repeater nets (4,581) and

@@ -2,7 +2,7 @@ top_grt_4: regions for the scalar units, a slower wire estimate and smaller cloc
 =========================================================================================================================
 
 ``make top-grt TOP_WORK=build/top_f`` with the flow of d9104c1 (RTL 145b1d5), run to global route and stopped at its
-tenth iteration. It tried every change that ``runs/top_route_1.rst`` called for at once:
+tenth iteration. It tried every change that run ``top_route_1`` called for at once:
 
 - the scalar FIFOs in regions of their own at the ends of the macro columns, and scalar output buffer 0 in a region in
   the south-east corner (``flow/pcu/floorplan.tcl``);
@@ -67,4 +67,4 @@ What the next run keeps
 
 The scalar FIFOs' regions, the chain order, the port buffers of the scan outputs and the power grid. Scalar output
 buffer 0 goes back to the east band, the estimate back to M6 and M7, and the tree builder back to its default clusters
-(``runs/top_route_2.rst``).
+(run ``top_route_2``).

@@ -58,7 +58,7 @@ Own checks on the final database
    CLOCK: 2 failures
 
 After the clock tree the same script had measured +7.6, +19.2 and -17.5 ps with placement parasitics
-(``runs/top_cts_1.rst``); the routed tree spreads the ``clk`` registers over 564 ps.
+(run ``top_cts_1``); the routed tree spreads the ``clk`` registers over 564 ps.
 
 ``make flat-timing`` (both levels' final netlists and SPEF in sta), summary::
 
@@ -119,7 +119,7 @@ What this run leaves, and the next steps
 
 - Routing: the router needs more passes than the session had. Fewer wires in the bands and the spine (fewer repeaters
   and hold cells) would shorten each pass.
-- Timing: the repair after global route was skipped (``runs/top_grt_3.rst``), so the routed top keeps the slews and
+- Timing: the repair after global route was skipped (run ``top_grt_3``), so the routed top keeps the slews and
   long-net delays that it found; the estimate before global route should sit between M4/M5 and M6/M7.
 - Clock: the leaf balance of ``flow/pcu/clock_balance.tcl`` was made on placement parasitics and does not hold routed
   (564 ps of spread); the balance should be made on the clock nets' global route.

@@ -4,7 +4,7 @@ top_route_4: the clock tree's long nets split and a buffer at each tile clock pi
 ``make top-grt``, ``make top-route TOP_DRT_END_ITERATION=9`` and ``make top-final`` with ``TOP_WORK=build/top_m``
 (flow of 03b7b27, RTL 145b1d5, the tile of ``tile_route_2``). The floorplan, placement and west band are those of
 ``top_route_3``, whose placed database this run repeats exactly (3,977 buffers, +55.7 ps with ideal clocks). Two
-changes to the clock tree step follow the trace of ``top_route_3``'s global route (``runs/top_route_3.rst``):
+changes to the clock tree step follow the trace of ``top_route_3``'s global route (run ``top_route_3``):
 
 - every tree net longer than 100 um is split before the leaf balance (``repair_clock_nets -max_wire_length 100``,
   ``flow/pcu/clock.tcl``). In ``top_route_3`` a BUFx24 drove 13 leaf buffers of the west band over 361 um and came
@@ -196,6 +196,6 @@ What was not done
 
 - The detailed route started with setup at -224.5 ps and hold at -105.2 ps at global route.
 - No repair ran after global route or on the routed database (the ECO stage's incremental global route did not finish
-  on a test, ``runs/top_route_3.rst``).
+  on a test, run ``top_route_3``).
 - The IR drop of the three-row via stacks is unchanged from ``top_route_3``.
 - The clock tree is still the tree builder's with buffers added, not a trunk of our own.

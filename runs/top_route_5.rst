@@ -117,7 +117,7 @@ detours in this run::
    clknet_0_clk_regs         (219.3, 109.6)        95.6 um        205.2 um
    clknet_2_1_0_clk_regs     (126.4, 127.2)        90.9 um        334.2 um
 
-This is the cause recorded for ``top_route_3`` (``runs/top_route_3.rst``): the routers detour long tree nets out of
+This is the cause recorded for ``top_route_3`` (run ``top_route_3``): the routers detour long tree nets out of
 the crowded spine, and which ones differs from run to run. The tree's nets are not routed first or with a rule of
 their own yet. The other differences in timing were not traced.
 

@@ -4,7 +4,7 @@ top_route_6: a fanout limit for the repairs and balance leaf nets of at most 40 
 Causes read on the copy repaired after global route
 ---------------------------------------------------
 
-The copy of ``top_route_5``'s flow with the repair after global route (``build/top_p``, ``runs/top_route_5.rst``) was
+The copy of ``top_route_5``'s flow with the repair after global route (``build/top_p``, run ``top_route_5``) was
 routed and read by the sign-off's slack, clocks and electrical checks only. Its misses were traced in its final
 database with the sign-off's SS parasitics (``build/signoff/pcu_top_p_partial``):
 

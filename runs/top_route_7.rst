@@ -6,7 +6,7 @@ Changes, in this run
 
 - No fanout limit for the repairs (``flow/pcu/constraints.tcl``, ``flow/pcu/repair_common.tcl``). On
   ``top_route_6`` it cost most of the setup loss at global route (-413.7 ps against -256.2 ps on a copy without it)
-  and made the legalization after the repair after global route diverge (``runs/top_route_6.rst``).
+  and made the legalization after the repair after global route diverge (run ``top_route_6``).
 - The repair after global route on by default (``TOP_GRT_REPAIR ?= 1`` in ``mk/top.mk``); its legalization failed on
   this run (below), and it is off by default again from 587a442.
 - Cells turned to their row's orientation after that repair's incremental legalization
@@ -178,7 +178,7 @@ The ECO stage on the copy repaired after global route
 -----------------------------------------------------
 
 ``flow/pcu/eco.tcl`` now routes the whole top again from a new global route (routing only the changed nets broke the
-routed top in four forms, ``runs/top_route_6.rst``). It ran on a copy of ``build/top_p``'s routed database
+routed top in four forms, run ``top_route_6``). It ran on a copy of ``build/top_p``'s routed database
 (``top_route_5``'s flow with the repair after global route, ``build/top_w``), 12 threads, from ``5_2_route.odb``:
 
 - repair with the extracted parasitics: setup -226.0 -> +0.1 ps, hold -19.3 -> +15.0 ps (new nets estimated); 73

@@ -99,5 +99,5 @@ from the worktree. Routing, DRC, LVS, grid, IR, gatesim, size and equiv pass.
 
 The repair after global route worked on the bands: the slow pins fell from 2,540 to 465 and the load pins from 15 to
 0. Its timing gains did not survive the new global route's clock detours, so setup is worse than ``top_route_7``'s
-and the port skew spread over 308 registers. Routing the clock nets first (``runs/top_route_9.rst``) is the answer
+and the port skew spread over 308 registers. Routing the clock nets first (run ``top_route_9``) is the answer
 to that; this run's own checks were not run.

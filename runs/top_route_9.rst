@@ -9,7 +9,7 @@ Changes, in this run
   special nets alone), then routes the other nets with the clock nets marked special, and then puts the clock nets'
   own guides back for the detailed router. No share of the tracks is kept for the clock nets
   (``CLOCK_FIRST_RESERVE`` 0; the probes below).
-- The repair after global route as in ``top_route_8`` (``runs/top_route_8.rst``).
+- The repair after global route as in ``top_route_8`` (run ``top_route_8``).
 
 Why
 ---

@@ -8,7 +8,7 @@ set_max_transition 320 [current_design]
 # Long tree nets
 # Global route detours a long net of the tree where the spine is crowded, and its delay then grows most: a BUFx24
 # driving 13 leaf buffers over 361 um of wire came out 171 ps later after global route, and the leaf buffers behind it
-# saw 867 ps of transition (runs/top_route_3.rst).
+# saw 867 ps of transition (run top_route_3).
 repair_clock_nets -max_wire_length 100
 estimate_parasitics -placement
 

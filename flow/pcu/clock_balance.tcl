@@ -63,7 +63,7 @@ proc ::sink_centre {sinks} {
 # A leaf net's sinks, split at the median of their longer extent until each part spans at most max_span um. In the
 # north band the tree's leaf nets run along the band, and a head buffer that drove 38 flops over 172 um read 128 ps of
 # clock transition at TT after routing, against 60 ps (the copy of top_route_5 repaired after global route,
-# runs/top_route_6.rst).
+# run top_route_6).
 proc ::split_sinks {sinks max_span} {
     set points {}
     foreach pin $sinks {
@@ -87,7 +87,7 @@ proc ::split_sinks {sinks max_span} {
 
 # The target is the arrival below which 99% of the flops' leaf nets lie, and at least the latest tile or macro leaf. A
 # leaf net of five flops that spanned the corner between the north and east bands arrived 100 ps after the rest, and
-# balancing every other leaf up to it took 3,972 buffers instead of 1,752 (runs/top_route_2.rst). Leaf nets later
+# balancing every other leaf up to it took 3,972 buffers instead of 1,752 (run top_route_2). Leaf nets later
 # than the target are left as they are and reported.
 proc ::balance_target {groups} {
     set entries {}
@@ -118,7 +118,7 @@ set_propagated_clock [all_clocks]
 
 # Each tile's clock pin gets a leaf net of its own, driven from a buffer at the pin. One BUFx12f drove four tiles'
 # pins 91 um apart, and global route took its net through the north band, 389 um for 103 um of half-perimeter, which
-# made those tiles 310 ps late (runs/top_route_3.rst).
+# made those tiles 310 ps late (run top_route_3).
 foreach cell [get_cells -filter "ref_name == pcu_tile"] {
     set pin [get_pins [get_full_name $cell]/clk]
     if {[llength [get_pins -of_objects [get_nets -of_objects $pin]]] <= 2} { continue }
@@ -134,7 +134,7 @@ estimate_parasitics -placement
 # The tree builder treats a clock gate as a sink and the balance below puts all the delay that the gated registers
 # need between the gate and them, so a gate was clocked about 300 ps before its registers, and its enable's setup
 # check lost as much: setup -512.6 ps from u_tile0/out_valid to the enable of u_sout1/gen_entry[9].entry_gate on
-# top_route_6, whose gate was clocked at 403.5 ps and the tile's pin at 703.7 ps (runs/top_route_6.rst). The delay that
+# top_route_6, whose gate was clocked at 403.5 ps and the tile's pin at 703.7 ps (run top_route_6). The delay that
 # every leaf net below a gate needs goes in front of the gate instead, one buffer a round, as long as each of its
 # leaf nets stays at least a buffer's delay and the 20 ps tolerance below the target.
 
@@ -222,7 +222,7 @@ utl::info FLW 923 [format "clk balance: target %.1f ps, %d leaf nets later than 
     [llength $late] [join [lrange $late 0 4] ", "]]
 # The first buffer of a leaf net drives its sinks and is strong enough for the sign-off's 60 ps clock transition at TT.
 # Each later one goes in front of it. With every buffer a BUFx4 in front of the sinks, the last one drove up to 45
-# flops at up to 146 ps at SS (runs/top_route_3.rst).
+# flops at up to 146 ps at SS (run top_route_3).
 set step 0
 set heads [dict create]
 for {set round 0} {$round < 12} {incr round} {

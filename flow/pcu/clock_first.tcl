@@ -7,10 +7,10 @@
 # nets left out (the global router leaves special nets alone), and then gives the clock nets back their own routes
 # as guides for the detailed router. On top_route_7's tree the tiles' clock pins then lay within 9 ps of each other at
 # SS with the global route's parasitics, and one clock net of more than 20 um ran over 1.6 times its half-perimeter
-# (11 before, runs/top_route_9.rst).
+# (11 before, run top_route_9).
 # CLOCK_FIRST_RESERVE is a share of a layer's tracks that each long run of an upper tree net keeps from the other
 # nets. It is 0: with 10% kept on every clock net's runs the global route still overflowed after 25 rounds, and with
-# 10% on the upper tree's runs alone it still overflowed after its 30th (GRT-0116, runs/top_route_9.rst).
+# 10% on the upper tree's runs alone it still overflowed after its 30th (GRT-0116, run top_route_9).
 set ::clock_first_reserve [expr {[info exists ::env(CLOCK_FIRST_RESERVE)] ? $::env(CLOCK_FIRST_RESERVE) : 0}]
 
 proc ::route_clock_nets_first {args} {

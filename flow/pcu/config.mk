@@ -86,7 +86,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export MIN_CLK_ROUTING_LAYER = M4
 # A buffer every 50 um along the tree's trunks: the tree builder's own spacing left the balance target at 736.3 ps,
-# and 50 um at 702.8 ps with the same floorplan (runs/top_route_3.rst).
+# and 50 um at 702.8 ps with the same floorplan (run top_route_3).
 export CTS_BUF_DISTANCE = 50
 
 # Global and detailed route

@@ -7,4 +7,4 @@ set_max_transition 320 [current_design]
 
 # No fanout limit: with a limit of 20 for the repairs, top_route_6 read setup -413.7 ps at global route against
 # -256.2 ps on a copy without it, and the legalization after its repair after global route displaced cells by 241 mm
-# in all (runs/top_route_6.rst). Without it, the repair after global route leaves no scan enable among the slow pins.
+# in all (run top_route_6). Without it, the repair after global route leaves no scan enable among the slow pins.

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # A register more than 60 um from its leaf driver moves to the nearest leaf of the same clock within 20 um. The
 # tree step clustered two u_sout1 read pointers with the north passthrough registers 90 um away, so their clock
 # slew reached 84 ps at TT and the extra wire made u_passthrough/pt_in_credit the latest port register
-# (runs/top_route_10.rst).
+# (run top_route_10).
 proc ::clock_source {net} {
     set inverted 0
     while 1 {
@@ -151,10 +151,10 @@ legalize_changed_cells $before
 # top_route_5 repaired after global route: the detailed router's first pass read 0.76 to 2.8 million violations and
 # broke 6,994 nets, unchanged ones among them (checkConnectivity), in four forms of the stage, while a probe without
 # the repair (83 nets' wires taken out) read 770 at half of its first pass. The cause was not found
-# (runs/top_route_6.rst), so no routed wire is kept: the stage costs a global and a detailed route of the whole top.
+# (run top_route_6), so no routed wire is kept: the stage costs a global and a detailed route of the whole top.
 # The likely cause, found later, is this session's extraction: extract_parasitics encodes every wire again, and the
 # slew ECO's first form, which kept the wires after one, read 0.7 million violations at a fifth of the router's first
-# pass (runs/top_route_13.rst). flow/pcu/eco_slew.tcl reads an extraction made in a session of its own.
+# pass (run top_route_13). flow/pcu/eco_slew.tcl reads an extraction made in a session of its own.
 proc ::cell_kind {master_name} {
     regsub {_ASAP7_75t_[A-Z]+$} $master_name {} kind
     return $kind

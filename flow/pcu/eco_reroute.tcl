@@ -2,7 +2,7 @@
 # and are routed again, with every other wire kept
 # ECO_INPUT is the routed, filled database, ECO_OUTPUT the one written, ECO_DRC_REPORT the router's report of its
 # last pass. On top_route_12 the ECO's detailed route ended its tenth pass with 10 violations among six nets at the
-# east edge of u_sout1 (runs/top_route_12.rst).
+# east edge of u_sout1 (run top_route_12).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 remove_fillers

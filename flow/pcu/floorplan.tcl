@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 # The west band is cut in four. FIFO vin0's logic lies in the strip at the die edge that its macros' pins face, FIFO
 # vin1's logic and the issue register in the strip east of the columns, and the scalar FIFOs at the band's ends next
 # to their pins. With all of it east of the columns, the outer column's pins and the west-edge inputs crossed the inner
-# column, and most of the router's violations lay beside it (runs/top_route_2.rst).
+# column, and most of the router's violations lay beside it (run top_route_2).
 set array_top 0
 set array_bottom $::die_height
 foreach name $tiles {
@@ -58,7 +58,7 @@ set array_right [expr {$::array_x + $::array_width}]
 # Each strip's region also covers the macro column whose pins it faces, up to the middle of the gap between the
 # columns. The resizer puts a hold cell for a macro input at the macro, and the legalizer then takes it to a row of the
 # region it joined: with the east strip's region over both columns, the hold cells of vin0's macros went east of the
-# inner column and their nets crossed both columns twice (runs/top_route_3.rst).
+# inner column and their nets crossed both columns twice (run top_route_3).
 set column_bottom [expr {[lindex [fifo_origin 0 0] 1] - $::macro_halo}]
 set column_top [expr {[lindex [fifo_origin 0 3] 1] + $::fifo_height + $::macro_halo}]
 set column_gap [expr {[lindex [fifo_origin 1 0] 0] - $::macro_halo}]

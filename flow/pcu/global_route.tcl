@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment M6-M7 0.1
 # read MIN_CLK_ROUTING_LAYER. On the first routed top 14.0 of the clock nets' 32.2 mm of wire lay on M2 and M3, but
 # only 2.1 mm of it in segments longer than 5 um; the rest lies in shorter pieces. With this setting the
 # second routed top had 1.7 mm of such segments, and its clk registers still spread over 496 ps at SS with the routed
-# parasitics against 564 ps (runs/top_route_2.rst), so the layers are not what spreads the routed tree.
+# parasitics against 564 ps (run top_route_2), so the layers are not what spreads the routed tree.
 set_routing_layers -clock M4-M7
 
 # Timing-driven: the worst 10% of the nets by slack get the tracks first in the congestion rounds. Long nets across
@@ -23,7 +23,7 @@ if {[string first -critical_nets_percentage $::env(GLOBAL_ROUTE_ARGS)] < 0} {
 # Resistance-aware: long nets get the upper layers. On top_route_10's routed top the repair's repeaters sat on nets
 # that the router had taken round the tiles on M2 to M5 at 1.5 to 3 times the resistance that the repair planned
 # with, and a probe of a new global route with this option alone left 300 pins over the slew limit against 698
-# with the global route's parasitics (runs/top_route_11.rst).
+# with the global route's parasitics (run top_route_11).
 if {[string first -resistance_aware $::env(GLOBAL_ROUTE_ARGS)] < 0} {
     append ::env(GLOBAL_ROUTE_ARGS) " -resistance_aware"
 }

@@ -1,8 +1,8 @@
 # Repair after global route: slews, loads, setup and hold with the global route's parasitics, legalization of the
 # new and resized cells, and a new global route of the whole top
 # The flow's own repair after global route routes the changed nets incrementally, and on this top that ran for over an
-# hour (runs/top_grt_3.rst); the ECO stage's incremental route of about 20,000 touched nets also ran for over 40
-# minutes in its rounds against congestion (runs/top_route_5.rst). A whole global route of the top takes about 25.
+# hour (run top_grt_3); the ECO stage's incremental route of about 20,000 touched nets also ran for over 40
+# minutes in its rounds against congestion (run top_route_5). A whole global route of the top takes about 25.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_0_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] global_route.tcl]

@@ -87,7 +87,7 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5
 # The cut pitches keep the kit's via spacing rules on V6 and V8, which pdngen's default arrays break. A stack from M5
 # to a 1 um M8 stripe left an M6 pad 0.99 um tall, over the kit's 0.64 um limit for M6. Seven rows of cuts leave a pad
 # of about 0.52 um in the bands and channels, where the stacks carry the cells' whole current; three rows (0.21 um)
-# raised the mean drop on VDD from 0.67 to 1.07 mV (runs/top_route_4.rst). Over the tiles and the FIFO macros the
+# raised the mean drop on VDD from 0.67 to 1.07 mV (run top_route_4). Over the tiles and the FIFO macros the
 # stacks keep three rows, so that the M6 tracks across the macro columns stay free and the tile's landings stay as
 # they are.
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 7

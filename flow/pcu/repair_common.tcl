@@ -44,7 +44,7 @@ proc ::keep_clock_buffers {} {
 
 # The kept buffers are released once the repair is done. The flag is saved with the database, and global_connect
 # leaves an untouchable cell's supply pins alone: on the copy of top_route_5 repaired after global route the 2,478
-# kept buffers reached the sign-off with their 4,956 supply pins on no net (runs/top_route_6.rst).
+# kept buffers reached the sign-off with their 4,956 supply pins on no net (run top_route_6).
 proc ::release_clock_buffers {} {
     foreach inst $::kept_clock_buffers {
         $inst setDoNotTouch 0
@@ -62,7 +62,7 @@ proc ::report_worst {title} {
 
 # Slews and loads, then setup, then hold with at most 10% more cells, then slews and loads again: on the copy of
 # top_route_5 repaired after global route, hold cells (HB4xp67) drove nets of up to 84 um to their loads, and the
-# routed top read 3 load pins over the limit and slews up to 714 ps at their outputs (runs/top_route_6.rst)
+# routed top read 3 load pins over the limit and slews up to 714 ps at their outputs (run top_route_6)
 proc ::repair_all {} {
     repair_design_helper
     repair_timing_helper -setup
@@ -74,7 +74,7 @@ proc ::repair_all {} {
 # rows; any other sits with its VSS pin on the row's VDD rail. The incremental legalization after the repair leaves
 # a new buffer where the resizer put it when that spot is already legal, in the resizer's R0 even in an MX row: on
 # the copy of top_route_5 repaired after global route, 200 such buffers shorted VDD to VSS in the sign-off's LVS
-# and were cut off from both supplies in its grid check (runs/top_route_7.rst).
+# and were cut off from both supplies in its grid check (run top_route_7).
 proc ::row_orientation_misses {} {
     set block [ord::get_db_block]
     set rows [dict create]
@@ -232,10 +232,10 @@ proc ::put_back_bands {saved} {
 # - Left out of the groups, with the unchanged cells locked, each new cell that lay in a band had to leave it, since
 #   the legalizer keeps a region's rows for its group's members. After the slew repair alone that cost little
 #   (HPWL +0.4%), but after the whole repair, whose hold buffers stand beside the flops in the bands, it displaced
-#   4,614 cells by 196 mm in all (HPWL +19%, runs/top_route_7.rst).
+#   4,614 cells by 196 mm in all (HPWL +19%, run top_route_7).
 # - With the bands out of the design while the legalizer runs, the same legalization after the whole repair moved
 #   4,684 cells by 4.1 mm in all, none more than 6.9 um (HPWL +0.3%), and check_placement passed
-#   (runs/top_route_8.rst).
+#   (run top_route_8).
 proc ::legalize_changed_cells {before} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -311,14 +311,14 @@ proc ::half_perimeter {db_net} {
 # flow/pcu/layer_rc.tcl. The router takes a long net round the tiles on M2 to M5, at 1.5 to 3 times that length and
 # resistance, so the resizer's model puts the net under the limit and it changes nothing: on top_route_10's routed
 # top one net read 589 ps extracted and 130 ps in its model, and each ECO pass ended with 118 to 152 pins over the
-# limit (runs/top_route_11.rst). Here:
+# limit (run top_route_11). Here:
 # - a logic driver whose own output is over the limit is sized to its actual load (rsz::resize_to_target_slew);
 #   registers and clock gates keep their width (restore_register_widths), and kept clock buffers are untouchable;
 # - each net with a pin over the limit is repaired on its own, with the wire model scaled to the net's loaded
 #   resistance and capacitance over its half-perimeter (rsz::repair_net_cmd, the per-net entry of repair_design).
 # Both entries are the resizer's own procedures and are not documented commands. On top_route_10's routed top with
 # the global route's parasitics, a probe of the second step took the pins over the limit from 698 to 464, and with
-# the resistance-aware global route of flow/pcu/global_route.tcl to 187 (runs/top_route_11.rst).
+# the resistance-aware global route of flow/pcu/global_route.tcl to 187 (run top_route_11).
 proc ::repair_long_wires {slew_margin after_global_route} {
     set scene [sta::cmd_scene]
     set resistance [est::wire_signal_resistance $scene]

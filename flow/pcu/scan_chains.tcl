@@ -114,7 +114,7 @@ dict for {chain slice} $slices {
     }
 
     # The chain's port buffer stands at its port on the south edge. Placed in the spine, it drove up to 230 um of
-    # wire to the port, at up to 435 ps of transition (runs/top_grt_3.rst).
+    # wire to the port, at up to 435 ps of transition (run top_grt_3).
     set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
     scan_end $net "scan_out\[$chain\]" [$box xMin] [[$block getCoreArea] yMin]
     utl::info FLW 904 "scan: chain $chain runs through [$tile getName] chain [expr {$chain % 2}], then\

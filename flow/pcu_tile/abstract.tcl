@@ -18,7 +18,7 @@ if {[string match 6_* $::env(ABSTRACT_DATABASE)]} {
 read_sdc $::env(TILE_FLOW_SDC)
 
 # The extraction reaches the timer only through a SPEF read back. Extracted alone, it left 31,078 drivers without
-# wires, and every clock-to-output arc of the view came out 52 to 109 ps fast (runs/top_route_10.rst).
+# wires, and every clock-to-output arc of the view came out 52 to 109 ps fast (run top_route_10).
 if {[string match 6_* $::env(ABSTRACT_DATABASE)]} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(ABSTRACT_DIR)/pcu_tile_$corner.spef
@@ -60,7 +60,7 @@ write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/pcu_tile.lef
 
 # Each input pin gets the cells' transition limit. write_timing_model gives the view's inputs none, so neither the top's
 # repair nor its sign-off saw the transitions that the top's long nets deliver to the tiles: up to 753 ps on
-# top_route_11, and the repair of each ECO pass left them all (runs/top_route_12.rst). The tile is closed with a BUFx2
+# top_route_11, and the repair of each ECO pass left them all (run top_route_12). The tile is closed with a BUFx2
 # at each input (constraints/pcu_tile_ports.sdc), and each input pin feeds cells whose own limit is 320 ps.
 proc ::limit_input_transitions {lib_file limit expected supplies} {
     set file [open $lib_file]
