@@ -59,7 +59,7 @@ top_route_10,2026-12-26,151935f,pcu,route,-145.8,-1911,11.0,0,0,7322.7,,ECO on t
 top_grt_20,2026-12-26,a404b4e,pcu,global route,-10.6,-85,14.5,0,,,,second ECO pass on top_route_10 (build/top_z2): timing-driven global route (worst 10% of nets first) and a 20% slew margin; 301 buffers and 3 hold cells; 518 cells changed; repaired to +21.8 ps and +15.0 ps; 0 overflow in 11:11
 top_route_11,2026-12-26,a404b4e,pcu,route,-48.7,-68,12.6,0,0,7398.4,,second ECO pass on top_route_10 routed (build/top_z2): router 27020 to 0 in nine passes (73 min); whole sign-off recorded: SIGNOFF OPEN 26 passed; clocks pass (port skew 51.4 ps FF; clock slew 31.2 ps TT); hold met; setup misses on 2 endpoints; 143/118/152 slew pins; all own checks but flat-timing (-54.1 ps) pass; handoff 18 views
 top_grt_21,2026-12-27,80f3921,pcu,global route,13.1,0,8.6,0,,,,third ECO pass on top_route_11 routed (build/top_z3): tile inputs limited by the SDC; per-net slew repair on the extraction (277 nets; 288 buffers); setup margin 50 ps; resistance-aware global route (0 overflow in 19:49); second round found 1 violation (each net not estimated again); 183 slew pins (140 tile inputs) on the second global route read afresh
-top_route_12,2026-12-27,80f3921,pcu,route,34.3,0,5.5,0,7,7522.0,,third ECO pass (build/top_z3): router 21130 to 10 in ten passes (107 min); whole sign-off recorded: SIGNOFF OPEN 26 passed, open routing (7 router markers at u_sout1) and electrical; a first sign-off run failed slack only on its stale pending row; clocks pass (port skew 43.8 ps; clock slew 32.1 ps TT); 135/114/113 slew pins with tile inputs; every own check passes including flat-timing (+5.9 ps); handoff 18 views
+top_route_12,2026-12-27,80f3921,pcu,route,34.3,0,5.5,0,7,7522.0,,"third ECO pass (build/top_z3): router 21130 to 10 in ten passes (107 min); whole sign-off recorded: SIGNOFF OPEN 26 passed, open routing (7 router markers at u_sout1) and electrical; a first sign-off run failed slack only on its stale pending row; clocks pass (port skew 43.8 ps; clock slew 32.1 ps TT); 135/114/113 slew pins with tile inputs; every own check passes including flat-timing (+5.9 ps); handoff 18 views"
 top_grt_22,2026-12-27,ee620e7,pcu,global route,27.8,0,8.6,0,,,,third ECO pass again on top_route_11 routed with the tile views' inputs limited and the per-net repair's resistance from route guides (build/top_z5): second round 133 buffers in 129 nets; 170 then 158 slew pins (128 tile inputs) on the global route read afresh; its detailed route was stopped unfinished for want of time; started again on 2026-12-27 and stopped in its second pass (21107 violations after its first) to free memory for top_route_13
 top_grt_23,2026-12-27,7422bdc,pcu,global route,34.3,0,10.1,0,,,,slew ECO on top_route_12 routed (build/top_z7): 235 buffers on the routed paths of 224 nets with pins over 275 ps and 1 hold buffer; 467 nets routed again incrementally with every other wire kept; judged with the kept wires extracted and the rest on their global route: 0 pins over 320 ps (135 before)
-top_route_13,2026-12-27,08dbe14,pcu,detailed route,,,,0,22,,,slew ECO on top_route_12 (top_grt_23) routed with every signal wire taken out and the guides kept: 21906 to 22 in eight passes and 22 again in the ninth; stopped in its tenth for want of time; two earlier starts with the other wires kept stopped in their third pass with DRT-1231 on scan pins of unchanged registers; not signed off
+top_route_13,2026-12-27,08dbe14,pcu,route,38.5,0,10.2,0,0,7583.7,,"slew ECO on top_route_12 (top_grt_23) routed with every signal wire taken out and the guides kept (build/top_z7): 21906 to 0 in twelve passes (2:40:21 at 12 threads; a first start stopped in its tenth); whole sign-off recorded: SIGNOFF OPEN 28 passed, open electrical only (3/2/13 pins over 320 ps at SS/TT/FF, up to 21.6 ps over); routing DRC LVS clocks slack IR pass; every own check passes; axi_clk 39.9 ps early at FF in clock-tree-top (judged at SS only)"
