@@ -76,12 +76,16 @@ set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMa
 set before [record_cells]
 set touched [dict create]
 set added 0
+set unplanned {}
 dict for {name items} $by_net {
     set net [$block findNet $name]
     set iterms {}
     foreach item [lsort -real -decreasing -index 0 $items] { lappend iterms [lindex $item 1] }
     set plan [plan_route_repeaters $net $iterms $blocked $core $layer_rc $buffer_input]
-    if {[llength $plan] == 0} { continue }
+    if {[llength $plan] == 0} {
+        lappend unplanned $net
+        continue
+    }
     # The net's pins as the timer names them
     set sta_pin [dict create]
     foreach pin [get_pins -of_objects [get_nets -of_objects [lindex $items 0 2]]] {
@@ -100,8 +104,27 @@ dict for {name items} $by_net {
     dict set touched $name 1
 }
 utl::info FLW 978 "slew eco: $added buffers on [dict size $touched] nets"
-if {$added == 0} {
-    utl::error FLW 979 "slew eco: no buffer planned"
+
+# Drivers of nets with no free spot on their path
+# Such a net runs over tiles or macros from its driver to its slow load, so only a stronger driver shortens the edge.
+# A buffer that drives one is resized to the strongest buffer in place, and the legalization below moves it if the
+# wider cell overlaps.
+set strongest BUFx24_ASAP7_75t_R
+set resized 0
+foreach net $unplanned {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] || $master eq $strongest} { continue }
+        replace_cell [get_cells [$inst getName]] $strongest
+        dict set touched [$net getName] 1
+        incr resized
+        utl::info FLW 991 "slew eco: [$inst getName] ($master) on [$net getName] resized to $strongest"
+    }
+}
+if {$added + $resized == 0} {
+    utl::error FLW 979 "slew eco: no buffer planned or resized"
 }
 
 # Hold after the new buffers. A sharper edge at a tile's input raises the tile's hold time there, and the wire's delay
