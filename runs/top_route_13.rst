@@ -148,9 +148,9 @@ core area), ``flat-ir``, ``flat-timing`` and ``exit-criteria``. From their logs:
    ff     func   bank read            hold         60.8  pass
 
 ``make clock-tree-top`` judges the balance at the slow corner only. At the fast corner its own table puts the
-``axi_clk`` registers at a mean of 330.0 ps against 369.9 ps for the ``clk`` registers, 39.9 ps early. The buffer
-chain at the ``axi_clk`` root speeds up with the cells, while the ``clk`` tree has a larger share of wire, so the two
-do not track across corners. Sign-off's hold check, which times the paths between the clocks, passes at FF.
+``axi_clk`` registers at a mean of 330.0 ps against 369.9 ps for the ``clk`` registers, 39.9 ps early. The sign-off's
+clock arrivals agree (330.0 against 370.9 ps at FF). The likely cause, not traced, is that the buffer chain at the
+``axi_clk`` root speeds up with the cells while the ``clk`` tree has a larger share of wire delay. Sign-off's hold check, which times the paths between the clocks, passes at FF.
 
 .. image:: top_route_13.png
    :width: 600
