@@ -537,7 +537,9 @@ band, or run up to 251 um of M7 over a tile row, 144 to 428 um of wire each. The
 therefore reads each such net's routed wire from the database and puts a buffer on that path, at the point where the
 delays of the two parts are nearest and a cell can stand. On ``top_route_12`` it put 235 buffers on 224 nets (92 in
 the north band, 73 in the south band, 28 in the spine, 19 in the channels and 23 in the west and east bands), and the
-judge of its global route read no pin over 320 ps (run ``top_route_13``). That figure is from the global route only.
+judge of its global route read no pin over 320 ps. Its detailed route, with every signal net routed again along the
+kept guides, ended clean after twelve passes, and the sign-off then found 3 pins over the limit at SS and 13 at FF,
+the worst 21.6 ps over (run ``top_route_13``).
 
 Top clock tree
 --------------
