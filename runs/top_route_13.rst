@@ -152,6 +152,9 @@ core area), ``flat-ir``, ``flat-timing`` and ``exit-criteria``. From their logs:
 clock arrivals agree (330.0 against 370.9 ps at FF). The likely cause, not traced, is that the buffer chain at the
 ``axi_clk`` root speeds up with the cells while the ``clk`` tree has a larger share of wire delay. Sign-off's hold check, which times the paths between the clocks, passes at FF.
 
+``make handoff HANDOFF_RUN=top_route_13`` wrote the 18 views of both levels and read them back at both corners and in
+both modes.
+
 .. image:: top_route_13.png
    :width: 600
 
