@@ -63,3 +63,5 @@ top_route_12,2026-12-27,80f3921,pcu,route,34.3,0,5.5,0,7,7522.0,,"third ECO pass
 top_grt_22,2026-12-27,ee620e7,pcu,global route,27.8,0,8.6,0,,,,third ECO pass again on top_route_11 routed with the tile views' inputs limited and the per-net repair's resistance from route guides (build/top_z5): second round 133 buffers in 129 nets; 170 then 158 slew pins (128 tile inputs) on the global route read afresh; its detailed route was stopped unfinished for want of time; started again on 2026-12-27 and stopped in its second pass (21107 violations after its first) to free memory for top_route_13
 top_grt_23,2026-12-27,7422bdc,pcu,global route,34.3,0,10.1,0,,,,slew ECO on top_route_12 routed (build/top_z7): 235 buffers on the routed paths of 224 nets with pins over 275 ps and 1 hold buffer; 467 nets routed again incrementally with every other wire kept; judged with the kept wires extracted and the rest on their global route: 0 pins over 320 ps (135 before)
 top_route_13,2026-12-27,08dbe14,pcu,route,38.5,0,10.2,0,0,7583.7,,"slew ECO on top_route_12 (top_grt_23) routed with every signal wire taken out and the guides kept (build/top_z7): 21906 to 0 in twelve passes (2:40:21 at 12 threads; a first start stopped in its tenth); whole sign-off recorded: SIGNOFF OPEN 28 passed, open electrical only (3/2/13 pins over 320 ps at SS/TT/FF, up to 21.6 ps over); routing DRC LVS clocks slack IR pass; every own check passes; axi_clk 39.9 ps early at FF in clock-tree-top (judged at SS only)"
+top_grt_24,2026-12-27,d0926d8,pcu,global route,38.5,0,9.8,0,,,,second slew ECO on top_route_13 routed (build/top_z8): target 300 ps; 30 pins over 300 ps and 3 over 320 ps in the flow's extraction; 6 buffers on 6 nets and 1 driver resized to BUFx24 (no free spot on its path); no hold cell; 14 nets routed again incrementally; judged with the kept wires extracted: 0 pins over 320 ps
+top_route_14,2026-12-27,d0926d8,pcu,detailed route,,,,0,785,,,top_grt_24 routed with every other wire kept: 1179 then 785 violations; stopped in the third pass with DRT-1231 on gen_sin[2].u_sin/gen_entry[7].stored[23] SE (the third kept-wire start to stop so); not routed to the end

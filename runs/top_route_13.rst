@@ -162,7 +162,7 @@ What was not done
 -----------------
 
 - The cause of DRT-1231 with the wires kept was not found.
-- The 18 slow pins. A second slew ECO on this routed top, with the other wires kept, is recorded as ``top_route_14``
-  if it ends.
+- The 18 slow pins. A second slew ECO on this routed top (run ``top_route_14``) read none over the limit at global
+  route, and its detailed route with the other wires kept stopped with DRT-1231.
 - ``top_grt_22`` (``build/top_z5``) was routed again from its first pass and stopped in its second (21,107 violations
   after the first) to free memory for this run.
