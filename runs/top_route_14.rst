@@ -51,6 +51,14 @@ SE on ``net6551`` and ``u_sout1/gen_entry[8].stored[25]`` SI on ``net13539`` in 
 ``net6510``. In the database that the router read, each of these pins has its wire and one preferred access point
 stored, and the flops' neighbours in their rows are unchanged cells. The cause inside the router was not found.
 
+A probe then ran the router on ``top_route_13``'s clean routed top with every wire kept and nothing changed
+(``-droute_end_iter 1``). It read 770 violations after its first pass and 770 after its second, all of them Metal
+Spacing on M1 (266), M2 (502) and M3 (2), each a few tens of nanometres long. 529 of them name a clock net
+(``clknet_*``, ``axi_clk_delay_net_*``), and 580 name VDD or VSS. So the kept-wire route fails by itself, not because
+of the ECO's edits. The kept clock wires near their pins are where it starts, and the sign-off's routing check, which
+holds the nets with a non-default rule to the LEF's spacing, finds none of these. Whether taking the clock nets'
+wires out with the changed nets avoids both the violations and DRT-1231 was not settled in this session.
+
 Routing every net again from the guides would take about 2 h 40 min, as in ``top_route_13``, which did not fit in the
 session, so this run was not routed to the end.
 
