@@ -56,8 +56,10 @@ A probe then ran the router on ``top_route_13``'s clean routed top with every wi
 Spacing on M1 (266), M2 (502) and M3 (2), each a few tens of nanometres long. 529 of them name a clock net
 (``clknet_*``, ``axi_clk_delay_net_*``), and 580 name VDD or VSS. So the kept-wire route fails by itself, not because
 of the ECO's edits. The kept clock wires near their pins are where it starts, and the sign-off's routing check, which
-holds the nets with a non-default rule to the LEF's spacing, finds none of these. Whether taking the clock nets'
-wires out with the changed nets avoids both the violations and DRT-1231 was not settled in this session.
+holds the nets with a non-default rule to the LEF's spacing, finds none of these. A second probe took out the wires of the 2,026 clock nets (265 with a non-default rule) with the changed nets and
+kept every other wire (``ECO_REROUTE_CLOCKS=1`` of ``flow/pcu/eco_route.tcl`` does the same). Its router read 3,908,
+537 and 370 violations after its first three passes (18, 7 and 6 minutes), and the third pass, where every kept-wire
+start had stopped with DRT-1231, ended without it.
 
 Routing every net again from the guides would take about 2 h 40 min, as in ``top_route_13``, which did not fit in the
 session, so this run was not routed to the end.

@@ -35,6 +35,20 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
     utl::info FLW 990 "eco route: the wires of all $unrouted routed signal nets taken out"
 }
 
+# ECO_REROUTE_CLOCKS=1 takes out the wires of the clock nets and of every net with a non-default rule. With every
+# wire kept and nothing changed, the router's first pass on the clean routed top_route_13 read 770 spacing violations
+# on M1 and M2, 529 of them at clock nets (run top_route_14).
+if {[info exists ::env(ECO_REROUTE_CLOCKS)] && $::env(ECO_REROUTE_CLOCKS)} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+        if {[$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} { continue }
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+    utl::info FLW 992 "eco route: the wires of $unrouted clock and non-default-rule nets taken out"
+}
+
 # The router's settings are the route stage's
 set router_args {}
 append_env_var router_args dbProcessNode -db_process_node 1
