@@ -59,7 +59,10 @@ of the ECO's edits. The kept clock wires near their pins are where it starts, an
 holds the nets with a non-default rule to the LEF's spacing, finds none of these. A second probe took out the wires of the 2,026 clock nets (265 with a non-default rule) with the changed nets and
 kept every other wire (``ECO_REROUTE_CLOCKS=1`` of ``flow/pcu/eco_route.tcl`` does the same). Its router read 3,908,
 537 and 370 violations after its first three passes (18, 7 and 6 minutes), and the third pass, where every kept-wire
-start had stopped with DRT-1231, ended without it.
+start had stopped with DRT-1231, ended without it. Its next passes read 187, 81 and 64, the later ones 10 to 14
+minutes each. It was stopped unfinished in its seventh pass, about 1 h 10 min in, when the session's time ran out.
+That is no faster than routing every net again (``top_route_13``: 161, 98 and 46 after its fifth to seventh passes),
+but it shows the stop in the third pass to come from the kept clock wires.
 
 Routing every net again from the guides would take about 2 h 40 min, as in ``top_route_13``, which did not fit in the
 session, so this run was not routed to the end.
@@ -67,5 +70,7 @@ session, so this run was not routed to the end.
 What was not done
 -----------------
 
-- The detailed route, the sign-off and the own checks of this ECO.
-- The cause of DRT-1231 with the wires kept.
+- The detailed route to the end, the sign-off and the own checks of this ECO. The global route is saved
+  (``build/top_z8``, ``5_3_eco_grt.odb``) for ``flow/pcu/eco_route.tcl`` with ``ECO_REROUTE_CLOCKS=1`` or
+  ``ECO_REROUTE_ALL=1``.
+- The cause inside the router of DRT-1231 and of the spacing violations at the kept clock wires.
