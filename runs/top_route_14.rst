@@ -60,7 +60,7 @@ holds the nets with a non-default rule to the LEF's spacing, finds none of these
 kept every other wire (``ECO_REROUTE_CLOCKS=1`` of ``flow/pcu/eco_route.tcl`` does the same). Its router read 3,908,
 537 and 370 violations after its first three passes (18, 7 and 6 minutes), and the third pass, where every kept-wire
 start had stopped with DRT-1231, ended without it. Its next passes read 187, 81 and 64, the later ones 10 to 14
-minutes each. It was stopped unfinished in its seventh pass, about 1 h 10 min in, when the session's time ran out.
+minutes each. It was stopped unfinished in its seventh pass, about an hour in, when the session's time ran out.
 That is no faster than routing every net again (``top_route_13``: 161, 98 and 46 after its fifth to seventh passes),
 but it shows the stop in the third pass to come from the kept clock wires.
 
