@@ -8,9 +8,10 @@ rows that carries the shared issue fields and the configuration bus from the wes
 Tile outline
 ------------
 
-The tile holds logic only and routes on M2 to M5, which leaves M6 and M7 over it to the top. The flow sizes a square
-core from the synthesized cell area at 58% utilization and keeps a margin of 1.08 um (four rows) between core and die on
-every side. Nothing is placed in that margin, so the top's cells in the channels never abut tile cells.
+The tile holds logic only and uses M1 to M5, which leaves M6 and M7 over it to the top. Its signal routes run on M2 to
+M5, and M1 carries the cells' pins and the followpins. The flow sizes a square core from the synthesized cell area at
+58% utilization and keeps a margin of 1.08 um (four rows) between core and die on every side. Nothing is placed in that
+margin, so the top's cells in the channels never abut tile cells.
 
 At *S* = 3 the synthesized tile is 3,410 um\ :sup:`2` (run ``tile_place_s3``), which gives a core of 76.68 um and an
 outline of 78.84 um square. Scan flops and port and repair buffers bring the utilization to 61.8% after placement
@@ -568,7 +569,7 @@ clocked about 300 ps before its registers, and its enable's setup check lost as 
 and the tile's pin at 703.7 ps. Before the leaf balance, the flow therefore puts buffers in front of each clock gate,
 one a round, while every leaf net below the gate stays at least 50 ps before the target (a BUFx4's 25 ps and the
 balance's 20 ps tolerance). The leaf balance then adds the rest below the gate. In run top_route_7 this put 179
-buffers in front of 87 of the 110 gates and moved the gates' mean clock arrival from 501.4 to 545.7 ps; the worst
+buffers in front of 87 of the 110 gates and moved the gates' mean clock arrival from 501.4 to 545.7 ps. The worst
 enable setup after the tree step went from +84.5 to +157.0 ps with placement parasitics (the same placed top with and
 without the change). The leaf balance then needed 883 buffers instead of 1,826, since one chain in front of a gate
 serves all its leaf nets. The flops' arrivals stayed as they were (645.7 to 724.2 ps).
@@ -639,5 +640,5 @@ In the first routed top (run top_route_1) the chains went through the top's flop
 each tile's scan inputs were driven by a top flop, and the sign-off's equivalence checks found 16 tile inputs that
 differ from the RTL. With the tile first, every tile input keeps the RTL's function. Its chains' port buffers also
 stood at the tile's pin in the spine and drove up to 230 um of wire to the port, at up to 435 ps of transition (run
-top_grt_3); the long wire is now the top's last scan net in front of the buffer, which the placement's repair
+top_grt_3). The long wire is now the top's last scan net in front of the buffer, which the placement's repair
 buffers.

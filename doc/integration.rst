@@ -296,13 +296,16 @@ Power
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 stripes, 1.6 um wide and 10 um apart, running north to south
 over the whole die. ``VSS`` has 41, centred at x = 5.432 + 10\ *k* um, and ``VDD`` 42, 5 um east of each ``VSS``
-stripe and one more at the west edge, centred at x = 1.316 um (``top_route_11`` database). The chip's grid must connect
-to every one of them, because our IR figures take an ideal supply on all of these pin shapes.
+stripe and one more at the west edge, centred at x = 1.316 um. The chip's grid must connect to every one of them,
+because our IR figures take an ideal supply on all of these pin shapes.
 
-Below M9 the top has M8 stripes, 1.0 um wide, running east to west over the whole die. Over each tile row every net has
-five of them, 17.46 um apart, with the first one 3 um (``VDD``) or 6 um (``VSS``) from the row's edge at the centre line
-between the rows, and the bands get stripes at the same pitch (``top_route_2`` database). The tiles' M5 straps and the
-macros' M4 pins are reached by via stacks from M8.
+Below M9 the top has M8 stripes, 1.0 um wide, running east to west. Over each tile row every net has five of them, 17.46
+um apart, with the first one 3 um (``VDD``) or 6 um (``VSS``) from the row's edge at the spine. The spine has one more
+of each net. The south band has three more of each net, the first 9 um beyond row 0's outermost stripe and the others at
+the rows' pitch, and the north band has one, 9 um beyond row 1's. Between the bands the stripes begin east of the two
+macro columns, at x = 33.2 um (``VSS``) and 36.6 um (``VDD``), and the macros' own M8 carries the nets over the columns.
+The tiles' M5 straps and the macros' M4 pins are reached by via stacks from M8. These positions were read from the
+database of run ``top_route_13``.
 
 The static IR drop limit of 2% per rail is counted from our M9 pins and shared between the levels, because a tile cell
 sees the top's drop down to the via stack that feeds its strap plus the tile's own drop. The drop in the chip's own grid
