@@ -130,26 +130,31 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # With TOP_ECO=1, flow/pcu/eco.tcl repairs slews, loads, setup and hold with the routed top's extracted parasitics,
 # legalizes the new and resized cells, routes the whole top again from a new global route and fills.
 # TOP_ECO_DRT_END_ITERATION is the router's last pass, counted from 0. Routing only the changed nets on the routed top
-# broke it in four forms tried (run top_route_6); routing it all again costs a global and a detailed route, about
-# 80 minutes at 12 threads, so the stage is off by default (run top_route_7). With TOP_ECO_PASSES above 1, each
+# broke it in four forms tried (run top_route_6), so each pass costs a global and a detailed route of the whole top,
+# about two and a half hours at 12 threads (runs top_route_10 to top_route_12). With TOP_ECO_PASSES above 1, each
 # pass starts from the routed top of the one before. The setup margin covers what the new route costs: on
 # top_route_11 the worst path lost 70 ps from the repair's +21.8 ps on the extraction to the routed -48.7 ps.
 # TOP_ECO_SLEW_ROUNDS is the number of global routes in a pass, each but the last followed by a slew repair on its
 # parasitics.
-# With TOP_SLEW_ECO=1, flow/pcu/eco_slew.tcl follows on the routed, filled top: a buffer on the routed path of each
-# net with a pin over TOP_SLEW_ECO_TARGET ps, where a cell can stand, a hold repair, and an incremental global route
-# of the changed nets and of the nets that the last router report names. With every other wire kept, the detailed
-# router stopped twice with DRT-1231 on scan pins of unchanged registers, so by default
-# (TOP_SLEW_ECO_REROUTE_ALL=1) it routes every net again along the kept guides (run top_route_13).
-TOP_ECO ?= 0
-TOP_SLEW_ECO ?= 0
-TOP_SLEW_ECO_TARGET ?= 275
-TOP_SLEW_ECO_REROUTE_ALL ?= 1
+# With TOP_SLEW_ECO=1, flow/pcu/eco_slew.tcl follows on the routed, filled top, once for each entry of
+# TOP_SLEW_ECO_TARGETS: a buffer on the routed path of each net with a pin over the target in ps, where a cell can
+# stand, a hold repair, and an incremental global route of the changed nets and of the nets that the last router
+# report names. With every other wire kept, the detailed router stopped three times with DRT-1231 on scan pins of
+# unchanged registers, so each pass takes out more wires before it routes, as TOP_SLEW_ECO_REROUTE gives for it: all
+# signal wires (all, run top_route_13), the clock and non-default-rule nets' wires (clocks, run top_route_14), or
+# only the changed nets' (kept).
+# The defaults are the sequence that gave the signed-off top (runs top_route_9 to top_route_14): three ECO passes and
+# two slew ECO passes, about 13 hours at 12 threads on top of the first detailed route (estimated from the runs'
+# logs). It has not been run as one make from a clean checkout.
+TOP_ECO ?= 1
+TOP_SLEW_ECO ?= 1
+TOP_SLEW_ECO_TARGETS ?= 275 300
+TOP_SLEW_ECO_REROUTE ?= all clocks
 TOP_SLEW_ECO_DRT_END_ITERATION ?= 20
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_SETUP_MARGIN ?= 50
 TOP_ECO_SLEW_ROUNDS ?= 2
-TOP_ECO_PASSES ?= 1
+TOP_ECO_PASSES ?= 3
 TOP_ECO_INPUTS = $(TOP_STAMPS)/route.sha256
 ifeq ($(TOP_ECO),1)
 TOP_ECO_INPUTS += flow/pcu/eco.tcl flow/pcu/eco_route.tcl flow/pcu/repair_common.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl \
@@ -177,21 +182,32 @@ else
 	$(TOP_ORFS) do-5_3_fillcell
 endif
 ifeq ($(TOP_SLEW_ECO),1)
-	mv $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_3_routed.odb
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/extract.tcl) RUN_LOG_NAME_STEM=5_3_extract \
-	  ECO_INPUT=5_3_routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/5_3_routed.spef
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco_slew.tcl) RUN_LOG_NAME_STEM=5_3_slew \
-	  ECO_INPUT=5_3_routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/5_3_routed.spef \
-	  ECO_OUTPUT=5_3_fillcell.odb ECO_SLEW_TARGET=$(TOP_SLEW_ECO_TARGET) ECO_REROUTE_ALL=$(TOP_SLEW_ECO_REROUTE_ALL) \
-	  ECO_DRT_END_ITERATION=$(TOP_SLEW_ECO_DRT_END_ITERATION) \
-	  ECO_DRC_REPORT=$(abspath $(TOP_REPORTS))/$(if $(filter 1,$(TOP_ECO)),5_3_eco_drc.rpt,5_route_drc.rpt)
+	report=$(abspath $(TOP_REPORTS))/$(if $(filter 1,$(TOP_ECO)),5_3_eco_drc.rpt,5_route_drc.rpt); \
+	pass=0; \
+	for target in $(TOP_SLEW_ECO_TARGETS); do \
+	  pass=$$((pass + 1)); \
+	  routed=5_3_routed$$([ $$pass = 1 ] || echo _$$pass); \
+	  reroute=$$(echo $(TOP_SLEW_ECO_REROUTE) | cut -d' ' -f$$pass); \
+	  mv $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/$$routed.odb || exit 1; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/extract.tcl) RUN_LOG_NAME_STEM=5_3_extract_$$pass \
+	    ECO_INPUT=$$routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/$$routed.spef || exit 1; \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/eco_slew.tcl) RUN_LOG_NAME_STEM=5_3_slew_$$pass \
+	    ECO_INPUT=$$routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/$$routed.spef \
+	    ECO_OUTPUT=5_3_fillcell.odb ECO_SLEW_TARGET=$$target \
+	    ECO_REROUTE_ALL=$$([ "$$reroute" = all ] && echo 1 || echo 0) \
+	    ECO_REROUTE_CLOCKS=$$([ "$$reroute" = clocks ] && echo 1 || echo 0) \
+	    ECO_DRT_END_ITERATION=$(TOP_SLEW_ECO_DRT_END_ITERATION) ECO_DRC_REPORT=$$report || exit 1; \
+	  report=$(abspath $(TOP_REPORTS))/5_3_slew_drc.rpt; \
+	done
 endif
 	$(TOP_ORFS) do-5_route do-5_route.sdc
 
-# The slew ECO's global route judged before its detailed route: kept wires as extracted, the rest on their guides
+# The last slew ECO pass's global route judged before its detailed route: kept wires as extracted, the rest on their
+# guides
+TOP_SLEW_ECO_LAST = 5_3_routed$(if $(filter-out 1,$(words $(TOP_SLEW_ECO_TARGETS))),_$(words $(TOP_SLEW_ECO_TARGETS)))
 top-slew-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/report_slew_eco.tcl) RUN_LOG_NAME_STEM=5_3_slew_report \
-	  ECO_SPEF=$(abspath $(TOP_RESULTS))/5_3_routed.spef
+	  ECO_SPEF=$(abspath $(TOP_RESULTS))/$(TOP_SLEW_ECO_LAST).spef
 
 # Final database, netlist, parasitics and GDS with the tile's layout merged
 $(TOP_STAMPS)/final.sha256: $(TOP_RESULTS)/5_route.odb
