@@ -81,7 +81,7 @@ testbench at the commit that the README names.
      - Top floorplan run with the real halos, ``check_placement``, the power grid and an early sign-off run, with its
        record under ``runs/``
      - Met: floorplan, placement and grid built (run ``top_place_4``), and the macros, placement and grid checks pass in
-       the whole sign-off run of ``top_route_12``
+       the whole sign-off run of ``top_route_14``
    * - DR-9
      - The FU's second cycle held add (350 ps), normalize (330 ps), round (265 ps), special cases, select and write,
        about 1,150 ps against about 988 ps of logic at SS.
@@ -153,7 +153,7 @@ case. The status is that of the run that each row names.
      - Open. The leaf balance aims at 696.6 ps and leaves three leaf nets later, at 717.2, 750.0 and 791.7 ps (736.3 ps
        and two later leaf nets, of the scalar FIFOs, in the first run). With the tree's long nets split (run
        top_route_4) it aims at 658.0 ps and leaves one leaf net later, at 704.8 ps. On the routed top of run
-       ``top_route_12`` the tile registers arrive 8.7 ps and the macro clock pins 10.3 ps after the ``clk`` registers
+       ``top_route_14`` the tile registers arrive 5.9 ps and the macro clock pins 10.2 ps after the ``clk`` registers
        at SS, within the 30 ps limit (``make clock-tree-top``). A tree designed from the floorplan, which needs about
        350 ps (Flensburg-PCU floorplan, Top clock tree), is still to come.
    * - DR-15
@@ -161,8 +161,8 @@ case. The status is that of the run that each row names.
        39 ps more on a path that starts the counter chain's carry.
      - Medium
      - Time the path, and register the FIFOs' occupancy in the issue unit if it misses.
-     - Met without the register: on the routed top every setup path meets at SS, the worst at +34.3 ps (run
-       ``top_route_12``, sign-off).
+     - Met without the register: on the routed top every setup path meets at SS, the worst at +38.2 ps (run
+       ``top_route_14``, sign-off).
    * - DR-16
      - Three rows of cuts in the via stacks from M5 to M8 give each stack about a fifth of its former cuts, and no IR
        figure for the new grid exists yet.

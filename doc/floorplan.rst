@@ -540,7 +540,9 @@ delays of the two parts are nearest and a cell can stand. On ``top_route_12`` it
 the north band, 73 in the south band, 28 in the spine, 19 in the channels and 23 in the west and east bands), and the
 judge of its global route read no pin over 320 ps. Its detailed route, with every signal net routed again along the
 kept guides, ended clean after twelve passes, and the sign-off then found 3 pins over the limit at SS and 13 at FF,
-the worst 21.6 ps over (run ``top_route_13``).
+the worst 21.6 ps over (run ``top_route_13``). A second pass at a target of 300 ps put 6 buffers on 6 nets and routed
+again only the changed nets and the clock nets. Its sign-off found no pin over the limit, the worst at 299.7 ps (run
+``top_route_14``).
 
 Top clock tree
 --------------

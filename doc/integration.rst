@@ -9,10 +9,10 @@ from the neighbour to the north passes through the block to the neighbour to the
 
 The ports, their latencies and the outcome of every request are defined in Flensburg-PCU interface, and the design
 behind them in Flensburg-PCU specification. Figures name the run that measured them (a record under ``runs/``). The
-lane tile ``pcu_tile`` is signed off (``tile_route_2``). The top is routed clean but not signed off yet. The figures
-below come from ``top_route_13``, the latest top with a whole sign-off run, unless they name another run. That top
-meets setup and hold at every corner and passes routing, DRC, LVS, IR and the clock checks. It leaves 3 pins over the
-320 ps transition limit at SS and 13 at FF. The figures will change with the run that closes the top.
+lane tile ``pcu_tile`` is signed off (``tile_route_2``), and so is the top (``top_route_14``, whole sign-off run).
+The figures below come from ``top_route_14`` unless they name another run. Both databases were built by hand from
+earlier routed databases, and no clean rebuild has reproduced them yet, so the figures can still change with the run
+that does.
 
 Pins
 ----
@@ -125,8 +125,8 @@ receiver's pin-to-register time fits the driver's output budget. Our own sign-of
 timing with both blocks' Liberty views is where the two meet. ``scan_en`` must be held low in functional use. Our
 functional sign-off holds it at 0, and the implementation flow gives it 5,000 ps to a register, as in ``shift``.
 
-On the routed top the latest port register sees ``clk`` 41.5 ps after the mean at SS and 44.2 ps at FF, where the
-sign-off allows 58.8 ps, and every port path meets its budget (``top_route_13``, whole sign-off run).
+On the routed top the latest port register sees ``clk`` 42.0 ps after the mean at SS and 44.5 ps at FF, where the
+sign-off allows 58.8 ps, and every port path meets its budget (``top_route_14``, whole sign-off run).
 
 Clocks
 ------
@@ -143,29 +143,30 @@ Clocks
      - ``clk``
      - 1.176 ns
      - 10.0 ns
-     - 592.4 / 451.1 / 370.9
+     - 594.0 / 452.8 / 372.6
    * - ``s_axi_aclk``
      - ``axi_clk``
      - 2.352 ns
      - 10.0 ns
-     - 585.4 / 424.8 / 330.0
+     - 585.7 / 425.1 / 330.4
 
 The arrivals are the block's insertion from each clock pin to its port registers, as the sign-off's clock check
-measured them on the routed top (``top_route_13``, whole sign-off run). They will change when the top is closed. At
-SS the ``clk`` registers and clock gates spread from 387.6 to 633.9 ps with a mean of 590.5 ps, and the FIFO macro
-clock pins and the tile registers arrive at means of 601.7 and 598.3 ps (``make clock-tree-top``, ``top_route_13``).
+measured them on the routed top (``top_route_14``, whole sign-off run). At SS the ``clk`` registers and clock gates
+spread from 388.6 to 636.0 ps with a mean of 592.2 ps, and the FIFO macro clock pins and the tile registers arrive at
+means of 602.4 and 598.1 ps (``make clock-tree-top``, ``top_route_14``).
 Both clock ports assume a ``BUFx2_ASAP7_75t_R``
 driver, like every other input.
 
 ``s_axi_aclk`` must be made by the chip's clock generator from the same source as ``clk``, at exactly half its
 frequency, with the rising edges of both clocks aligned at our pins. Inside the block the two are one synchronous
-system: every path between them is a plain register-to-register path with no synchronizer, timed against the edges
-that the two periods give (2.352 ns is written as exactly twice 1.176 ns, because 425 MHz would round to 2.353 ns). Any
-skew between the two clocks at our pins therefore comes straight out of the paths that cross. The block balances its
-own ``axi_clk`` flops to its ``clk`` flops with a buffer chain at the ``axi_clk`` root. On the routed top they arrive
-5.1 ps before the ``clk`` registers at SS, against a target of 30 ps, but 39.9 ps before them at FF (``top_route_13``),
-probably because the chain of cells speeds up more at FF than the ``clk`` tree with its long wires. The sign-off's hold check, which
-times the paths between the two clocks, passes at FF. Balancing them by the tree instead of the chain is still open. The AXI4-Lite master must run on the same ``axi_clk``, since the AXI4-Lite ports are budgeted against it.
+system: every path between them is a plain register-to-register path with no synchronizer, timed against the edges that
+the two periods give (2.352 ns is written as exactly twice 1.176 ns, because 425 MHz would round to 2.353 ns). Any skew
+between the two clocks at our pins therefore comes straight out of the paths that cross. The block balances its own
+``axi_clk`` flops to its ``clk`` flops with a buffer chain at the ``axi_clk`` root. On the routed top they arrive 6.4 ps
+before the ``clk`` registers at SS, against a target of 30 ps, but 41.1 ps before them at FF (``top_route_14``),
+probably because the chain of cells speeds up more at FF than the ``clk`` tree with its long wires. The sign-off's hold
+check, which times the paths between the two clocks, passes at FF. Balancing them by the tree instead of the chain is
+still open. The AXI4-Lite master must run on the same ``axi_clk``, since the AXI4-Lite ports are budgeted against it.
 
 In ``shift`` both clocks come from the tester at 100 MHz, with their rising edges aligned.
 
@@ -275,18 +276,18 @@ data unchanged and a chain of odd length inverted.
    * - Top chain 0
      - 1,990
      - Unchanged
-     - ``top_route_13``
+     - ``top_route_14``
    * - Top chain 10
      - 2,091
      - Inverted
-     - ``top_route_13``
+     - ``top_route_14``
    * - Other top chains
      - 1,990 to 1,992
      - By length
-     - ``top_route_13``
+     - ``top_route_14``
 
 All 16 chains, 31,960 scan flops, shifted correctly in ``make scan-shift`` on the final netlist of
-``top_route_13``. To shift, the tester holds ``scan_en`` high and drives ``clk`` and ``s_axi_aclk`` together at 100 MHz
+``top_route_14``. To shift, the tester holds ``scan_en`` high and drives ``clk`` and ``s_axi_aclk`` together at 100 MHz
 with aligned rising edges, because chain 10 spans both clocks. The scan ports have 5,000 ps of the 10 ns cycle on each
 side, in the shift constraints (``constraints/pcu_shift.sdc``). The chain order and lengths come from the flow's scan
 script and change when the top is rebuilt, so patterns must be generated from the delivered netlist.
@@ -305,7 +306,7 @@ of each net. The south band has three more of each net, the first 9 um beyond ro
 the rows' pitch, and the north band has one, 9 um beyond row 1's. Between the bands the stripes begin east of the two
 macro columns, at x = 33.2 um (``VSS``) and 36.6 um (``VDD``), and the macros' own M8 carries the nets over the columns.
 The tiles' M5 straps and the macros' M4 pins are reached by via stacks from M8. These positions were read from the
-database of run ``top_route_13``.
+database of run ``top_route_14``.
 
 The static IR drop limit of 2% per rail is counted from our M9 pins and shared between the levels, because a tile cell
 sees the top's drop down to the via stack that feeds its strap plus the tile's own drop. The drop in the chip's own grid
@@ -323,7 +324,7 @@ down to our pins is not part of it.
      - 1.5%
      - 1.27%
      - 1.11%
-     - ``top_route_13``, whole sign-off run
+     - ``top_route_14``, whole sign-off run
    * - Tile, fed at the top's via stack landings
      - 0.5%
      - 0.43%
@@ -333,11 +334,10 @@ down to our pins is not part of it.
      - 2%
      - 0.469%
      - 0.437%
-     - ``top_route_9``
+     - ``top_route_14``
 
 The top's worst ``VDD`` point is a ``vin1`` FIFO macro and its worst ``VSS`` point a ``vin0`` FIFO macro
-(``top_route_13``). The block routes its own signals on M2 to M7 and
-uses M8 and M9 for its supply over its whole area, so the chip can't route across it.
+(``top_route_14``). The block routes its own signals on M2 to M7 and uses M8 and M9 for its supply over its whole area, so the chip can't route across it.
 
 FIFO macros
 -----------
@@ -354,7 +354,7 @@ are estimates:
 
 - every timing figure on a path into or out of a macro, at every corner, with the macro's own delays derated by 10%
   (its clock-to-output of 218 ps taken as 240 ps).
-- the macros' clock pin arrival against the ``clk`` registers, +11.1 ps at SS (``top_route_13``), since the macros'
+- the macros' clock pin arrival against the ``clk`` registers, +10.2 ps at SS (``top_route_14``), since the macros'
   load on the tree comes from the typical view.
 - power and IR drop, in which a macro counts only with what its typical view states and with 2.0 mW for IR (the
   specification's figure).
@@ -381,5 +381,5 @@ object that one view names and another lacks. ``build/handoff/views.csv`` names 
 from and the run. The Liberty views are written with the level's clock tree propagated, so every arc from or to a clock
 includes the block's own insertion, without input drivers, so the chip's driver adds its own delay, and without the
 block's 5% derates, which the chip's own constraints apply once. The tile's views for the top are written the same way,
-from its extracted parasitics read back into the timer. Until the top is signed off its views come from the best
-routed top (today ``top_route_13``), and the tile's from the signed-off tile (``tile_route_2``). None of the views is kept in the repository.
+from its extracted parasitics read back into the timer. The top's views come from the signed-off top
+(``top_route_14``), and the tile's from the signed-off tile (``tile_route_2``). None of the views is kept in the repository.

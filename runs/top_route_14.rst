@@ -1,8 +1,9 @@
-top_route_14: a second slew ECO on top_route_13, other wires kept (not routed)
-================================================================================
+top_route_14: a second slew ECO on top_route_13, routed with the clock nets' wires taken out
+=========================================================================================
 
-Result: the ECO's global route was written, and its detailed route with every other wire kept stopped in the third
-pass with DRT-1231, as both such starts of ``top_route_13`` had. ``top_route_13`` stays the latest routed top.
+Result: routed clean in fifteen passes (1 h 37 min at 12 threads), with the wires of the clock and non-default-rule
+nets and of the changed nets taken out and every other wire kept. The whole sign-off ends ``SIGNOFF PASS``
+with 29 checks passed, the first for the top, and every own check passes on it.
 
 Cause
 -----
@@ -56,21 +57,119 @@ A probe then ran the router on ``top_route_13``'s clean routed top with every wi
 Spacing on M1 (266), M2 (502) and M3 (2), each a few tens of nanometres long. 529 of them name a clock net
 (``clknet_*``, ``axi_clk_delay_net_*``), and 580 name VDD or VSS. So the kept-wire route fails by itself, not because
 of the ECO's edits. The kept clock wires near their pins are where it starts, and the sign-off's routing check, which
-holds the nets with a non-default rule to the LEF's spacing, finds none of these. A second probe took out the wires of the 2,026 clock nets (265 with a non-default rule) with the changed nets and
-kept every other wire (``ECO_REROUTE_CLOCKS=1`` of ``flow/pcu/eco_route.tcl`` does the same). Its router read 3,908,
-537 and 370 violations after its first three passes (18, 7 and 6 minutes), and the third pass, where every kept-wire
-start had stopped with DRT-1231, ended without it. Its next passes read 187, 81 and 64, the later ones 10 to 14
-minutes each. It was stopped unfinished in its seventh pass, about an hour in, when the session's time ran out.
-That is no faster than routing every net again (``top_route_13``: 161, 98 and 46 after its fifth to seventh passes),
-but it shows the stop in the third pass to come from the kept clock wires.
+holds the nets with a non-default rule to the LEF's spacing, finds none of these.
 
-Routing every net again from the guides would take about 2 h 40 min, as in ``top_route_13``, which did not fit in the
-session, so this run was not routed to the end.
+The route that finished took out the wires of the 2,026 clock nets (265 with a non-default rule) as well as the
+changed nets' and kept every other wire (``ECO_REROUTE_CLOCKS=1`` of ``flow/pcu/eco_route.tcl``), from the same saved
+global route, at 12 threads and ``ECO_DRT_END_ITERATION=20``. A first start of the same kind, in the session before,
+had been stopped in its seventh pass for want of time, and this one repeated its counts exactly. The third pass, where
+every kept-wire start had stopped with DRT-1231, ended without it:
+
+=====  ==========  ========
+pass   violations  minutes
+=====  ==========  ========
+1      3,908       11.8
+2      537         13.5
+3      370         3.9
+4      187         5.6
+5      81          4.2
+6      64          11.3
+7      46          9.6
+8      30          8.1
+9      28          5.9
+10     28          5.9
+11     11          3.8
+12     6           2.4
+13     6           1.7
+14     1           8.5
+15     0           0.3
+=====  ==========  ========
+
+::
+
+   [INFO FLW-0992] eco route: the wires of 2026 clock and non-default-rule nets taken out
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:04:07, elapsed time = 01:36:33, memory = 21114.79 (MB), peak = 25040.32 (MB)
+
+Routing every net again took 2:40:21 in the router on ``top_route_13``, with 21,906 violations after the first pass
+against 3,908 here. The late passes still spend several minutes on one region on one thread (the fourteenth, a
+"stubborn tiles" pass, 8.5 minutes for the last 6 violations).
+
+Sign-off
+--------
+
+The routed top went through the filler, final and GDS stages (``build/top_z8``). A first whole sign-off ended ``SIGNOFF
+FAIL`` with 28 checks passed, and electrical failed only because the ``pcu:electrical`` row of the pending list had
+nothing left to hold::
+
+   FAIL  electrical   13 of 14 items passed, 189 s
+           fail pending/*: nothing fails under the pending row pcu:electrical: remove the row
+
+With the row removed, the second whole run (recorded in ``runs/signoff.csv``) ends::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF PASS pcu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+================================  =============================  ==============================
+figure                            ``top_route_13``               ``top_route_14``
+================================  =============================  ==============================
+router violations (last pass)     0                              0
+router time, 12 threads           2:40:21                        1:36:33
+setup at SS                       +38.5 ps                       +38.2 ps
+hold at FF                        +10.2 ps                       +11.3 ps
+pins over 320 ps, SS / TT / FF    3 / 2 / 13                     0 / 0 / 0
+worst transition                  341.6 ps (SS)                  299.7 ps (SS)
+port skew (worst corner)          44.2 ps (FF)                   44.5 ps (FF)
+clock slew at TT                  32.2 ps                        31.7 ps
+IR drop, VDD / VSS                1.27% / 1.11%                  1.27% / 1.11%
+cell area                         7,583.7 um\ :sup:`2`           7,585.5 um\ :sup:`2`
+wire length                       1.239 m                        1.239 m
+power, workload                   173.79 mW                      173.79 mW
+================================  =============================  ==============================
+
+The worst transitions are now ``u_tile0/xlane_in3[32]`` at 299.7 ps (SS) and a scan enable pin of a clock gate in
+``u_config`` at 288.1 ps (FF). The 13 scan enable pins of ``u_sout1`` that were over the limit at FF only hang at the
+far end of ``net14938``, a BUFx24 that drives 60 of them over 14 fF of wire. In ``top_route_13``'s sign-off timing,
+their transition is 334.7 ps at FF and lower at SS, because the fast Liberty gives these pins about 20% more
+capacitance (0.97 to 1.20 fF against 0.80 to 1.05 fF) and the transition at the far end is set by the wire's RC into
+that load, not by the driver.
+
+Own checks
+----------
+
+Every own check passes on the routed top: ``check-reset``, ``scan-shift`` (16 chains, 31,960 of 31,960 scan flops),
+``clock-tree-tile``, ``clock-tree-top``, ``check-top-floorplan`` (channels 11.928 to 11.976 um, 21.7% of the free
+core area), ``flat-ir``, ``flat-timing`` and ``exit-criteria``. From their logs::
+
+   CLOCK: mean of the tile registers against the clk registers +5.9 ps (limit 30.0 ps)
+   CLOCK: mean of the FIFO macro clock pins against the clk registers +10.2 ps (limit 30.0 ps)
+   CLOCK: mean of the axi_clk registers against the clk registers -6.4 ps (limit 30.0 ps)
+   ss     func   overall              setup         6.0  pass
+   ff     func   overall              hold         11.1  pass
+   ss     func   cross-lane           setup       259.0  pass
+   ff     func   cross-lane           hold         56.5  pass
+   bank read     ss     func   setup       718.8 ps  pass
+   bank read     ff     func   hold         60.8 ps  pass
+
+``make clock-tree-top`` judges the balance at the slow corner only. In its fast-corner table the ``axi_clk`` registers
+have a mean arrival of 330.4 ps against 371.5 ps for the ``clk`` registers, 41.1 ps early (39.9 ps on
+``top_route_13``). Sign-off's hold check, which times the paths between the two clocks, passes at FF.
+
+``make handoff HANDOFF_RUN=top_route_14`` wrote the 18 views of both levels and read them back at both corners and in
+both modes.
+
+.. image:: top_route_14.png
+   :width: 600
 
 What was not done
 -----------------
 
-- The detailed route to the end, the sign-off and the own checks of this ECO. The global route is saved
-  (``build/top_z8``, ``5_3_eco_grt.odb``) for ``flow/pcu/eco_route.tcl`` with ``ECO_REROUTE_CLOCKS=1`` or
-  ``ECO_REROUTE_ALL=1``.
 - The cause inside the router of DRT-1231 and of the spacing violations at the kept clock wires.
+- This top was made by hand from the routed tops before it (``top_route_9`` to ``top_route_13``), and no ``make
+  signoff`` from a clean checkout has rebuilt it.
+- The ``axi_clk`` tree is still balanced by a buffer chain at its root, 41.1 ps early at FF.
