@@ -160,6 +160,10 @@ core area), ``flat-ir``, ``flat-timing`` and ``exit-criteria``. From their logs:
 have a mean arrival of 330.4 ps against 371.5 ps for the ``clk`` registers, 41.1 ps early (39.9 ps on
 ``top_route_13``). Sign-off's hold check, which times the paths between the two clocks, passes at FF.
 
+The release bars were then run on the same databases (``signoff run --release``, commit 9916770), as a trial and not
+as the release: ``SIGNOFF PASS pcu: 30 passed`` and ``SIGNOFF PASS pcu_tile: 29 passed``, the record check finding
+the figures of ``runs/signoff.csv`` at both levels. Release 1.0 still waits for a clean ``make signoff``.
+
 ``make handoff HANDOFF_RUN=top_route_14`` wrote the 18 views of both levels and read them back at both corners and in
 both modes.
 
