@@ -176,4 +176,7 @@ What was not done
 - The cause inside the router of DRT-1231 and of the spacing violations at the kept clock wires.
 - This top was made by hand from the routed tops before it (``top_route_9`` to ``top_route_13``), and no ``make
   signoff`` from a clean checkout has rebuilt it.
-- The ``axi_clk`` tree is still balanced by a buffer chain at its root, 41.1 ps early at FF.
+- The ``axi_clk`` tree is still balanced by a buffer chain at its root, 41.1 ps early at FF. The offset is already
+  there after the tree step: ``make clock-tree-top`` with the placement estimate on this top's tree database reads the
+  ``axi_clk`` registers 26.1 ps before the ``clk`` registers at SS and 54.1 ps at FF. A tree for ``axi_clk`` can
+  therefore be judged after the tree step, at both corners.
