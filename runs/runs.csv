@@ -64,5 +64,7 @@ top_grt_22,2026-12-27,ee620e7,pcu,global route,27.8,0,8.6,0,,,,third ECO pass ag
 top_grt_23,2026-12-27,7422bdc,pcu,global route,34.3,0,10.1,0,,,,slew ECO on top_route_12 routed (build/top_z7): 235 buffers on the routed paths of 224 nets with pins over 275 ps and 1 hold buffer; 467 nets routed again incrementally with every other wire kept; judged with the kept wires extracted and the rest on their global route: 0 pins over 320 ps (135 before)
 top_route_13,2026-12-27,08dbe14,pcu,route,38.5,0,10.2,0,0,7583.7,,"slew ECO on top_route_12 (top_grt_23) routed with every signal wire taken out and the guides kept (build/top_z7): 21906 to 0 in twelve passes (2:40:21 at 12 threads; a first start stopped in its tenth); whole sign-off recorded: SIGNOFF OPEN 28 passed, open electrical only (3/2/13 pins over 320 ps at SS/TT/FF, up to 21.6 ps over); routing DRC LVS clocks slack IR pass; every own check passes; axi_clk 39.9 ps early at FF in clock-tree-top (judged at SS only)"
 top_grt_24,2026-12-27,d0926d8,pcu,global route,38.5,0,9.8,0,,,,second slew ECO on top_route_13 routed (build/top_z8): target 300 ps; 30 pins over 300 ps and 3 over 320 ps in the flow's extraction; 6 buffers on 6 nets and 1 driver resized to BUFx24 (no free spot on its path); no hold cell; 14 nets routed again incrementally; judged with the kept wires extracted: 0 pins over 320 ps
-top_route_14_kept,2026-12-27,d0926d8,pcu,detailed route,,,,0,64,,,first detailed routes of top_grt_24, with every other wire kept: 1179 then 785 violations and DRT-1231 in the third pass on gen_sin[2].u_sin/gen_entry[7].stored[23] SE (the third kept-wire start to stop so); a probe of the clean top_route_13 with every wire kept read 770 spacing violations on M1 and M2 (529 at clock nets); with the 2026 clock nets also taken out: 3908 537 370 187 81 64 with no DRT-1231; stopped in its seventh pass when the session ran out
+top_route_14_kept,2026-12-27,d0926d8,pcu,detailed route,,,,0,64,,,"first detailed routes of top_grt_24, with every other wire kept: 1179 then 785 violations and DRT-1231 in the third pass on gen_sin[2].u_sin/gen_entry[7].stored[23] SE (the third kept-wire start to stop so); a probe of the clean top_route_13 with every wire kept read 770 spacing violations on M1 and M2 (529 at clock nets); with the 2026 clock nets also taken out: 3908 537 370 187 81 64 with no DRT-1231; stopped in its seventh pass when the session ran out"
 top_route_14,2026-12-27,5ee572f,pcu,signoff,38.2,0,11.3,0,0,7585.5,,"top_grt_24 routed with the wires of the 2026 clock and non-default-rule nets and the changed nets taken out and every other wire kept (ECO_REROUTE_CLOCKS=1, build/top_z8): 3908 to 0 in fifteen passes (1:36:33 at 12 threads); whole sign-off SIGNOFF PASS, 29 passed (first for the top; a first run failed only on the stale pcu:electrical pending row); 0 pins over 320 ps, worst 299.7 ps (SS); port skew 44.5 ps FF; clock slew 31.7 ps TT; IR 1.27% VDD; 173.79 mW; every own check passes; axi_clk 41.1 ps early at FF (judged at SS only)"
+clean_signoff_1,2026-12-27,ea5f6f3,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,make signoff on a clean clone with an empty build folder: tile to GDS and its sign-off in 52 min (route 26.9 min at 6 threads); SIGNOFF PASS 29 passed; record check finds tile_route_2 figures exactly
+clean_signoff_1,2026-12-27,ea5f6f3,pcu,global route,-25.6,-163.4,14.4,0,,,,"same clean make signoff, top: placement 3.1 min, clock tree 7.1, global route 33.6, repair and new global route 32.7 (1231 slew buffers, 139 hold); 267 pins over the transition or load limit; stopped in the first pass of detailed route for want of session time"
