@@ -1,5 +1,5 @@
 clean_signoff_1: make signoff from a clean checkout, stopped at the top's detailed route
-=======================================================================================
+========================================================================================
 
 Result: the tile part passed. ``make signoff`` on a clean clone of commit ea5f6f3, with an empty build folder, built
 the tile to GDS and signed it off with ``SIGNOFF PASS pcu_tile: 29 passed`` in 52 minutes. Its record check found the

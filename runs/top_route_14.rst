@@ -1,5 +1,5 @@
 top_route_14: a second slew ECO on top_route_13, routed with the clock nets' wires taken out
-=========================================================================================
+============================================================================================
 
 Result: routed clean in fifteen passes (1 h 37 min at 12 threads), with the wires of the clock and non-default-rule
 nets and of the changed nets taken out and every other wire kept. The whole sign-off ends ``SIGNOFF PASS``
