@@ -2,7 +2,8 @@
 // It takes one write and one read at a time. When it holds both the address and the data of a write it flips
 // write_request, and it answers once the core's echo has caught up, with the outcome that the core registered beside
 // the echo. Reads use their own toggle in the same way. The core runs on clk at twice our rate with aligned edges, and
-// every signal between the two domains is a plain register-to-register path.
+// every signal between the two domains is a plain register-to-register path. A write counts as accepted from its first
+// handshake, so a write that still lacks a half when we sample rst_n low is answered SLVERR without reaching the core.
 module pcu_axi_slave (
   input  logic        s_axi_aclk,
   input  logic        s_axi_aresetn,
@@ -61,6 +62,8 @@ module pcu_axi_slave (
   logic       data_take;
   logic       write_launch;
   logic       write_answer;
+  logic       write_cut;
+  logic       write_cut_now;
 
   assign s_axi_awready = core_active && !address_held && !write_pending && !bvalid;
   assign s_axi_wready = core_active && !data_held && !write_pending && !bvalid;
@@ -68,6 +71,11 @@ module pcu_axi_slave (
   assign data_take = s_axi_wvalid && s_axi_wready;
   assign write_launch = (address_held || address_take) && (data_held || data_take);
   assign write_answer = write_pending && write_echo == write_request;
+
+  // The core reset may fall between the two halves. The held half would otherwise survive it and launch into the
+  // cleared configuration. A cut write never toggles the request, so the echo already agrees and it is answered at the
+  // same edge as an ordinary write.
+  assign write_cut_now = !rst_n && (address_held || data_held || address_take || data_take) && !write_launch;
 
   always_ff @(posedge s_axi_aclk) begin
     if (!s_axi_aresetn) begin
@@ -77,6 +85,7 @@ module pcu_axi_slave (
       data_held <= 1'b0;
       write_pending <= 1'b0;
       write_request <= 1'b0;
+      write_cut <= 1'b0;
       bvalid <= 1'b0;
     end else begin
       slave_active <= 1'b1;
@@ -86,7 +95,9 @@ module pcu_axi_slave (
         address_held <= 1'b0;
         data_held <= 1'b0;
         write_pending <= 1'b1;
-        write_request <= !write_request;
+        if (!write_cut) begin
+          write_request <= !write_request;
+        end
       end else begin
         if (address_take) begin
           address_held <= 1'b1;
@@ -94,6 +105,12 @@ module pcu_axi_slave (
         if (data_take) begin
           data_held <= 1'b1;
         end
+      end
+
+      if (write_cut_now) begin
+        write_cut <= 1'b1;
+      end else if (write_answer) begin
+        write_cut <= 1'b0;
       end
 
       if (write_answer) begin
@@ -114,7 +131,7 @@ module pcu_axi_slave (
       write_strobe <= s_axi_wstrb;
     end
     if (write_answer) begin
-      bresp <= write_error ? SLVERR : OKAY;
+      bresp <= write_error || write_cut ? SLVERR : OKAY;
     end
   end
 
