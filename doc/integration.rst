@@ -98,7 +98,7 @@ limits.
      - 1,180
      - 0
      - AXI4-Lite master
-   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``rst_n``, ``scan_in``, ``scan_out``
      - ``clk``
      - 530
      - 0
@@ -200,11 +200,14 @@ one cycle. With a shorter reset the words and credits that a late end sends just
 that has already left reset, which the testbench shows at 3 cycles. If *R*
 is the first ``clk`` edge that samples ``rst_n`` high, each input returns its credits one a cycle from cycle *R*\ +4 on
 (64 for a vector input, 8 for a scalar input), so a sender needs no configuration. While ``rst_n`` is low the
-AXI4-Lite slave accepts no new request, and a request that it had accepted but the core had not yet answered is
-answered with SLVERR.
+AXI4-Lite slave accepts no new request, except on the first ``s_axi_aclk`` edge that samples it low. A request taken on
+that edge, or taken earlier and not yet answered by the core, is answered with SLVERR and changes no register, as
+Flensburg-PCU interface, Clocks and resets, sets out in full.
 
-``s_axi_aresetn`` can be asserted on its own. It drops the slave's accepted requests and pending responses, and leaves
-the configuration and any running program as they are. No request is applied twice or late after either reset.
+``s_axi_aresetn`` can be asserted on its own. It leaves the configuration and any running program as they are. Every
+request whose handshakes were all complete before the first edge that samples it low still reaches the core and takes
+effect as usual, and the reset drops only a write half that the slave holds and the responses that the master has not
+yet taken. No request is applied twice or late after either reset.
 
 Fabric links
 ------------

@@ -44,17 +44,29 @@ lengths below cover those registers, the tile pipeline and the write handshake b
 
 Data registers are not reset. No output carries data from them while its valid is low: every data output is zero while
 its valid is low (``vout_data``, ``sout*_data``, ``pt_out_data``, ``s_axi_rdata``, ``s_axi_bresp``, ``s_axi_rresp``).
+Because ``rst_n`` is registered once at the top, the fabric link outputs in the cycle that starts at the first edge that
+samples it low still show the state from before the reset, which is unknown at power-up. From the next cycle until the
+reset ends, every link valid and credit is low and every link data output is zero.
 
 A reset of one domain alone behaves as follows.
 
 - ``rst_n`` alone ends any program, drops every vector and scalar word in the FIFOs, lanes and output buffers, zeroes the
   output credit counters and all configuration, and restarts the input credit bursts. Because it is the fabric reset, the
-  link partners are reset with it. A write or read that the AXI4-Lite slave has accepted but the core has not yet answered
-  is answered with SLVERR (and ``s_axi_rdata`` zero), and changes no register. The slave samples ``rst_n`` itself, so a handshake on the edge that first samples it low is still
-  accepted and is answered as cut off. From the next edge on, while the core is in reset, the slave accepts no new request (``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low).
-- ``s_axi_aresetn`` alone drops the slave's accepted requests and pending responses. A request that the core has already
-  applied stays applied. No request is replayed or applied late: while either reset is asserted, the core's echo of each
-  request toggle follows the toggle.
+  link partners are reset with it.
+
+  The AXI4-Lite slave samples ``rst_n`` itself. A handshake on the first ``s_axi_aclk`` edge that samples it low is
+  still taken. From the next edge on, while the core is in reset, the slave takes none (``s_axi_awready``,
+  ``s_axi_wready`` and ``s_axi_arready`` are low). A write counts as accepted from the first handshake of its address or
+  its data. A read, or a write with both halves taken, on or before that first edge gets its usual answer if the core
+  answered it before the edge. Otherwise it is answered with SLVERR (``s_axi_rdata`` zero) and changes no register. A
+  write with only one half taken by that edge is answered with SLVERR when its other half is taken after the reset, and
+  changes no register. Its ``s_axi_bvalid`` is high from the ``s_axi_aclk`` edge after that handshake, as for any other
+  write.
+- ``s_axi_aresetn`` alone leaves the configuration and any running program as they are. Every request whose handshakes
+  were all complete before the first edge that samples ``s_axi_aresetn`` low still reaches the core and takes effect as
+  usual. The reset drops only a write half that the slave holds and the responses that the master has not yet taken. No
+  request is replayed or applied late, because the core's echo of each request toggle follows the toggle while either
+  reset is asserted.
 
 While ``s_axi_aresetn`` is low the slave accepts nothing and its ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the
 first edge that samples it low.
@@ -231,8 +243,8 @@ Top-level ports
      - in
      - 1
      - south
-     - 530 ps; 5.0 ns in ``shift``
-     - Scan shift enable, and test enable of every clock gate. Low in functional use.
+     - Static (held low) in functional use, 5.0 ns in ``shift``
+     - Scan shift enable, and test enable of every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16
@@ -344,10 +356,11 @@ Once issued, a vector never stalls:
    * - *t*\ +5+3\ *S*
      - ``vout_data`` and ``vout_valid``; the earliest cycle for ``sout*_valid``
 
-*S* is the number of stages of a tile. A scalar output word that enters an empty buffer while its link holds a credit leaves
-in cycle *t*\ +5+3\ *S*. Otherwise it waits in the buffer, oldest first. A ``sout*_credit`` pulse in cycle *c* can send a
-word in cycle *c*\ +2. The vector output needs at least 3\ *S*\ +9 credits from its receiver to run at one vector a cycle. An output link
-counts at most 255 credits, so a receiver must not grant more.
+*S* is the number of stages of a tile. A scalar output word that enters an empty buffer while its link holds a credit
+leaves in cycle *t*\ +5+3\ *S*. Otherwise it waits in the buffer, oldest first. A ``sout*_credit`` pulse in cycle *c*
+sends the oldest waiting word, if there is one, in cycle *c*\ +2. The vector output needs at least 3\ *S*\ +9 credits
+from its receiver to run at one vector a cycle. An output link counts at most 255 credits, so a receiver must not grant
+more.
 
 Pass-through
 ------------
@@ -370,11 +383,12 @@ The two index words that travel with each vector are the values, at its issue, o
 ``LOOP.INDEX1`` name.
 
 The unit is busy (``STATUS.BUSY``) while it is issuing and while any issued vector has not left the lanes and the output
-register. It is also busy in every cycle that follows one in which either scalar output buffer or scalar output
-register holds a word, so busy stays high until at least the cycle after the last ``sout*_valid``. ``STATUS.DONE`` sets
-in the cycle after busy falls and stays set until the next start or a reset. ``CTRL.STOP`` clears ``STATUS.ISSUING`` at
-once. The vectors in flight still drain, so a program that waits on an input that never comes can be ended without a
-reset.
+register. It is also busy in every cycle that follows one in which either scalar output buffer or scalar output register
+holds a word, so busy stays high until at least the cycle after the last ``sout*_valid``. ``STATUS.DONE`` is set from
+the cycle after the first cycle in which busy is low again, and stays set until the next start or a reset. A ``STATUS``
+read that reaches the core in that first cycle shows neither ``BUSY`` nor ``DONE``. ``CTRL.STOP`` clears
+``STATUS.ISSUING`` at once. The vectors in flight still drain, so a program that waits on an input that never comes can
+be ended without a reset.
 
 Configuration registers
 -----------------------
@@ -406,7 +420,8 @@ not listed read as zero and are ignored on write. Every configuration register r
    * - 0x00C
      - ``LOOP``
      - RW
-     - [2:0] ``OUTER``, [6:4] ``INDEX0``, [10:8] ``INDEX1``: counter levels 0 to 5; values 6 and 7 act as 5
+     - [2:0] ``OUTER``, [6:4] ``INDEX0``, [10:8] ``INDEX1``, each a counter level 0 to 5. Values 6 and 7 act as 5 and
+       read back as written.
    * - 0x010
      - ``SOUT``
      - RW
@@ -424,7 +439,9 @@ not listed read as zero and are ignored on write. Every configuration register r
      - W
      - Tile configuration word *a* (0 to 255), sent to every tile on the configuration bus. Reads as zero.
 
-Each request is answered as follows. The outcome is decided in the core cycle in which the request reaches the core.
+A request reaches the core in the core cycle that starts at the ``s_axi_aclk`` edge of its last handshake, and its
+outcome is decided in that cycle. Its response is valid from the next ``s_axi_aclk`` edge. A write and a read taken on
+one edge therefore reach the core in the same cycle. Each request is answered as follows.
 
 .. list-table::
    :header-rows: 1
@@ -451,7 +468,8 @@ Each request is answered as follows. The outcome is decided in the core cycle in
      - OKAY; applied
    * - Read of a listed address
      - OKAY, with the register's value before any write that reaches the core in the same cycle
-   * - Any request that a core reset cuts off
+   * - Any request that a core reset cuts off, including a write with only one half taken when the reset comes (see
+       Clocks and resets)
      - SLVERR, nothing changes, read data zero
 
 A write crosses to the core as a toggle of a request bit, so it is applied exactly once. The core's answer crosses back as a

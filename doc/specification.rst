@@ -50,11 +50,11 @@ or a value that overflows 32 bits can never keep it from wrapping. When the oute
 Two configured levels supply the index words that travel with each vector.
 
 The unit is busy from start until issue has stopped and nothing is left in the lanes, the output register or the scalar
-output buffers. We track this with an in-flight count that rises at issue and falls at output. Done, the next start and
-every configuration write wait for busy to clear, because a change of stage configuration under a vector that is still
-in the lanes would corrupt it, and a change of the output enables would strand reserved credits. A stop bit is accepted
-while busy. It ends issue at once and lets the lanes drain, so a program that waits on an input that never comes can be
-ended without a reset.
+output buffers. We track this with an in-flight count that rises at issue and falls at output. Done waits for busy to
+clear, and a start or a configuration write while busy is refused with SLVERR, because a change of stage configuration
+under a vector that is still in the lanes would corrupt it, and a change of the output enables would strand reserved
+credits. A stop bit is accepted while busy. It ends issue at once and lets the lanes drain, so a program that waits on
+an input that never comes can be ended without a reset.
 
 Configuration
 ~~~~~~~~~~~~~
