@@ -89,7 +89,7 @@
       "+test=backpressure",
       "+test=axi",
       "+test=passthrough",
-      "+test=resets",
+      "+test=resets,splitreset",
       "+test=gaps"
     ]
   },

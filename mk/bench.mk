@@ -3,7 +3,7 @@
 BENCH_BUILD := $(BUILD)/tb
 BENCH_RTL = rtl/pcu_pkg.sv $(filter-out rtl/pcu_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard tb/models/*.sv))
 BENCH_SOURCES := tb/pcu_tb_sender.sv tb/pcu_tb_receiver.sv tb/pcu_tb_passthrough.sv tb/pcu_tb_axi.sv tb/pcu_tb.sv
-BENCH_TESTS := workload credit arith reduce intops counters scalars backpressure axi passthrough resets gaps
+BENCH_TESTS := workload credit arith reduce intops counters scalars backpressure axi passthrough resets gaps splitreset
 BENCH_PERIOD_NS := 1.176
 BENCH_BINARY := $(BENCH_BUILD)/obj_dir/pcu_tb
 VERILATOR ?= verilator

@@ -2194,10 +2194,224 @@ module pcu_tb;
     end
   endtask
 
+  // Writes split across rst_n
+  localparam int SPLIT_LAG = 3;
+  localparam int SPLIT_RESPONSE_EDGES = 8;
+
+  task automatic miss(input string message);
+    $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    bench_errors++;
+  endtask
+
+  function automatic string response_name(input logic [1:0] response);
+    case (response)
+      OKAY: return "OKAY";
+      SLVERR: return "SLVERR";
+      default: return $sformatf("response %b", response);
+    endcase
+  endfunction
+
+  // A write offered one half at a time. With lead >= 0 a rst_n of minimum length is placed so that the first half
+  // is taken lead axi_clk edges before the first axi_clk edge that samples rst_n low, and the second half is
+  // offered once rst_n is high again. With core_edge_first the core edge just ahead of that axi_clk edge is the
+  // first to sample it low. Edges count clk edges, so one axi_clk edge is 2.
+  task automatic split_write(input logic [11:0] address, input logic [31:0] value, input bit data_first,
+                             input int lead, input bit core_edge_first, output logic [1:0] response,
+                             output bit answered, output int response_edges);
+    longint planned_edge;
+    longint first_edge;
+    longint second_edge;
+    longint valid_edge;
+    bit first_taken;
+    bit second_taken;
+
+    response_edges = -1;
+    axi.drive_point();
+    planned_edge = cycle + 2;
+    fork
+      if (data_first) begin
+        axi.offer_data(value, 4'hF, first_edge, first_taken);
+      end else begin
+        axi.offer_address(address, first_edge, first_taken);
+      end
+      if (lead >= 0) begin
+        repeat (2 * lead + (core_edge_first ? 0 : 1)) @(negedge clk);
+        fabric_rst_n <= 1'b0;
+        repeat (reset_cycles) @(negedge clk);
+        fabric_rst_n <= 1'b1;
+      end
+    join
+    if (!first_taken || (lead >= 0 && first_edge != planned_edge)) begin
+      miss($sformatf("first half of the write at %h taken at edge %0d, planned for edge %0d", address, first_edge,
+                     planned_edge));
+    end
+
+    if (lead < 0) begin
+      repeat (SPLIT_LAG - 1) axi.drive_point();
+    end
+    axi.drive_point();
+    if (data_first) begin
+      axi.offer_address(address, second_edge, second_taken);
+    end else begin
+      axi.offer_data(value, 4'hF, second_edge, second_taken);
+    end
+    if (!second_taken) begin
+      miss($sformatf("second half of the write at %h never taken", address));
+      answered = 1'b0;
+      response = 2'bxx;
+      return;
+    end
+
+    axi.take_response(response, answered, valid_edge);
+    if (answered) begin
+      response_edges = int'(valid_edge - second_edge) / 2;
+    end
+  endtask
+
+  function automatic string split_case_name(input string what, input bit data_first, input int lead,
+                                            input bit core_edge_first);
+    string half;
+    string place;
+    string phase;
+
+    half = data_first ? "W" : "AW";
+    if (lead == 0) begin
+      place = "on the first axi_clk edge that samples rst_n low";
+    end else if (lead == 1) begin
+      place = "one axi_clk edge before the first one that samples rst_n low";
+    end else begin
+      place = $sformatf("%0d axi_clk edges before the first one that samples rst_n low", lead);
+    end
+    phase = core_edge_first ? "a core edge" : "an axi_clk edge";
+    return $sformatf("%s, %s taken first, %s, rst_n first sampled by %s", what, half, place, phase);
+  endfunction
+
+  // Ordinary split write that must be answered OKAY and read back
+  task automatic split_write_applied(input string what, input logic [11:0] address, input logic [31:0] value,
+                                     input bit data_first, output int response_edges);
+    logic [1:0] response;
+    bit answered;
+    logic [31:0] seen;
+
+    split_write(address, value, data_first, -1, 1'b0, response, answered, response_edges);
+    if (!answered || response != OKAY) begin
+      miss($sformatf("%s: ordinary write of %h at %h answered %s, expected OKAY", what, value, address,
+                     answered ? response_name(response) : "never"));
+      return;
+    end
+    read_register(address, seen, OKAY);
+    if (seen != value) begin
+      miss($sformatf("%s: %h reads %h after an ordinary write of %h", what, address, seen, value));
+    end
+  endtask
+
+  // Write cut by the reset
+  task automatic split_write_cut(input string what, input logic [11:0] address, input logic [31:0] value,
+                                 input bit data_first, input int lead, input bit core_edge_first,
+                                 input int ordinary_edges);
+    logic [1:0] response;
+    bit answered;
+    int response_edges;
+
+    split_write(address, value, data_first, lead, core_edge_first, response, answered, response_edges);
+    if (!answered) begin
+      miss($sformatf("%s: write of %h at %h never answered", what, value, address));
+      return;
+    end
+    $display("%s: %s, bvalid on axi_clk edge +%0d after the last handshake (ordinary write +%0d)", what,
+             response_name(response), response_edges, ordinary_edges);
+    if (response_edges > SPLIT_RESPONSE_EDGES) begin
+      miss($sformatf("%s: bvalid %0d axi_clk edges after the last handshake, limit %0d", what, response_edges,
+                     SPLIT_RESPONSE_EDGES));
+    end
+    if (response != SLVERR) begin
+      miss($sformatf("%s: write of %h at %h answered %s, expected SLVERR", what, value, address,
+                     response_name(response)));
+    end
+  endtask
+
+  task automatic split_sout_case(input bit data_first, input int lead, input bit core_edge_first);
+    string what;
+    int ordinary_edges;
+    int after_edges;
+    logic [31:0] seen;
+
+    what = split_case_name("SOUT", data_first, lead, core_edge_first);
+    fabric_reset(reset_cycles);
+    split_write_applied(what, SOUT, 32'h0000_0102, data_first, ordinary_edges);
+    split_write_cut(what, SOUT, 32'h0000_0F0F, data_first, lead, core_edge_first, ordinary_edges);
+    read_register(SOUT, seen, OKAY);
+    if (seen != '0) begin
+      miss($sformatf("%s: SOUT reads %h after the reset, expected 00000000", what, seen));
+    end
+    split_write_applied(what, SOUT, 32'h0000_0A05, data_first, after_edges);
+  endtask
+
+  // A START cut by the reset must leave the unit idle, so the next configuration write and an ordinary START of a
+  // one-issue program still go through
+  task automatic split_start_case(input bit data_first, input int lead, input bit core_edge_first);
+    string what;
+    int ordinary_edges;
+    int after_edges;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit answered;
+    longint response_cycle;
+
+    what = split_case_name("START", data_first, lead, core_edge_first);
+    fabric_reset(reset_cycles);
+    split_write_applied(what, TRIP0, 32'h0000_0001, data_first, ordinary_edges);
+    split_write_cut(what, CTRL, 32'h0000_0001, data_first, lead, core_edge_first, ordinary_edges);
+    read_register(STATUS, status, OKAY);
+    if (status != '0) begin
+      miss($sformatf("%s: STATUS reads %h after the reset, expected 00000000", what, status));
+    end
+
+    split_write(TRIP0, 32'h0000_0001, data_first, -1, 1'b0, response, answered, after_edges);
+    if (!answered || response != OKAY) begin
+      miss($sformatf("%s: configuration write after the reset answered %s, expected OKAY", what,
+                     answered ? response_name(response) : "never"));
+      return;
+    end
+    expect_register(TRIP0, 32'h0000_0001);
+
+    axi.write(CTRL, 32'h0000_0001, 4'hF, 0, 0, 0, response, answered, response_cycle);
+    if (!answered || response != OKAY) begin
+      miss($sformatf("%s: ordinary START after the reset answered %s, expected OKAY", what,
+                     answered ? response_name(response) : "never"));
+      return;
+    end
+    wait_idle(2000);
+    read_register(STATUS, status, OKAY);
+    if (status != 32'h2) begin
+      miss($sformatf("%s: STATUS reads %h after an ordinary one-issue program, expected 00000002", what, status));
+    end
+  endtask
+
+  task automatic run_split_reset();
+    power_on(1'b0);
+    set_modes(PACE_FULL, RECEIVE_FAST);
+
+    for (int data_first = 0; data_first < 2; data_first++) begin
+      for (int lead = 0; lead < 3; lead++) begin
+        split_sout_case(data_first, lead, 1'b1);
+      end
+      split_sout_case(data_first, 0, 1'b0);
+    end
+
+    for (int data_first = 0; data_first < 2; data_first++) begin
+      for (int lead = 0; lead < 3; lead++) begin
+        split_start_case(data_first, lead, 1'b1);
+      end
+    end
+  endtask
+
   //--------------------------------------------------------------------------------------------------------------
   // Main
 
   string test;
+  string tests[$];
+  int name_start;
 
   initial begin
     fabric_rst_n = 1'b1;
@@ -2267,17 +2481,29 @@ module pcu_tb;
                axi_reset_cycles, RESET_CYCLES, AXI_RESET_CYCLES);
     end
 
-    case (test)
-      "workload": run_workload();
-      "credit": run_credit();
-      "arith", "reduce", "intops", "counters", "scalars": run_random_case(test);
-      "backpressure": run_backpressure();
-      "axi": run_axi();
-      "passthrough": run_passthrough();
-      "resets": run_resets();
-      "gaps": run_gaps();
-      default: fail($sformatf("unknown test %s", test));
-    endcase
+    // A run can chain tests (+test=resets,splitreset), because sign-off takes at most twelve runs of the bench
+    name_start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    end
+
+    foreach (tests[t]) begin
+      case (tests[t])
+        "workload": run_workload();
+        "credit": run_credit();
+        "arith", "reduce", "intops", "counters", "scalars": run_random_case(tests[t]);
+        "backpressure": run_backpressure();
+        "axi": run_axi();
+        "passthrough": run_passthrough();
+        "resets": run_resets();
+        "gaps": run_gaps();
+        "splitreset": run_split_reset();
+        default: fail($sformatf("unknown test %s", tests[t]));
+      endcase
+    end
     finish();
   end
 

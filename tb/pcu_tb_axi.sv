@@ -150,6 +150,79 @@ module pcu_tb_axi (
     write_pending = 1'b0;
   endtask
 
+  // Halves of a write offered one at a time, for tests that place each handshake on a chosen edge. Each starts
+  // at a drive point and presents its half at once. The handshake edge is the axi_clk edge that follows the
+  // sample point where valid and ready are both seen.
+  task automatic offer_address(input logic [11:0] address, output longint handshake_edge, output bit taken);
+    int cycles;
+
+    write_pending = 1'b1;
+    taken = 1'b0;
+    handshake_edge = -1;
+    cycles = 0;
+    s_axi_awaddr <= address;
+    s_axi_awvalid <= 1'b1;
+    while (!taken && cycles <= TIMEOUT) begin
+      sample_point();
+      if (s_axi_awready) begin
+        taken = 1'b1;
+        handshake_edge = cycle + 1;
+      end
+      drive_point();
+      cycles++;
+    end
+    s_axi_awvalid <= 1'b0;
+    s_axi_awaddr <= '0;
+  endtask
+
+  task automatic offer_data(input logic [31:0] value, input logic [3:0] strobe, output longint handshake_edge,
+                            output bit taken);
+    int cycles;
+
+    write_pending = 1'b1;
+    taken = 1'b0;
+    handshake_edge = -1;
+    cycles = 0;
+    s_axi_wdata <= value;
+    s_axi_wstrb <= strobe;
+    s_axi_wvalid <= 1'b1;
+    while (!taken && cycles <= TIMEOUT) begin
+      sample_point();
+      if (s_axi_wready) begin
+        taken = 1'b1;
+        handshake_edge = cycle + 1;
+      end
+      drive_point();
+      cycles++;
+    end
+    s_axi_wvalid <= 1'b0;
+    s_axi_wdata <= '0;
+    s_axi_wstrb <= '0;
+  endtask
+
+  // Take the write response with bready held high. The valid edge is the axi_clk edge at which bvalid rose.
+  task automatic take_response(output logic [1:0] response, output bit answered, output longint valid_edge);
+    int cycles;
+
+    answered = 1'b0;
+    response = 2'bxx;
+    valid_edge = -1;
+    cycles = 0;
+    s_axi_bready <= 1'b1;
+    while (!answered && cycles <= TIMEOUT) begin
+      sample_point();
+      if (s_axi_bvalid) begin
+        answered = 1'b1;
+        response = s_axi_bresp;
+        valid_edge = cycle - 1;
+      end
+      drive_point();
+      cycles++;
+    end
+    s_axi_bready <= 1'b0;
+    write_pending = 1'b0;
+  endtask
+
   task automatic read(input logic [11:0] address, input int rready_delay,
                       output logic [31:0] value, output logic [1:0] response, output bit answered);
     bit address_done;
