@@ -101,6 +101,15 @@ TILE_CELLS_DATABASE ?= $(TILE_RESULTS)/6_final.odb
 tile-cells:
 	CELLS_DATABASE=$(TILE_CELLS_DATABASE) openroad -exit -no_splash $(abspath scripts/report_cells.tcl)
 
+# SLVT share of the routed top's own cells, and of the whole unit with the routed tile's cells in every tile. The
+# hold-buffer target is the tile's, so the top's share is reported only.
+TOP_CELLS_DATABASE ?= $(TOP_RESULTS)/6_final.odb
+
+.PHONY: top-cells
+top-cells:
+	CELLS_DATABASE=$(TOP_CELLS_DATABASE) CELLS_TILE_DATABASE=$(TILE_CELLS_DATABASE) CELLS_CLOCK_PORT="clk s_axi_aclk" \
+	  CELLS_HOLD_LIMIT=none openroad -exit -no_splash $(abspath scripts/report_cells.tcl)
+
 # Placement picture for the run records
 tile-image: $(TILE_RESULTS)/3_place.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/layout_image.tcl) RUN_LOG_NAME_STEM=3_image \

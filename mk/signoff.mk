@@ -21,7 +21,8 @@ signoff-top: signoff-tile
 	signoff run signoff/pcu.toml -j $(SIGNOFF_JOBS)
 
 # Own checks for what the sign-off does not measure. Each runs even when an earlier one fails.
-OWN_CHECKS = check-reset scan-shift flat-timing exit-criteria clock-tree-tile clock-tree-top check-top-floorplan flat-ir
+OWN_CHECKS = check-reset scan-shift flat-timing exit-criteria clock-tree-tile clock-tree-top check-top-floorplan flat-ir \
+	top-cells
 
 signoff-own: signoff-top
 	status=0; \
