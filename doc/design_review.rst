@@ -39,9 +39,11 @@ testbench at the commit that the README names.
        start was applied twice. ``rst_n`` alone held the echo low and replayed an old write with unknown contents.
      - High
      - While either reset is asserted, the echo follows the toggle. A write cut off by a core reset returns SLVERR and
-       changes nothing.
+       changes nothing. A write counts from its first handshake, so one whose address or data is still missing when
+       the slave samples ``rst_n`` low is answered SLVERR when the other half comes, and never reaches the core.
      - ``+test=resets`` (each reset after an odd and an even number of writes, and in each core cycle of a write),
-       four-state reset simulation
+       ``+test=splitreset`` (a ``SOUT`` write and a start split across a core reset in both orders, the first half
+       up to two edges before the reset), four-state reset simulation
      - Passes, with the four-state reset check (run ``check_reset_x``)
    * - DR-4
      - ``rst_n`` alone, with 40 vectors queued in ``vin0``, left the sender holding 88 credits for 64 entries. The
