@@ -2196,11 +2196,20 @@ module pcu_tb;
 
   // Writes split across rst_n
   localparam int SPLIT_LAG = 3;
-  localparam int SPLIT_RESPONSE_EDGES = 8;
+  localparam int SPLIT_RESPONSE_EDGES = 1;
 
   task automatic miss(input string message);
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     bench_errors++;
+  endtask
+
+  // bvalid rises on the first axi_clk edge after the last handshake, cut by rst_n or not
+  task automatic check_response_edge(input string what, input string kind, input logic [11:0] address,
+                                     input int response_edges);
+    if (response_edges != SPLIT_RESPONSE_EDGES) begin
+      miss($sformatf("%s: bvalid of the %s write at %h on axi_clk edge +%0d after the last handshake, expected +%0d",
+                     what, kind, address, response_edges, SPLIT_RESPONSE_EDGES));
+    end
   endtask
 
   function automatic string response_name(input logic [1:0] response);
@@ -2294,6 +2303,9 @@ module pcu_tb;
     logic [31:0] seen;
 
     split_write(address, value, data_first, -1, 1'b0, response, answered, response_edges);
+    if (answered) begin
+      check_response_edge(what, "ordinary", address, response_edges);
+    end
     if (!answered || response != OKAY) begin
       miss($sformatf("%s: ordinary write of %h at %h answered %s, expected OKAY", what, value, address,
                      answered ? response_name(response) : "never"));
@@ -2320,10 +2332,7 @@ module pcu_tb;
     end
     $display("%s: %s, bvalid on axi_clk edge +%0d after the last handshake (ordinary write +%0d)", what,
              response_name(response), response_edges, ordinary_edges);
-    if (response_edges > SPLIT_RESPONSE_EDGES) begin
-      miss($sformatf("%s: bvalid %0d axi_clk edges after the last handshake, limit %0d", what, response_edges,
-                     SPLIT_RESPONSE_EDGES));
-    end
+    check_response_edge(what, "cut", address, response_edges);
     if (response != SLVERR) begin
       miss($sformatf("%s: write of %h at %h answered %s, expected SLVERR", what, value, address,
                      response_name(response)));
@@ -2368,6 +2377,9 @@ module pcu_tb;
     end
 
     split_write(TRIP0, 32'h0000_0001, data_first, -1, 1'b0, response, answered, after_edges);
+    if (answered) begin
+      check_response_edge(what, "configuration", TRIP0, after_edges);
+    end
     if (!answered || response != OKAY) begin
       miss($sformatf("%s: configuration write after the reset answered %s, expected OKAY", what,
                      answered ? response_name(response) : "never"));
@@ -2376,6 +2388,9 @@ module pcu_tb;
     expect_register(TRIP0, 32'h0000_0001);
 
     axi.write(CTRL, 32'h0000_0001, 4'hF, 0, 0, 0, response, answered, response_cycle);
+    if (answered) begin
+      check_response_edge(what, "START", CTRL, int'(axi.write_valid_edge - axi.write_handshake_edge) / 2);
+    end
     if (!answered || response != OKAY) begin
       miss($sformatf("%s: ordinary START after the reset answered %s, expected OKAY", what,
                      answered ? response_name(response) : "never"));

@@ -42,6 +42,10 @@ module pcu_tb_axi (
   logic rready_sampled;
   logic aresetn_sampled;
 
+  // Edges of the last write, for tests that check when bvalid rises
+  longint write_handshake_edge;
+  longint write_valid_edge;
+
   assign errors = task_errors + monitor_errors;
 
   always @(posedge clk) begin
@@ -90,6 +94,8 @@ module pcu_tb_axi (
     answered = 1'b0;
     response = 2'bxx;
     response_cycle = 0;
+    write_handshake_edge = -1;
+    write_valid_edge = -1;
     write_pending = 1'b1;
 
     drive_point();
@@ -112,14 +118,19 @@ module pcu_tb_axi (
       end
       if (s_axi_awvalid && s_axi_awready) begin
         address_done = 1'b1;
+        write_handshake_edge = cycle + 1;
       end
       if (s_axi_wvalid && s_axi_wready) begin
         data_done = 1'b1;
+        write_handshake_edge = cycle + 1;
       end
       if (s_axi_bvalid && s_axi_bready) begin
         response = s_axi_bresp;
         response_cycle = cycle;
         answered = 1'b1;
+      end
+      if (s_axi_bvalid && write_valid_edge < 0) begin
+        write_valid_edge = cycle - 1;
       end
       if (s_axi_bvalid) begin
         bvalid_cycles++;
