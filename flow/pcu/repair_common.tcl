@@ -182,12 +182,27 @@ proc ::take_bands {} {
     return $saved
 }
 
+# Whether a cell lies wholly inside one of a band's boxes
+proc ::inside_band {inst band_boxes} {
+    set box [$inst getBBox]
+    foreach band_box $band_boxes {
+        lassign $band_box x0 y0 x1 y1
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The saved bands again, with their members; then each free cell that lies wholly in a band joins it. A cell across a
 # band's edge stays free: joined by its centre, as flow/pcu/bands.tcl does before legalization, two buffers of the
-# slew repair failed the legalizer's region check (DPL-0008) on top_route_7's repair after global route.
+# slew repair failed the legalizer's region check (DPL-0008) on top_route_7's repair after global route. A member
+# that the legalizer moved out of its band leaves the group for the same reason: on the top of run top_route_15 three
+# resized members of the issue register's band and three hold buffers failed that check (DPL-0033).
 proc ::put_back_bands {saved} {
     set block [ord::get_db_block]
     set members 0
+    set left 0
     set boxes {}
     foreach band $saved {
         lassign $band name band_boxes insts
@@ -195,8 +210,12 @@ proc ::put_back_bands {saved} {
         foreach box $band_boxes { odb::dbBox_create $region {*}$box }
         set group [odb::dbGroup_create $region $name]
         foreach inst $insts {
-            $group addInst $inst
-            incr members
+            if {[inside_band $inst $band_boxes]} {
+                $group addInst $inst
+                incr members
+            } else {
+                incr left
+            }
         }
         foreach box $band_boxes { lappend boxes [list $group {*}$box] }
     }
@@ -218,8 +237,8 @@ proc ::put_back_bands {saved} {
             break
         }
     }
-    utl::info FLW 956 "bands: [llength $saved] bands put back with $members members; $joined free cells joined the\
-        band they lie in, $across lie across a band's edge and stay free"
+    utl::info FLW 956 "bands: [llength $saved] bands put back with $members members, $left members moved out of their\
+        band stay free; $joined free cells joined the band they lie in, $across lie across a band's edge and stay free"
 }
 
 # Only new cells and cells of a new width move: every other cell is locked while they are legalized, then the
