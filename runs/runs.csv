@@ -68,3 +68,6 @@ top_route_14_kept,2026-12-27,d0926d8,pcu,detailed route,,,,0,64,,,"first detaile
 top_route_14,2026-12-27,5ee572f,pcu,signoff,38.2,0,11.3,0,0,7585.5,,"top_grt_24 routed with the wires of the 2026 clock and non-default-rule nets and the changed nets taken out and every other wire kept (ECO_REROUTE_CLOCKS=1, build/top_z8): 3908 to 0 in fifteen passes (1:36:33 at 12 threads); whole sign-off SIGNOFF PASS, 29 passed (first for the top; a first run failed only on the stale pcu:electrical pending row); 0 pins over 320 ps, worst 299.7 ps (SS); port skew 44.5 ps FF; clock slew 31.7 ps TT; IR 1.27% VDD; 173.79 mW; every own check passes; axi_clk 41.1 ps early at FF (judged at SS only)"
 clean_signoff_1,2026-12-27,ea5f6f3,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,make signoff on a clean clone with an empty build folder: tile to GDS and its sign-off in 52 min (route 26.9 min at 6 threads); SIGNOFF PASS 29 passed; record check finds tile_route_2 figures exactly
 clean_signoff_1,2026-12-27,ea5f6f3,pcu,global route,-25.6,-163.4,14.4,0,,,,"same clean make signoff, top: placement 3.1 min, clock tree 7.1, global route 33.6, repair and new global route 32.7 (1231 slew buffers, 139 hold); 267 pins over the transition or load limit; stopped in the first pass of detailed route for want of session time"
+top_route_15,2026-12-28,ada13b1,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,"tile rebuilt from an empty build folder on a new machine (make tile-final 50 min at 6 threads, views of 6_final); whole sign-off SIGNOFF PASS 29 passed (-j 3, 29 min); record check finds tile_route_2 figures exactly; tile-cells 15.72% SLVT, 4.78% hold buffers"
+top_route_15,2026-12-28,ada13b1,pcu,global route,-7.5,-7.5,12.8,0,,7904.0,54037,"RTL b2b6c96 by make from an empty build folder: first global route 55 min (20 extra iterations for a few gcells), repair after global route -56.7 to +0.8 ps (1504+13 buffers, 99 hold, 68 resized; 6 band members left free after the DPL-0033 fix) and new global route 42 min, 0 overflow; report 281 pins over the transition or load limit; make top-cells: top 14.94% SLVT (6658 of 44561), whole unit 15.60%"
+top_route_15,2026-12-28,ada13b1,pcu,detailed route,,,,,9109,,,"first detailed route at 12 threads: 31230 15336 14826 9803 9109 after five passes (2 h; top_route_9: 26361 6591 5051 532 91); stopped as not converging and unable to end within the session; no routed database, no ECO, no sign-off"
