@@ -71,3 +71,4 @@ clean_signoff_1,2026-12-27,ea5f6f3,pcu,global route,-25.6,-163.4,14.4,0,,,,"same
 top_route_15,2026-12-28,ada13b1,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,"tile rebuilt from an empty build folder on a new machine (make tile-final 50 min at 6 threads, views of 6_final); whole sign-off SIGNOFF PASS 29 passed (-j 3, 29 min); record check finds tile_route_2 figures exactly; tile-cells 15.72% SLVT, 4.78% hold buffers"
 top_route_15,2026-12-28,ada13b1,pcu,global route,-7.5,-7.5,12.8,0,,7904.0,54037,"RTL b2b6c96 by make from an empty build folder: first global route 55 min (20 extra iterations for a few gcells), repair after global route -56.7 to +0.8 ps (1504+13 buffers, 99 hold, 68 resized; 6 band members left free after the DPL-0033 fix) and new global route 42 min, 0 overflow; report 281 pins over the transition or load limit; make top-cells: top 14.94% SLVT (6658 of 44561), whole unit 15.60%"
 top_route_15,2026-12-28,ada13b1,pcu,detailed route,,,,,9109,,,"first detailed route at 12 threads: 31230 15336 14826 9803 9109 after five passes (2 h; top_route_9: 26361 6591 5051 532 91); stopped as not converging and unable to end within the session; no routed database, no ECO, no sign-off"
+top_route_16,2026-12-29,ada13b1,pcu,detailed route,,,,,15336,,,"probe on top_route_15's global route: the global route again without the timing-driven and resistance-aware options gives identical congestion reports through ten extra iterations; the router's second pass (6 threads) reads 15336 as before, 8665 of them in a strip of the west band east of the inner FIFO column (x 30 to 45 um, y 82 to 104 um); no fix run"

@@ -1,7 +1,9 @@
-# Pictures of the top for the run records: the placed cells of a DEF, or a demand map of a global route
-# klayout -zz -rd def_path=DEF -rd lefs="LEF ..." -rd out=PNG -r flow/pcu/picture.py
+# Pictures of the top for the run records: the placed cells of a DEF, with the markers of a detailed router's report
+# over them if one is given, or a demand map of a global route
+# klayout -zz -rd def_path=DEF -rd lefs="LEF ..." [-rd markers=REPORT] -rd out=PNG -r flow/pcu/picture.py
 # klayout -zz -rd demand=CSV [-rd layers="M5 M6 M7"] -rd out=PNG -r flow/pcu/picture.py
 import csv
+import re
 import pya
 
 WIDTH, HEIGHT = 1600, 900
@@ -90,7 +92,28 @@ def macro_sizes(lef_paths):
     return sizes
 
 
-def placed_cells_picture(def_path, lef_paths, out_path):
+# A router marker is drawn at least this wide, in um, so that one marker shows at the picture's scale
+MARKER_SIZE = 1.0
+MARKER_BOX = re.compile(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)")
+
+
+def marker_boxes(report_path):
+    boxes = []
+    with open(report_path) as report:
+        for line in report:
+            match = MARKER_BOX.search(line)
+            if match:
+                x0, y0, x1, y1 = (float(value) for value in match.groups())
+                cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+                half_x = max(x1 - x0, MARKER_SIZE) / 2
+                half_y = max(y1 - y0, MARKER_SIZE) / 2
+                boxes.append(pya.DBox(cx - half_x, cy - half_y, cx + half_x, cy + half_y))
+    if not boxes:
+        raise RuntimeError("picture: no marker in %s" % report_path)
+    return boxes
+
+
+def placed_cells_picture(def_path, lef_paths, out_path, markers_path=None):
     sizes = macro_sizes(lef_paths)
     layout = pya.Layout()
     layout.dbu = 0.001
@@ -122,6 +145,10 @@ def placed_cells_picture(def_path, lef_paths, out_path):
                     width, height = height, width
                 index = next(i for i, (prefix, _) in enumerate(KINDS) if master.startswith(prefix))
                 picture.shapes(layers[index]).insert(pya.DBox(x, y, x + width, y + height))
+    marker_layer = layout.layer(101, 0)
+    if markers_path:
+        for box in marker_boxes(markers_path):
+            picture.shapes(marker_layer).insert(box)
 
     view = pya.LayoutView()
     view.show_layout(layout, False)
@@ -131,6 +158,7 @@ def placed_cells_picture(def_path, lef_paths, out_path):
     for index, (_, colour) in enumerate(KINDS):
         show_layer(view, "%d/0" % (index + 1), colour)
     show_layer(view, "100/0", 0x000000, solid=False)
+    show_layer(view, "101/0", 0xd7191c)
     view.max_hier()
     view.zoom_fit()
     view.save_image(out_path, WIDTH, HEIGHT)
@@ -139,4 +167,4 @@ def placed_cells_picture(def_path, lef_paths, out_path):
 if "demand" in globals():
     demand_picture(demand, out, globals().get("layers", "M6").split())
 else:
-    placed_cells_picture(def_path, lefs, out)
+    placed_cells_picture(def_path, lefs, out, globals().get("markers"))
