@@ -49,40 +49,62 @@ def read_markers(path):
     return markers
 
 
-def read_blocks(path):
-    """The tiles and FIFO macros of the DEF, and its die, in um"""
-    blocks = []
+def def_components(path):
+    """The die of a DEF and its placed components, in um: yields ("die", box) once, then ("component", name, master,
+    x, y, orientation) for each component with a place"""
     units = 1000.0
-    die = None
+    in_components = False
     with open(path) as design:
         for line in design:
             words = line.split()
             if words[:1] == ["UNITS"]:
                 units = float(words[3])
             elif words[:1] == ["DIEAREA"]:
-                numbers = [float(word) / units for word in words if word.lstrip("-").isdigit()]
-                die = numbers[:4]
-            elif words[:1] == ["-"] and len(words) > 2 and words[2] in ("pcu_tile", "fakeregfile_64x64") \
-                    and "(" in words:
-                at = words.index("(")
-                blocks.append((words[1], words[2], float(words[at + 1]) / units, float(words[at + 2]) / units))
+                yield ("die", [float(word) / units for word in words if word.lstrip("-").isdigit()][:4])
+            elif words[:1] == ["COMPONENTS"]:
+                in_components = True
             elif words[:2] == ["END", "COMPONENTS"]:
-                break
+                return
+            elif in_components and words[:1] == ["-"] and "(" in words:
+                at = words.index("(")
+                yield ("component", words[1], words[2], float(words[at + 1]) / units, float(words[at + 2]) / units,
+                       words[at + 4])
+
+
+def read_blocks(path):
+    """The tiles and FIFO macros of the DEF, and its die, in um"""
+    blocks = []
+    die = None
+    for entry in def_components(path):
+        if entry[0] == "die":
+            die = entry[1]
+        elif entry[2] in ("pcu_tile", "fakeregfile_64x64"):
+            blocks.append(entry[1:5])
     if die is None or not any(kind == "pcu_tile" for _, kind, _, _ in blocks):
         sys.exit("router_markers: no die or no tile in %s" % path)
     return die, blocks
 
 
+def macro_sizes(lef_paths):
+    """Each macro's size in the LEF files, in um: name -> (width, height)"""
+    sizes = {}
+    for path in lef_paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif words[:1] == ["SIZE"] and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
 def lef_size(path, macro):
-    name = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                name = words[1]
-            elif words[:1] == ["SIZE"] and name == macro:
-                return float(words[1]), float(words[3])
-    sys.exit("router_markers: no SIZE of %s in %s" % (macro, path))
+    sizes = macro_sizes([path])
+    if macro not in sizes:
+        sys.exit("router_markers: no SIZE of %s in %s" % (macro, path))
+    return sizes[macro]
 
 
 def region(x, y, tiles):

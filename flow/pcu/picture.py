@@ -3,8 +3,14 @@
 # klayout -zz -rd def_path=DEF -rd lefs="LEF ..." [-rd markers=REPORT] -rd out=PNG -r flow/pcu/picture.py
 # klayout -zz -rd demand=CSV [-rd layers="M5 M6 M7"] -rd out=PNG -r flow/pcu/picture.py
 import csv
+import os
 import re
+import sys
 import pya
+
+# The DEF and LEF readers are shared with scripts/router_markers.py
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+import router_markers  # noqa: E402
 
 WIDTH, HEIGHT = 1600, 900
 
@@ -78,20 +84,6 @@ def demand_picture(csv_path, out_path, layer_names):
     view.save_image(out_path, WIDTH, HEIGHT)
 
 
-def macro_sizes(lef_paths):
-    sizes = {}
-    for path in lef_paths.split():
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    name = words[1]
-                elif words[:1] == ["SIZE"] and name:
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
-
-
 # A router marker is drawn at least this wide, in um, so that one marker shows at the picture's scale
 MARKER_SIZE = 1.0
 MARKER_BOX = re.compile(r"bbox = \( *([-\d.]+), *([-\d.]+) *\) - \( *([-\d.]+), *([-\d.]+) *\)")
@@ -114,37 +106,24 @@ def marker_boxes(report_path):
 
 
 def placed_cells_picture(def_path, lef_paths, out_path, markers_path=None):
-    sizes = macro_sizes(lef_paths)
+    sizes = router_markers.macro_sizes(lef_paths.split())
     layout = pya.Layout()
     layout.dbu = 0.001
     picture = layout.create_cell("pcu_cells")
     layers = [layout.layer(index + 1, 0) for index in range(len(KINDS))]
     die = layout.layer(100, 0)
-    units = 1000.0
-    in_components = False
-    with open(def_path) as design:
-        for line in design:
-            words = line.split()
-            if words[:1] == ["UNITS"]:
-                units = float(words[3])
-            elif words[:1] == ["DIEAREA"]:
-                numbers = [float(word) / units for word in words if word.lstrip("-").isdigit()]
-                picture.shapes(die).insert(pya.DBox(numbers[0], numbers[1], numbers[2], numbers[3]))
-            elif words[:1] == ["COMPONENTS"]:
-                in_components = True
-            elif words[:2] == ["END", "COMPONENTS"]:
-                break
-            elif in_components and words[:1] == ["-"] and "(" in words:
-                master = words[2]
-                if master.startswith(SKIPPED) or master not in sizes:
-                    continue
-                at = words.index("(")
-                x, y = float(words[at + 1]) / units, float(words[at + 2]) / units
-                width, height = sizes[master]
-                if words[at + 4] in ("E", "W", "FE", "FW"):
-                    width, height = height, width
-                index = next(i for i, (prefix, _) in enumerate(KINDS) if master.startswith(prefix))
-                picture.shapes(layers[index]).insert(pya.DBox(x, y, x + width, y + height))
+    for entry in router_markers.def_components(def_path):
+        if entry[0] == "die":
+            picture.shapes(die).insert(pya.DBox(*entry[1]))
+            continue
+        _, _, master, x, y, orientation = entry
+        if master.startswith(SKIPPED) or master not in sizes:
+            continue
+        width, height = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        index = next(i for i, (prefix, _) in enumerate(KINDS) if master.startswith(prefix))
+        picture.shapes(layers[index]).insert(pya.DBox(x, y, x + width, y + height))
     marker_layer = layout.layer(101, 0)
     if markers_path:
         for box in marker_boxes(markers_path):
