@@ -5,8 +5,9 @@ Result: the slow detailed route of ``top_route_15`` comes from one place. After 
 15,336 violations (56%) lie in a strip of about 15 x 22 um in the west band, east of the inner FIFO macro column
 (``u_vin1``) and beside its two lower macros, where the issue register, ``u_vin1``'s logic and their scan enable nets
 meet. The east band holds most of the rest. The two global route options that were suspected, timing-driven and
-resistance-aware, change nothing in the global route of this top through its tenth extra iteration. No fix was run,
-so the top of commit b2b6c96 still has no routed database.
+resistance-aware, change nothing in the global route of this top through its tenth extra iteration, and fewer tracks
+for the two strips in the global route do not move their wires out. No fix of the placement was run, so the top of
+commit b2b6c96 still has no routed database.
 
 Why it ran
 ----------
@@ -80,6 +81,32 @@ pass; those wires were not counted.
 The saved global route's cells as in ``top_route_15``'s picture, with each marker of the second pass in red, drawn at
 least 1 um wide (``flow/pcu/picture.py`` with ``markers``).
 
+Global route with the two strips' capacity lowered
+---------------------------------------------------
+
+A third probe routed the same saved global route again with the flow's settings, the two options among them, and with
+``set_global_routing_region_adjustment`` taking half of the tracks of M2 to M5 and 40% of those of M6 and M7 in the
+two strips (x 30.7 to 47.5 um, y 78 to 106 um, and x 398 to 413.8 um, y 138 to 172 um), with ``-allow_congestion`` so
+that it keeps its overflow at the end. The global router did not move the wires out of the strips:
+
+==================================  ===================  ===================
+overflowed gcells in its report     without adjustment   strips lowered
+==================================  ===================  ===================
+after the tenth extra iteration     399                  5,184
+of them in the west band            6                    2,016
+of them in the east band            0                    1,491
+after the fifteenth                 not run that far     5,193
+==================================  ===================  ===================
+
+The densest 10 um bins after the tenth lie at x 30 and 40 um, y 90 um (484 and 467) and at x 390 to 400 um, y 140
+to 160 um, at the east edge of tile 4. The probe was stopped in its nineteenth extra iteration, as it was not
+converging.
+
+More than half of the strips' tracks are therefore wanted by wires that the global router could not take elsewhere
+in these rounds. That points to the strips' own cells' and the macros' pins, not to wires passing through, though
+the wires were not counted by kind. A global route setting alone does not relieve the strips; fewer pins in each, or
+a wider strip, is what the next run has to try.
+
 Checks of the tally
 -------------------
 
@@ -90,9 +117,11 @@ Its region of a point is read from the tiles' places in the DEF and the tile's s
 What was not done
 -----------------
 
-- No fix was tried. The next step is to relieve the strip east of the inner column, judged by the router's first two
-  passes: for example a global route adjustment over the strip so that the global router spreads its wires, or
-  fewer cells in the issue register's part of the band. Neither has been run.
+- No fix was tried on the placement. The next step is to relieve the strip east of the inner column and the east
+  band's cluster, judged by the router's first two passes: fewer cells in the issue register's part of the west band
+  there (a lower placement density or cell padding in that part), or a wider strip. Neither has been run, and either
+  means placing the top again.
+- The probe with the strips' capacity lowered was not taken to a detailed route.
 - The global routes without the options were not run to their end, and their guides were not compared with the
   flow's.
 - Why ``top_route_9``'s placement, made by the flow of its day, did not show the same strip was not looked into; its
