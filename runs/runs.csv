@@ -72,3 +72,5 @@ top_route_15,2026-12-28,ada13b1,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,"tile r
 top_route_15,2026-12-28,ada13b1,pcu,global route,-7.5,-7.5,12.8,0,,7904.0,54037,"RTL b2b6c96 by make from an empty build folder: first global route 55 min (20 extra iterations for a few gcells), repair after global route -56.7 to +0.8 ps (1504+13 buffers, 99 hold, 68 resized; 6 band members left free after the DPL-0033 fix) and new global route 42 min, 0 overflow; report 281 pins over the transition or load limit; make top-cells: top 14.94% SLVT (6658 of 44561), whole unit 15.60%"
 top_route_15,2026-12-28,ada13b1,pcu,detailed route,,,,,9109,,,"first detailed route at 12 threads: 31230 15336 14826 9803 9109 after five passes (2 h; top_route_9: 26361 6591 5051 532 91); stopped as not converging and unable to end within the session; no routed database, no ECO, no sign-off"
 top_route_16,2026-12-29,ada13b1,pcu,detailed route,,,,,15336,,,"probe on top_route_15's global route: the global route again without the timing-driven and resistance-aware options gives identical congestion reports through ten extra iterations; the router's second pass (6 threads) reads 15336 as before, 8665 of them in a strip of the west band east of the inner FIFO column (x 30 to 45 um, y 82 to 104 um); no fix run"
+top_route_17,2026-12-29,58d6bb0,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,"tile rebuilt from an empty build folder on a new machine (make tile-final, views of 6_final); whole sign-off SIGNOFF PASS 29 passed (-j 8); record check finds tile_route_2 figures exactly; tile-cells 15.72% SLVT, 4.78% hold buffers"
+top_route_17,2026-12-29,fc7a1ef,pcu,global route,4.4,0.0,14.7,0,,7816.3,53505,"RTL b2b6c96 with the flow's legalization run with the bands taken out (the clock tree step's legalizer had packed the issue register's strip into its two ends, 62.5 mm moved; now 2.5 mm): first global route 47 min (18 extra iterations), repair -55.8 to +7.3 ps (1352+10 slew, 1 setup, 68 hold buffers), new global route 0 overflow; report 297 pins over the transition or load limit; make top-cells: top 15.13% SLVT (6661 of 44029), whole unit 15.63%"
