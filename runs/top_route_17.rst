@@ -116,12 +116,12 @@ Detailed route
 ``make top-route`` at 12 threads, from the saved global route. The router's violations after each pass, against the
 first detailed routes of ``top_route_15`` and ``top_route_9``:
 
-=====  ==============  ==============  ==============
-pass   ``top_route_9``  ``top_route_15``  ``top_route_17``
-=====  ==============  ==============  ==============
-1      26,361          31,230          21,319
-2      6,591           15,336          5,861
-3      5,051           14,826          4,201
-=====  ==============  ==============  ==============
+=====  ==================  ==================  ==================
+pass   ``top_route_9``     ``top_route_15``    ``top_route_17``
+=====  ==================  ==================  ==================
+1      26,361              31,230              21,319
+2      6,591               15,336              5,861
+3      5,051               14,826              4,201
+=====  ==================  ==================  ==================
 
 The first pass took 20.3 minutes and the second 23.6.
