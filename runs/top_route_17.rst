@@ -1,11 +1,14 @@
 top_route_17: the legalizer packed the issue register's strip after the clock tree
 ==================================================================================
 
-Result: the strip of the west band where ``top_route_15``'s first detailed route stalled was packed by the legalizer
-of the clock tree step, not by global placement. With the bands' groups in the design, the legalizer re-placed the
-west band's group and pushed the cells beside the inner FIFO column's two middle macros to the column's two ends,
-which it filled to 75% of their rows. The flow's legalization inside its own steps now runs with the bands taken out
-and put back, as the repair after global route's already did, and the strip stays spread.
+Result: the strip of the west band where ``top_route_15``'s first detailed route stalled was packed by the legalizer of
+the clock tree step, not by global placement. With the bands' groups in the design, the legalizer re-placed the west
+band's group and pushed the cells beside the inner FIFO column's two middle macros to the column's two ends, which it
+filled to 75% of their rows. The flow's legalization inside its own steps now runs with the bands taken out and put
+back, as the repair after global route's already did, and the strip stays spread. The top of commit b2b6c96 built by
+``make`` with the fix reads setup +4.4 ps and hold +14.7 ps at global route, and its first detailed route converged to
+369 violations after its sixth pass (9,109 after the fifth before the fix), most of them in one cluster of the east
+band. Its ECO passes and sign-off were not run.
 
 Cause
 -----
@@ -122,6 +125,38 @@ pass   ``top_route_9``     ``top_route_15``    ``top_route_17``
 1      26,361              31,230              21,319
 2      6,591               15,336              5,861
 3      5,051               14,826              4,201
+4      532                 9,803               861
+5      91                  9,109               579
+6      5                   not run             369
 =====  ==================  ==================  ==================
 
-The first pass took 20.3 minutes and the second 23.6.
+The first pass took 20.3 minutes and the second 23.6, the fourth 10.8 and the fifth 8.0. The west band's strip no
+longer holds the violations: of the 369 after the sixth pass (its report, ``5_route_drc.rpt-5.rpt``, tallied by
+``scripts/router_markers.py``), 355 lie in the east band and 292 of them in one 10 um bin at x 400 to 410 um, y 150
+to 160 um. That is the east band's cluster that ``top_route_16`` found, on ``u_sout1``'s logic and the clock nets of
+its entries (``clknet_0_u_sout1/gen_entry[10].entry_clk`` and others)::
+
+   by region:
+     east band        355
+     south band        14
+   densest 10 um bins (the 15 most):
+     x   400 to   410  y   150 to   160  east band       292
+     x   400 to   410  y   160 to   170  east band        21
+
+What was not done
+-----------------
+
+- The detailed route was left to run to its tenth pass (``TOP_DRT_END_ITERATION``) as the session ended; the table
+  holds the passes that had ended when this record was written.
+- The ECO passes, the slew ECO passes, the filler, final and GDS stages, the whole sign-off and the own checks were not
+  run on this top, so its routed timing and slews and its final SLVT share are not known. Each ECO pass routes the
+  whole top again, one and a half to three hours at 12 threads.
+- The east band's cluster at x 400 to 410 um, y 150 to 170 um was not looked into. Its cells after the clock tree are
+  45% to 65% of the rows with 11 to 13 signal pins per um\ :sup:`2`, like the rest of the east band.
+- The legalizer's rule that re-places a whole group was not read, as its source is not on this machine. The fix was
+  judged by the cells' spread after the clock tree and by the router's passes.
+- The repair's own session again printed worse figures after its new global route than the saved database's report,
+  and why was not looked into.
+- A probe placed the top on the views of the placed tile (``3_place``) instead of the routed one: its clock tree step
+  inserted 1,421 hold buffers against 6,234 here and did not pack the strip. Which of the views' differences makes the
+  hold repair six times larger was not looked into.
