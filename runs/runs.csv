@@ -74,4 +74,4 @@ top_route_15,2026-12-28,ada13b1,pcu,detailed route,,,,,9109,,,"first detailed ro
 top_route_16,2026-12-29,ada13b1,pcu,detailed route,,,,,15336,,,"probe on top_route_15's global route: the global route again without the timing-driven and resistance-aware options gives identical congestion reports through ten extra iterations; the router's second pass (6 threads) reads 15336 as before, 8665 of them in a strip of the west band east of the inner FIFO column (x 30 to 45 um, y 82 to 104 um); no fix run"
 top_route_17,2026-12-29,58d6bb0,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,"tile rebuilt from an empty build folder on a new machine (make tile-final, views of 6_final); whole sign-off SIGNOFF PASS 29 passed (-j 8); record check finds tile_route_2 figures exactly; tile-cells 15.72% SLVT, 4.78% hold buffers"
 top_route_17,2026-12-29,fc7a1ef,pcu,global route,4.4,0.0,14.7,0,,7816.3,53505,"RTL b2b6c96 with the flow's legalization run with the bands taken out (the clock tree step's legalizer had packed the issue register's strip into its two ends, 62.5 mm moved; now 2.5 mm): first global route 47 min (18 extra iterations), repair -55.8 to +7.3 ps (1352+10 slew, 1 setup, 68 hold buffers), new global route 0 overflow; report 297 pins over the transition or load limit; make top-cells: top 15.13% SLVT (6661 of 44029), whole unit 15.63%"
-top_route_17,2026-12-29,fc7a1ef,pcu,detailed route,,,,,369,,,"first detailed route of top_route_17's global route at 12 threads: 21319 5861 4201 861 579 369 after six passes (top_route_15: 31230 15336 14826 9803 9109; top_route_9: 26361 6591 5051 532 91 5); after the sixth 355 of 369 in the east band, 292 in x 400 to 410 um, y 150 to 160 um (u_sout1 logic and entry clocks); left running as the session ended; no ECO, no sign-off"
+top_route_17,2026-12-29,fc7a1ef,pcu,detailed route,,,,,41,,,"first detailed route of top_route_17's global route at 12 threads: 21319 5861 4201 861 579 66 41 41 after ten passes, 2 h 2 min (top_route_15: 31230 15336 14826 9803 9109; top_route_9: 26361 6591 5051 532 91 5); after the sixth 355 of 369 in the east band, 292 in x 400 to 410 um, y 150 to 160 um (u_sout1 logic and entry clocks); 5_2_route.odb saved; no ECO, no sign-off"

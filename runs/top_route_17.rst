@@ -6,8 +6,8 @@ the clock tree step, not by global placement. With the bands' groups in the desi
 band's group and pushed the cells beside the inner FIFO column's two middle macros to the column's two ends, which it
 filled to 75% of their rows. The flow's legalization inside its own steps now runs with the bands taken out and put
 back, as the repair after global route's already did, and the strip stays spread. The top of commit b2b6c96 built by
-``make`` with the fix reads setup +4.4 ps and hold +14.7 ps at global route, and its first detailed route converged to
-369 violations after its sixth pass (9,109 after the fifth before the fix), most of them in one cluster of the east
+``make`` with the fix reads setup +4.4 ps and hold +14.7 ps at global route, and its first detailed route ended with
+41 violations after its tenth pass (9,109 after the fifth before the fix), most of them in one cluster of the east
 band. Its ECO passes and sign-off were not run.
 
 Cause
@@ -128,6 +128,10 @@ pass   ``top_route_9``     ``top_route_15``    ``top_route_17``
 4      532                 9,803               861
 5      91                  9,109               579
 6      5                   not run             369
+7      5                   not run             225
+8      0 (clean)           not run             66
+9      not run             not run             41
+10     not run             not run             41
 =====  ==================  ==================  ==================
 
 The first pass took 20.3 minutes and the second 23.6, the fourth 10.8 and the fifth 8.0. The west band's strip no
@@ -146,8 +150,9 @@ its entries (``clknet_0_u_sout1/gen_entry[10].entry_clk`` and others)::
 What was not done
 -----------------
 
-- The detailed route was left to run to its tenth pass (``TOP_DRT_END_ITERATION``) as the session ended; the table
-  holds the passes that had ended when this record was written.
+- The detailed route ended after its tenth pass (``TOP_DRT_END_ITERATION``) with 41 violations, in 2 h 2 min, and
+  its database (``5_2_route.odb``) was saved. Where the last 41 lie was not tallied; the ECO passes route the whole
+  top again.
 - The ECO passes, the slew ECO passes, the filler, final and GDS stages, the whole sign-off and the own checks were not
   run on this top, so its routed timing and slews and its final SLVT share are not known. Each ECO pass routes the
   whole top again, one and a half to three hours at 12 threads.
