@@ -34,7 +34,7 @@ TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan.sha256 \
 TOP_TRIAL_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/trial_route.tcl
 TOP_CTS_INPUTS = $(TOP_STAMPS)/place.sha256 flow/pcu/pre_clock.tcl flow/pcu/bands.tcl flow/pcu/legalize.tcl flow/pcu/clock_balance.tcl flow/pcu/clock.tcl
 TOP_GRT_INPUTS = $(TOP_STAMPS)/cts.sha256 flow/pcu/global_route.tcl flow/pcu/legalize.tcl flow/pcu/bands.tcl
-TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256
+TOP_ROUTE_INPUTS = $(TOP_STAMPS)/grt.sha256 flow/pcu/pre_route.tcl
 TOP_FINAL_INPUTS = $(TOP_STAMPS)/eco.sha256 flow/pcu/final.tcl $(TILE_GDS)
 TILE_GDS ?= $(BUILD)/pcu_tile/results/asap7/pcu_tile/base/6_final.gds
 
@@ -118,13 +118,15 @@ endif
 
 # Detailed route
 $(TOP_STAMPS)/route.sha256: $(TOP_RESULTS)/5_1_grt.odb
+# The gated clock subtrees lose the tree builder's non-default rule before the route (flow/pcu/pre_route.tcl).
 # TOP_DRT_END_ITERATION is the last pass the router makes, counted from 0; it stops earlier once it is clean. With the
 # redesigned west band the router went from 22,280 violations after its first pass to 2 after its sixth, in 58
 # minutes at 12 threads (run top_route_3). The antenna repair after detailed route, which routes again, is
 # skipped: the kit has no antenna rules, as the sign-off's antenna check says.
 TOP_DRT_END_ITERATION ?= 9
 $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
-	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_DRT_END_ITERATION) SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	  PRE_DETAIL_ROUTE_TCL=$(abspath flow/pcu/pre_route.tcl) do-5_2_route
 
 # Filler, after an optional ECO on the routed top
 # With TOP_ECO=1, flow/pcu/eco.tcl repairs slews, loads, setup and hold with the routed top's extracted parasitics,
@@ -151,6 +153,10 @@ TOP_SLEW_ECO ?= 1
 TOP_SLEW_ECO_TARGETS ?= 275 300
 TOP_SLEW_ECO_REROUTE ?= all clocks
 TOP_SLEW_ECO_DRT_END_ITERATION ?= 20
+# With TOP_SLEW_ECO_SETUP=1 each slew ECO pass also repairs setup, with TOP_SLEW_ECO_SETUP_MARGIN ps of margin, on the
+# extraction of the kept wires.
+TOP_SLEW_ECO_SETUP ?= 0
+TOP_SLEW_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_SETUP_MARGIN ?= 50
 TOP_ECO_SLEW_ROUNDS ?= 2
@@ -196,7 +202,8 @@ ifeq ($(TOP_SLEW_ECO),1)
 	    ECO_OUTPUT=5_3_fillcell.odb ECO_SLEW_TARGET=$$target \
 	    ECO_REROUTE_ALL=$$([ "$$reroute" = all ] && echo 1 || echo 0) \
 	    ECO_REROUTE_CLOCKS=$$([ "$$reroute" = clocks ] && echo 1 || echo 0) \
-	    ECO_DRT_END_ITERATION=$(TOP_SLEW_ECO_DRT_END_ITERATION) ECO_DRC_REPORT=$$report || exit 1; \
+	    ECO_DRT_END_ITERATION=$(TOP_SLEW_ECO_DRT_END_ITERATION) ECO_DRC_REPORT=$$report \
+	    ECO_SETUP_REPAIR=$(TOP_SLEW_ECO_SETUP) ECO_SETUP_MARGIN=$(TOP_SLEW_ECO_SETUP_MARGIN) || exit 1; \
 	  report=$(abspath $(TOP_REPORTS))/5_3_slew_drc.rpt; \
 	done
 endif
