@@ -13,6 +13,21 @@ source [file join [file dirname [info script]] route_repeaters.tcl]
 repair_constraints
 repair_cells
 
+# Each signal net's pins: name -> sorted list of instance/pin and port names
+proc ::record_net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} { continue }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        foreach bterm [$net getBTerms] { lappend names [$bterm getName] }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
 # The global route's capacities as flow/pcu/global_route.tcl sets them (the routing layers are the database's)
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
@@ -74,6 +89,7 @@ set core_box [$block getCoreArea]
 set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
 
 set before [record_cells]
+set pins_before [record_net_pins]
 set touched [dict create]
 set added 0
 set unplanned {}
@@ -123,8 +139,32 @@ foreach net $unplanned {
         utl::info FLW 991 "slew eco: [$inst getName] ($master) on [$net getName] resized to $strongest"
     }
 }
-if {$added + $resized == 0} {
+
+# ECO_SETUP_REPAIR=1 also repairs setup, with ECO_SETUP_MARGIN ps of margin (default 20): the changed nets are timed
+# on the placement estimate, shorter than their routes, and every other net on its extraction. Buffer removal and
+# pin swapping stay off, since each changes the pins of a net whose cells keep their place and master.
+set setup_repair [expr {[info exists ::env(ECO_SETUP_REPAIR)] && $::env(ECO_SETUP_REPAIR)}]
+if {$added + $resized == 0 && !$setup_repair} {
     utl::error FLW 979 "slew eco: no buffer planned or resized"
+}
+if {$setup_repair} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]]} { continue }
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction != internal"] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ni {POWER GROUND}} {
+                est::estimate_parasitic_net $net
+            }
+        }
+    }
+    report_worst {Before the setup repair, changed nets on the placement estimate}
+    utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
+    set ::env(SETUP_SLACK_MARGIN) [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 20}]
+    set ::env(SKIP_BUFFER_REMOVAL) 1
+    set ::env(SKIP_PIN_SWAP) 1
+    repair_timing_helper -setup
+    utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
+    utl::info FLW 933 "eco: [restore_register_widths $before] registers and clock gates back to their width"
 }
 
 # Hold after the new buffers. A sharper edge at a tile's input raises the tile's hold time there, and the wire's delay
@@ -165,6 +205,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# and every net whose pins differ from before the edits (a new net, or one that a repair rewired)
+set rewired 0
+dict for {name pins} [record_net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} { continue }
+    if {![dict exists $touched $name]} { incr rewired }
+    dict set touched $name 1
+}
+utl::info FLW 994 "slew eco: $rewired more nets with new or changed pins"
 if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
     foreach net [router_report_nets $::env(ECO_DRC_REPORT) 1] {
         dict set touched [$net getName] 1
