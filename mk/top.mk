@@ -145,17 +145,18 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # unchanged registers, so each pass takes out more wires before it routes, as TOP_SLEW_ECO_REROUTE gives for it: all
 # signal wires (all, run top_route_13), the clock and non-default-rule nets' wires (clocks, run top_route_14), or
 # only the changed nets' (kept).
-# The defaults are the sequence that gave the signed-off top (runs top_route_9 to top_route_14): three ECO passes and
-# two slew ECO passes, about 13 hours at 12 threads on top of the first detailed route (estimated from the runs'
-# logs). It has not been run as one make from a clean checkout.
-TOP_ECO ?= 1
+# The default is one slew ECO pass at 275 ps that also repairs setup, with the clock nets' and the changed nets'
+# wires taken out and every other wire kept. On the first route of top_route_18, clean after seven passes, it put
+# 468 buffers on the slow nets and 253 hold buffers, and routed clean after seven passes in about 30 minutes.
+# The whole-top ECO passes of TOP_ECO made top_route_10 to top_route_12 and are off.
+TOP_ECO ?= 0
 TOP_SLEW_ECO ?= 1
-TOP_SLEW_ECO_TARGETS ?= 275 300
-TOP_SLEW_ECO_REROUTE ?= all clocks
+TOP_SLEW_ECO_TARGETS ?= 275
+TOP_SLEW_ECO_REROUTE ?= clocks
 TOP_SLEW_ECO_DRT_END_ITERATION ?= 20
 # With TOP_SLEW_ECO_SETUP=1 each slew ECO pass also repairs setup, with TOP_SLEW_ECO_SETUP_MARGIN ps of margin, on the
 # extraction of the kept wires.
-TOP_SLEW_ECO_SETUP ?= 0
+TOP_SLEW_ECO_SETUP ?= 1
 TOP_SLEW_ECO_SETUP_MARGIN ?= 20
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_SETUP_MARGIN ?= 50
