@@ -145,19 +145,23 @@ $(TOP_RESULTS)/5_2_route.odb: $(TOP_STAMPS)/route.sha256
 # unchanged registers, so each pass takes out more wires before it routes, as TOP_SLEW_ECO_REROUTE gives for it: all
 # signal wires (all, run top_route_13), the clock and non-default-rule nets' wires (clocks, run top_route_14), or
 # only the changed nets' (kept).
-# The default is one slew ECO pass at 275 ps that also repairs setup, with the clock nets' and the changed nets'
-# wires taken out and every other wire kept. On the first route of top_route_18, clean after seven passes, it put
-# 468 buffers on the slow nets and 253 hold buffers, and routed clean after seven passes in about 30 minutes.
+# The default is two slew ECO passes, at 275 and 300 ps, that also repair setup, each routed with the clock nets' and
+# the changed nets' wires taken out and every other wire kept. On the first route of top_route_18, clean after seven
+# passes, the first put 468 buffers on the slow nets and 253 hold buffers, and routed clean after seven passes in
+# about 30 minutes; its sign-off still found one setup miss of 8.6 ps and two pins 1.7 ps over the slew limit at SS.
 # The whole-top ECO passes of TOP_ECO made top_route_10 to top_route_12 and are off.
 TOP_ECO ?= 0
 TOP_SLEW_ECO ?= 1
-TOP_SLEW_ECO_TARGETS ?= 275
-TOP_SLEW_ECO_REROUTE ?= clocks
+TOP_SLEW_ECO_TARGETS ?= 275 300
+TOP_SLEW_ECO_REROUTE ?= clocks clocks
 TOP_SLEW_ECO_DRT_END_ITERATION ?= 20
 # With TOP_SLEW_ECO_SETUP=1 each slew ECO pass also repairs setup, with TOP_SLEW_ECO_SETUP_MARGIN ps of margin, on the
 # extraction of the kept wires.
 TOP_SLEW_ECO_SETUP ?= 1
 TOP_SLEW_ECO_SETUP_MARGIN ?= 20
+# TOP_SLEW_ECO_CLOCK_SPLIT gives each pass the half-perimeter in um over which a clock leaf net to 16 registers or more
+# is split in two (0 for none).
+TOP_SLEW_ECO_CLOCK_SPLIT ?= 0 0 100
 TOP_ECO_DRT_END_ITERATION ?= 9
 TOP_ECO_SETUP_MARGIN ?= 50
 TOP_ECO_SLEW_ROUNDS ?= 2
@@ -195,6 +199,7 @@ ifeq ($(TOP_SLEW_ECO),1)
 	  pass=$$((pass + 1)); \
 	  routed=5_3_routed$$([ $$pass = 1 ] || echo _$$pass); \
 	  reroute=$$(echo $(TOP_SLEW_ECO_REROUTE) | cut -d' ' -f$$pass); \
+	  split=$$(echo $(TOP_SLEW_ECO_CLOCK_SPLIT) | cut -d' ' -f$$pass); \
 	  mv $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/$$routed.odb || exit 1; \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/pcu/extract.tcl) RUN_LOG_NAME_STEM=5_3_extract_$$pass \
 	    ECO_INPUT=$$routed.odb ECO_SPEF=$(abspath $(TOP_RESULTS))/$$routed.spef || exit 1; \
@@ -204,7 +209,8 @@ ifeq ($(TOP_SLEW_ECO),1)
 	    ECO_REROUTE_ALL=$$([ "$$reroute" = all ] && echo 1 || echo 0) \
 	    ECO_REROUTE_CLOCKS=$$([ "$$reroute" = clocks ] && echo 1 || echo 0) \
 	    ECO_DRT_END_ITERATION=$(TOP_SLEW_ECO_DRT_END_ITERATION) ECO_DRC_REPORT=$$report \
-	    ECO_SETUP_REPAIR=$(TOP_SLEW_ECO_SETUP) ECO_SETUP_MARGIN=$(TOP_SLEW_ECO_SETUP_MARGIN) || exit 1; \
+	    ECO_SETUP_REPAIR=$(TOP_SLEW_ECO_SETUP) ECO_SETUP_MARGIN=$(TOP_SLEW_ECO_SETUP_MARGIN) \
+	    ECO_CLOCK_SPLIT=$${split:-0} || exit 1; \
 	  report=$(abspath $(TOP_REPORTS))/5_3_slew_drc.rpt; \
 	done
 endif

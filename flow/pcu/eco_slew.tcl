@@ -167,6 +167,96 @@ if {$setup_repair} {
     utl::info FLW 933 "eco: [restore_register_widths $before] registers and clock gates back to their width"
 }
 
+# Long clock leaf nets split in two
+# ECO_CLOCK_SPLIT is a half-perimeter in um (0 for none). A clock net from a buffer to 16 registers or more over a
+# longer span gets a copy of its buffer, at the centre of the half of its registers that lies farther from the
+# buffer, and that half moves to the copy. Its other loads stay. On top_route_18 a BUFx24 drove 43 north pass-through
+# registers over 126 um of the north band, and three of them saw 62.4 ps of clock slew at TT against the sign-off's
+# 60 ps.
+set split_length [expr {[info exists ::env(ECO_CLOCK_SPLIT)] ? $::env(ECO_CLOCK_SPLIT) : 0}]
+set split_nets {}
+if {$split_length > 0} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} { continue }
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+                lappend sinks $iterm
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 16} { continue }
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} { continue }
+        if {[half_perimeter $net] * 1e6 <= $split_length} { continue }
+
+        # The registers in two halves along the net's longer side
+        set points {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm $x $y]
+        }
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$span_x >= $span_y ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set half [expr {[llength $points] / 2}]
+        set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set far ""
+        set far_distance -1
+        foreach group $halves {
+            set cx [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]]}]
+            set cy [expr {[tcl::mathfunc::round [expr {[::tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]]}]
+            set distance [expr {abs($cx - $buffer_x) + abs($cy - $buffer_y)}]
+            if {$distance > $far_distance} {
+                set far_distance $distance
+                set far [list $group $cx $cy]
+            }
+        }
+        lassign $far group cx cy
+
+        # The copy, on the buffer's input net, drives the far half
+        set input ""
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+        }
+        set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split"]
+        set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+        $copy_net setSigType CLOCK
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect $input
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $copy_net
+            }
+        }
+        foreach point $group {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$cx - [[$buffer getMaster] getWidth] / 2}] $cy
+        $copy setPlacementStatus PLACED
+        lappend split_nets $net $copy_net $input
+        utl::info FLW 996 [format "slew eco: %s split, %d of its %d registers moved to %s at (%.1f, %.1f)" \
+            [$net getName] [llength $group] [llength $sinks] [$copy getName] [expr {$cx / double($dbu)}] \
+            [expr {$cy / double($dbu)}]]
+    }
+    # The split nets lose their wires, as the estimator stops on a rewired net that keeps them (EST-0104)
+    foreach net $split_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+    utl::info FLW 997 "slew eco: [expr {[llength $split_nets] / 3}] clock nets split"
+}
+
 # Hold after the new buffers. A sharper edge at a tile's input raises the tile's hold time there, and the wire's delay
 # is gone: the first form of this stage on top_route_12 left scan_in[13] to u_tile6/scan_in[1] at -20.1 ps at FF.
 # The changed nets get the placement estimate, shorter than their routes, so the repair sees them early.
