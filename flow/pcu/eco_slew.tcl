@@ -167,12 +167,32 @@ if {$setup_repair} {
     utl::info FLW 933 "eco: [restore_register_widths $before] registers and clock gates back to their width"
 }
 
+# Hold after the new buffers. A sharper edge at a tile's input raises the tile's hold time there, and the wire's delay
+# is gone: the first form of this stage on top_route_12 left scan_in[13] to u_tile6/scan_in[1] at -20.1 ps at FF.
+# The changed nets get the placement estimate, shorter than their routes, so the repair sees them early.
+# ECO_HOLD_MARGIN is in ps (default 5).
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} { continue }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction != internal"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ni {POWER GROUND}} {
+            est::estimate_parasitic_net $net
+        }
+    }
+}
+report_worst {After the new buffers, changed nets on the placement estimate}
+utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
+set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+repair_timing_helper -hold -max_buffer_percent 1
+utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
+report_worst {After the hold repair}
+
 # Long clock leaf nets split in two
 # ECO_CLOCK_SPLIT is a half-perimeter in um (0 for none). A clock net from a buffer to 16 registers or more over a
 # longer span gets a copy of its buffer, at the centre of the half of its registers that lies farther from the
 # buffer, and that half moves to the copy. Its other loads stay. On top_route_18 a BUFx24 drove 43 north pass-through
 # registers over 126 um of the north band, and three of them saw 62.4 ps of clock slew at TT against the sign-off's
-# 60 ps.
+# 60 ps. The split comes after the hold repair, which stopped with EST-0104 on the edited nets when it came first.
 set split_length [expr {[info exists ::env(ECO_CLOCK_SPLIT)] ? $::env(ECO_CLOCK_SPLIT) : 0}]
 set split_nets {}
 if {$split_length > 0} {
@@ -249,33 +269,15 @@ if {$split_length > 0} {
             [$net getName] [llength $group] [llength $sinks] [$copy getName] [expr {$cx / double($dbu)}] \
             [expr {$cy / double($dbu)}]]
     }
-    # The split nets lose their wires, as the estimator stops on a rewired net that keeps them (EST-0104)
+    # The split nets lose their wires, since they are routed again
     foreach net $split_nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         est::estimate_parasitic_net [get_nets [$net getName]]
     }
     utl::info FLW 997 "slew eco: [expr {[llength $split_nets] / 3}] clock nets split"
+    report_worst {After the clock nets are split, split nets on the placement estimate}
 }
 
-# Hold after the new buffers. A sharper edge at a tile's input raises the tile's hold time there, and the wire's delay
-# is gone: the first form of this stage on top_route_12 left scan_in[13] to u_tile6/scan_in[1] at -20.1 ps at FF.
-# The changed nets get the placement estimate, shorter than their routes, so the repair sees them early.
-# ECO_HOLD_MARGIN is in ps (default 5).
-foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} { continue }
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction != internal"] {
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ni {POWER GROUND}} {
-            est::estimate_parasitic_net $net
-        }
-    }
-}
-report_worst {After the new buffers, changed nets on the placement estimate}
-utl::info FLW 931 "eco: [keep_clock_buffers] clock tree buffers and inverters kept as they are"
-set ::env(HOLD_SLACK_MARGIN) [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
-repair_timing_helper -hold -max_buffer_percent 1
-utl::info FLW 934 "eco: [release_clock_buffers] kept cells released"
-report_worst {After the hold repair}
 set_max_transition $target [current_design]
 utl::info FLW 981 "slew eco: [llength [slew_violators]] pins over $target ps with the changed nets on the placement estimate"
 set_max_transition 320 [current_design]
