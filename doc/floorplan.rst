@@ -544,6 +544,16 @@ the worst 21.6 ps over (run ``top_route_13``). A second pass at a target of 300 
 again only the changed nets and the clock nets. Its sign-off found no pin over the limit, the worst at 299.7 ps (run
 ``top_route_14``).
 
+The slew ECO now does all the work after the first detailed route, with a setup repair added, and every wire is kept
+but the clock nets' and the changed nets'. On the top of the current RTL the first pass (275 ps) put 468 buffers on
+387 nets and 253 hold buffers, and each pass routed clean in about half an hour (run ``top_route_18``).
+
+The tree builder gives the root nets of every clock tree double spacing, and each clock gate starts a tree of its own.
+In the east band, 14 um wide, the 24 entry gates of ``u_sout1`` put 48 such nets side by side, and the first
+detailed route did not converge there (41 violations after ten passes, run ``top_route_17``). We take the rule off
+every net of a gated subtree before the detailed route (``flow/pcu/pre_route.tcl``) and keep it on the trees from the
+clock ports. The same global route then routed clean after seven passes in 37 minutes (run ``top_route_18``).
+
 Top clock tree
 --------------
 

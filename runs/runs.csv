@@ -75,3 +75,7 @@ top_route_16,2026-12-29,ada13b1,pcu,detailed route,,,,,15336,,,"probe on top_rou
 top_route_17,2026-12-29,58d6bb0,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,"tile rebuilt from an empty build folder on a new machine (make tile-final, views of 6_final); whole sign-off SIGNOFF PASS 29 passed (-j 8); record check finds tile_route_2 figures exactly; tile-cells 15.72% SLVT, 4.78% hold buffers"
 top_route_17,2026-12-29,fc7a1ef,pcu,global route,4.4,0.0,14.7,0,,7816.3,53505,"RTL b2b6c96 with the flow's legalization run with the bands taken out (the clock tree step's legalizer had packed the issue register's strip into its two ends, 62.5 mm moved; now 2.5 mm): first global route 47 min (18 extra iterations), repair -55.8 to +7.3 ps (1352+10 slew, 1 setup, 68 hold buffers), new global route 0 overflow; report 297 pins over the transition or load limit; make top-cells: top 15.13% SLVT (6661 of 44029), whole unit 15.63%"
 top_route_17,2026-12-29,fc7a1ef,pcu,detailed route,,,,,41,,,"first detailed route of top_route_17's global route at 12 threads: 21319 5861 4201 861 579 66 41 41 after ten passes, 2 h 2 min (top_route_15: 31230 15336 14826 9803 9109; top_route_9: 26361 6591 5051 532 91 5); after the sixth 355 of 369 in the east band, 292 in x 400 to 410 um, y 150 to 160 um (u_sout1 logic and entry clocks); 5_2_route.odb saved; no ECO, no sign-off"
+top_route_18,2026-12-30,205bc58,pcu_tile,signoff,5.8,0.0,9.1,0,0,3917.6,,"tile rebuilt from an empty build folder on a new machine (make tile-final, views of 6_final); whole sign-off SIGNOFF PASS 29 passed (-j 3); record check finds tile_route_2 figures; tile-cells 15.72% SLVT"
+top_route_18,2026-12-30,205bc58,pcu,global route,4.4,0.0,14.7,0,,7816.3,53505,"RTL b2b6c96 rebuilt by make from an empty build folder: clock tree, global route and repair repeat top_route_17 exactly (6234 hold buffers, 18 extra iterations, -55.8 to +7.3 ps, 297 slow pins)"
+top_route_18,2026-12-30,b5cbf51,pcu,detailed route,,,,,0,,,"first detailed route with the non-default rule taken off the 220 nets of gated clock subtrees (flow/pcu/pre_route.tcl): 18786 4191 3282 245 109 27 0, clean after seven passes in 37 min 25 s at 12 threads (top_route_17 on the same global route: 41 after ten passes, 2 h 2 min)"
+top_route_18,2026-12-30,0d9dbd2,pcu,slack,,,-5.9,0,0,,,"three slew ECO passes on the first routed top (275/300/300 ps, setup repair, clock and changed nets routed again, every other wire kept): router 17411..0 in 27:47, 2488..0 in 33:38, 2319..0 in 24:11; sign-off after pass 1: setup -8.6 ps, 2 slew pins 1.7 ps over, clock slew 62.4 ps TT; signoff --only slack after pass 3: electrical passes, setup met, hold FF -5.9 ps on 12 north pass-through inputs (clock leaf split after the hold repair); make top-cells 14.85% top, 15.58% unit; not signed off"
