@@ -13,7 +13,7 @@ tile ``pcu_tile`` is signed off (``tile_route_2``, rebuilt with the same figures
 ``top_route_18``). The top is signed off only on the RTL of commit 145b1d5 (``top_route_14``, whole sign-off run), whose
 AXI4-Lite slave still applies a write split across a core reset instead of answering it SLVERR as Flensburg-PCU
 interface, Clocks and resets, asks. The top of the current RTL is routed clean but not signed off (``top_route_18``: hold
-at FF misses by 5.9 ps on 12 north pass-through inputs). The figures below come from ``top_route_14`` unless they name another run. Its
+at FF misses by 5.9 ps on 12 north pass-through inputs, and the clock slew at TT by 4.0 ps at 8 of their registers). The figures below come from ``top_route_14`` unless they name another run. Its
 database was built by hand from earlier routed databases, and no clean rebuild has reproduced it yet, so the figures can
 still change with the run that does.
 

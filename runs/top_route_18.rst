@@ -6,7 +6,8 @@ clean after seven passes in 37 minutes, where ``top_route_17``'s read 41 violati
 because the tree builder's double spacing is now taken off the nets of the gated clock subtrees before the route.
 Three slew ECO passes with a setup repair then routed clean in 24 to 34 minutes each, with every wire kept but the
 clock nets' and the changed nets'. After the third, setup and every slew pass, but hold at FF misses by 5.9 ps on 12
-north pass-through inputs, which the third pass's clock split made and its hold repair did not see.
+north pass-through inputs, which the third pass's clock split made and its hold repair did not see, and 8 clock pins
+of the north pass-through registers are over the 60 ps clock slew limit at TT (64.0 ps).
 
 Both levels were built by ``make`` from an empty build folder on a new machine (the tile at 6 threads, the top at 12).
 The tile came out as in ``tile_route_2`` again, and its whole sign-off ends ``SIGNOFF PASS`` with 29 checks passed.
@@ -108,13 +109,19 @@ The split first ran ahead of the hold repair, which then stopped with EST-0104 (
 it now comes after it. The hold repair therefore does not see the split, which took the worst hold slack on the
 placement estimate from +5.0 ps to +0.1 ps.
 
-Sign-off after the third pass (``signoff run --only slack`` on the final database, the whole run started but not
-read before the session ended)::
+The whole sign-off after the third pass (``signoff run signoff/pcu.toml -j 12``) fails two checks. Hold at FF misses
+on 12 north pass-through inputs, and the clock slew at TT is now over the limit at 8 pins, the worst 64.0 ps, still
+at the north pass-through registers. Electrical (every slew and load), setup, routing, LVS and IR drop pass::
 
    PASS  electrical   13 of 13 items passed
    FAIL  slack        34 of 36 items passed
            fail hold/func/FF: -0.005901 ns (at least 0), pt_in_data[497] to u_passthrough/north_data[497]$_DFF_P_/D;
            12 of 19529 endpoints miss, by 0.05106 ns in all
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 63.975 ps (at most 60), u_passthrough/north_data[508]$_DFF_P_/CLK; 8 of 6658 pins over
+
+So the split did not mend the clock slew. Which leaf net drives ``north_data[508]`` after the split, and why its slew
+rose, was not looked into before the session ended.
 
 ``make top-cells`` on the final database: 14.85% of the top's own cells are SLVT (6,663 of 44,858) and 15.58% of the
 whole unit, against 35%.
@@ -129,6 +136,6 @@ What was not done
 - The clock tree step's 6,234 hold buffers and the global route's 18 extra iterations are unchanged.
 - The hold misses after the third pass were not repaired. The next step is a fourth pass (target 300 ps, no split)
   whose hold repair sees the split nets, or a split that goes through the resizer so that the hold repair can follow
-  it. Whether the clock slew check now passes was not read, and the own checks were not run on the final database.
+  it. The own checks were not run on the final database.
 - ``duplicates`` finds the placement estimate of the new cells' nets twice in ``flow/pcu/eco_slew.tcl`` (before the
   setup repair and before the hold repair). It was left, since the file fed this run's passes.
